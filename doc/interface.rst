@@ -1,0 +1,382 @@
+Interface
+=========
+
+Aizpute-NHC takes a 256-bit record stream, stores it in 8 KiB units in a pool of SRAM banks and writes every unit to one of eight NVMe drives. For each drive it is the NVMe host: it builds write commands, rings the drive's doorbells, serves the drive's reads of submission entries and data, and retires the drive's completions. The drives sit behind eight PCIe root-port controllers outside the block. This document gives everything that is seen at the ports and registers of the top (``aizpute_nhc``) and of the partition (``nhc_port``). A testbench needs nothing else.
+
+Parameters
+----------
+
+============= ======= ==================================================================
+Name          Value   Meaning
+============= ======= ==================================================================
+NUM_BANKS     16      banks in the pool, 12 to 20 accepted
+NUM_PORTS     8       drives and partitions, fixed
+QUEUE_DEPTH   16      outstanding writes per drive (slots)
+QUEUE_ENTRIES 32      entries of each drive's submission and completion queue
+READ_LATENCY  5       core_clk cycles from a partition's read request to its return data
+============= ======= ==================================================================
+
+A unit is 8 KiB: 256 ingest beats of 256 bits, 1,024 words of 64 bits. Byte ``b`` of a unit is bits ``8*(b%32)+7 : 8*(b%32)`` of beat ``b/32``. Word ``w`` is bytes ``8w`` to ``8w+7``, so it is bits ``64*(w%4)+63 : 64*(w%4)`` of beat ``w/4``. All multi-byte values in memory (entries and data) are little-endian.
+
+Top ports
+---------
+
+``N`` is 0 to 7. Inputs are sampled and outputs launched on the rising edge of the named clock.
+
+===================== ===== ======== ========= =========================================
+Port                  Dir   Width    Clock     Meaning
+===================== ===== ======== ========= =========================================
+core_clk              in    1                  core clock, 1.0 GHz
+core_rst_n            in    1        async     core reset, active low
+ingest_data           in    256      core_clk  record stream data
+ingest_valid          in    1        core_clk  record stream valid
+ingest_ready          out   1        core_clk  record stream ready
+pN_rx_fclk            in    1                  receive clock of port N, 500 MHz, forwarded
+pN_rx_rst_n           in    1        async     receive reset of port N, active low
+pN_rx_data            in    144      pN_rx_fclk receive bus of port N
+pN_tx_fclk            out   1                  transmit clock of port N, core_clk / 2
+pN_tx_data            out   144      pN_tx_fclk transmit bus of port N
+ring_clk              in    1                  register ring clock, 100 MHz
+ring_rst_n            in    1        async     register ring reset, active low
+ring_in_valid         in    1        ring_clk  ring packet present
+ring_in_write         in    1        ring_clk  1 for a write, 0 for a read
+ring_in_done          in    1        ring_clk  packet already served
+ring_in_error         in    1        ring_clk  served with an error
+ring_in_node          in    4        ring_clk  target node, 0 to 8
+ring_in_addr          in    8        ring_clk  register address (32-bit words)
+ring_in_data          in    32       ring_clk  write data, or read data once served
+ring_out_*            out   as above ring_clk  the same fields after the last node
+scan_en               in    1                  scan shift enable, 0 in func mode
+test_mode             in    1                  test mode, 0 in func mode
+scan_in               in    34                 scan chain inputs
+scan_out              out   34                 scan chain outputs
+===================== ===== ======== ========= =========================================
+
+Scan chain ``4N+0`` to ``4N+3`` are partition N's core_clk, tx_clk, rx_fclk and ring_clk chains. Chain 32 is the top's core_clk chain and chain 33 the top's ring_clk chain.
+
+Partition ports
+---------------
+
+The partition has the same names for its own interfaces (``rx_fclk``, ``rx_rst_n``, ``rx_data``, ``tx_fclk``, ``tx_data``, ``ring_*``, ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``) and the following ports towards the top. Scan ports are ``scan_in[3:0]`` and ``scan_out[3:0]`` (core_clk, tx_clk, rx_fclk, ring_clk).
+
+===================== ===== ===== ==================================================================
+Port                  Dir   Width Meaning
+===================== ===== ===== ==================================================================
+port_id               in    3     strap, the port's index, tied at the top
+rd_req_valid          out   1     crossbar read request (edge E0)
+rd_req_bank           out   5     bank of the request
+rd_req_word           out   10    64-bit word within the unit
+rd_data_valid         in    1     return word present (edge E4), READ_LATENCY cycles after the request
+rd_data               in    64    return word, zero when rd_data_valid is 0
+unit_valid            in    1     one-cycle descriptor of a unit given to this drive
+unit_bank             in    5     bank that holds the unit
+unit_lba              in    48    starting LBA on the drive
+unit_seq              in    48    sequence number of the unit in the record stream
+unit_enable           out   1     the port takes descriptors (enabled and not halted)
+bank_free_valid       out   1     one-cycle notice that a bank returns to the pool
+bank_free_bank        out   5     the bank that is freed
+===================== ===== ===== ==================================================================
+
+All partition ports towards the top are on core_clk. Every output of the partition is driven by a register, and every input is registered inside the partition before it is used, except ``port_id``, which is constant.
+
+Record stream
+-------------
+
+A beat is transferred at a rising edge of core_clk at which ``ingest_valid`` and ``ingest_ready`` are both 1. ``ingest_ready`` is driven by a register. The stream has no framing: beats are counted from the end of the core reset, and every 256 consecutive beats form one unit. Unit ``k`` (counted from 0 after reset) gets sequence number ``k``.
+
+The source may raise and drop ``ingest_valid`` in any cycle, and ``ingest_data`` is ignored while ``ingest_valid`` is 0. ``ingest_ready`` is 0 only in these cases:
+
+- the core reset is active, or its release has not yet reached the ready register (below);
+- a unit is about to start and no bank is free;
+- the skid buffer is full (never in normal operation, because the bank write path takes one beat every cycle).
+
+With a bank free at every unit boundary the block takes one beat in every cycle.
+
+Stripe allocation
+-----------------
+
+At the first beat of a unit the lowest-numbered free bank is taken. When the last beat of the unit is written, the unit is queued for a drive. The queued unit at the head goes to the next drive in round-robin order, after the drive that took the previous unit, that has ``unit_enable`` at 1 and holds fewer units than its limit (node 8 register ``drive_limit``). A drive holds a unit from its descriptor until the partition frees the bank. The round-robin pointer starts so that unit 0 goes to drive 0. With every drive enabled and none at its limit, unit ``k`` goes to drive ``k mod 8``. A unit waits in its bank while no drive can take it, and ingest goes on while banks are free, so a paused drive never stops another drive.
+
+The descriptor carries the bank, the drive's next LBA and the sequence number. The drive's next LBA starts at the drive's ``lba_base`` and grows by ``unit_blocks`` at each descriptor. At most one descriptor is issued per cycle over all ports. The top records the drive as the bank's owner when it sends the descriptor and clears the owner when the partition frees the bank.
+
+Read crossbar
+-------------
+
+A partition reads a word of a bank by a request at edge E0. The data return at the partition's ``rd_data`` pins exactly READ_LATENCY cycles after the request is launched, with ``rd_data_valid`` at 1, and one request can be issued in every cycle. A bank serves only requests from its owner, so requests never contend. A request for a bank that the port does not own is dropped by the top and returns nothing (``rd_data_valid`` stays 0). The partition never issues one, because it checks ownership first (below).
+
+Each bank's 64-bit output word is gated by a per-port return flag that travels with the request from E1 to E3, never by the owner table alone, because a port can own up to ``drive_limit`` banks and several of them can hold a word in their output registers at once.
+
+The port bus
+------------
+
+Each direction of each port is a 144-bit source-synchronous bus. Bits 127:0 carry four doublewords (DW) of a TLP and bits 143:128 are the sideband.
+
+===== ========== ========================================================================
+Bit   Name       Meaning
+===== ========== ========================================================================
+128   valid      the beat carries TLP doublewords
+129   start      first beat of a TLP
+130   end        last beat of a TLP
+132:131 dwords   number of valid DWs in the beat minus 1, counted from DW0; 3 on every beat but the last
+133   ready      ready of the stream in the opposite direction (rx ready on tx, tx ready on rx)
+138:134 reserved 0 when sent, ignored when received
+139   side_par   even parity over bits 138:128
+143:140 dw_par   bit 140+i is the even parity over DW i (bits 32i+31 : 32i)
+===== ========== ========================================================================
+
+DW ``i`` of the beat is bits ``32i+31 : 32i``. A TLP's DW ``n`` is in beat ``n/4`` at position ``n%4``. Header DWs use the bit numbering of the PCI Express Base Specification's header figures, with byte 0 in bits 31:24. Payload DW ``k`` holds memory bytes ``4k`` to ``4k+3``, byte ``4k`` in bits 7:0. Parity bits are sent on every beat, including idle beats. The ready bit is meaningful on every beat, valid or not.
+
+Receive (rx) bus
+~~~~~~~~~~~~~~~~
+
+``rx_data`` is launched by the controller on the rising edge of ``rx_fclk`` and captured by the block on the next rising edge, with an input delay of 0.5 ns minimum and 1.0 ns maximum from the rx_fclk edge at the pin. One beat is carried in every rx_fclk cycle in which ``valid`` is 1. A beat with a parity error is counted (``count_parity``), and the TLP that contains it is dropped, up to the next start beat.
+
+Transmit (tx) bus
+~~~~~~~~~~~~~~~~~
+
+``tx_data`` and ``tx_fclk`` are launched together by the tx_clk domain, the data on the rising edge of tx_clk. At the pins every data bit changes within 100 ps of the rising edge of ``tx_fclk``. The controller samples ``tx_data`` on the falling edge of ``tx_fclk`` with 0.6 ns setup and 0.3 ns hold. ``tx_fclk`` runs whenever core_clk runs, also in reset.
+
+Ready latencies
+~~~~~~~~~~~~~~~
+
+Each ready is a stop signal. When it falls, the sender may still send a bounded number of beats, and the receiver must take them.
+
+============ ======================= ========================================================================
+Stream       Ready carried in        After ready falls at the receiver's pins, the sender sends at most
+============ ======================= ========================================================================
+rx (to block) tx_data bit 133        4 further valid beats (the controller's obligation)
+tx (from block) rx_data bit 133      6 further valid beats (the block's obligation), counted in tx beats from the first rx_fclk edge that captures the 0
+ingest       ingest_ready            0 (a plain valid/ready handshake)
+============ ======================= ========================================================================
+
+The block keeps its rx ready at 0 while fewer than 12 of the 16 receive FIFO entries are free, as seen by the FIFO's write side, and while either side of the FIFO is in reset. A sender that starts again when ready rises must see ready at 1 on the beat that it sends.
+
+TLPs
+----
+
+The block and the controller exchange TLPs as defined in the PCI Express Base Specification. The block uses the following subset. Fields not named are sent as 0 and ignored on receipt.
+
+Header fields
+~~~~~~~~~~~~~
+
+======= ========================================================================================
+DW      Fields
+======= ========================================================================================
+DW0     fmt 31:29, type 28:24, TC 22:20, TD 15, EP 14, attr 13:12, length 9:0 (DWs, 0 means 1,024)
+DW1 req requester ID 31:16, tag 15:8, last DW BE 7:4, first DW BE 3:0
+DW1 cpl completer ID 31:16, status 15:13 (0 successful, 1 unsupported request), byte count 11:0
+DW2 cpl requester ID 31:16, tag 15:8, lower address 6:0
+DW2/3   address: a 3-DW header has address 31:2 in DW2; a 4-DW header has address 63:32 in DW2 and address 31:2 in DW3
+======= ========================================================================================
+
+=========== ====== ========= =========================================================
+TLP         fmt    type      Use
+=========== ====== ========= =========================================================
+MRd         000/001 00000    drive reads submission entries or data (3-DW or 4-DW header)
+MWr         010/011 00000    drive writes completion entries; block writes doorbells
+Cpl         000    01010     block answers a read with unsupported request
+CplD        010    01010     block returns read data
+=========== ====== ========= =========================================================
+
+Received TLPs are classified as follows.
+
+- MRd inside the submission window or the data window is served (below).
+- MRd elsewhere, and every other non-posted request (I/O, configuration, locked or atomic requests), gets a Cpl with status unsupported request, the request's requester ID and tag, and byte count 4. It is counted in ``count_unsupported``.
+- MWr inside the completion window is a completion entry (below).
+- Every other posted TLP (MWr elsewhere, messages) and every completion is dropped and counted in ``count_unsupported``.
+- A TLP with EP set is dropped and counted in ``count_unsupported``, with a Cpl unsupported request if it is non-posted.
+
+After any reset that clears the receive path, and after a parity error, the decoder discards beats up to the next start beat.
+
+Windows
+~~~~~~~
+
+Windows are given by registers of the partition's ring node. A window's base must be aligned to the window's size rounded up to a power of two.
+
+=================== ===================== ===================================================
+Window              Base register         Size
+=================== ===================== ===================================================
+submission queue    sq_base               QUEUE_ENTRIES x 64 bytes (2 KiB)
+completion queue    cq_base               QUEUE_ENTRIES x 16 bytes (512 bytes)
+data                data_base             32 x 8 KiB (256 KiB), bank ``b`` at offset ``b * 8192``
+=================== ===================== ===================================================
+
+A read must lie within the submission window, or within one bank of the data window, else it is answered with unsupported request. A read of the submission window may cover several entries. A read of a bank that the port does not own (no slot of the port holds it, in any state) is answered with unsupported request and never reaches the crossbar. Byte enables of a read are not used: whole DWs are returned.
+
+Completions
+~~~~~~~~~~~
+
+A served read is answered by one or more CplD TLPs, in address order. The first carries the bytes up to the next multiple of the maximum payload size (``max_payload``), each later one carries ``max_payload`` bytes, and the last the remainder. Each CplD carries the byte count still to be sent including its own payload, the lower address bits 6:0 of its first byte, and the completer ID from ``completer_id``. Completions of different reads are never interleaved. Reads are served in arrival order.
+
+Doorbells
+~~~~~~~~~
+
+A doorbell is an MWr of one DW (first DW BE 1111, last DW BE 0000) with the requester ID ``completer_id`` and tag 0, to ``sq_doorbell`` (payload: the new SQ tail) or ``cq_doorbell`` (payload: the new CQ head). A 3-DW header is used when the address is below 4 GiB. Doorbells of one kind are merged: if the pointer moves again before the doorbell is sent, one doorbell carries the latest value. A doorbell is sent only after the entries that it announces are built, and the head doorbell only after the entry that it frees is retired.
+
+Transmit order
+~~~~~~~~~~~~~~
+
+Doorbells may pass completions, and completions never pass doorbells that were queued before them. TLPs are sent whole, without gaps between the beats of one TLP except those that the tx ready forces.
+
+NVMe queues
+-----------
+
+Each drive has one I/O submission queue and one I/O completion queue of QUEUE_ENTRIES entries each, created by software through the controller before the port is enabled. The block keeps QUEUE_DEPTH slots, one for each outstanding write.
+
+Slots and command IDs
+~~~~~~~~~~~~~~~~~~~~~
+
+A descriptor takes the lowest free slot. Each slot holds its bank, LBA, sequence number, a 12-bit generation and a retry count. The generation counts every submission of the slot, including resubmissions. The command ID (CID) is ``{generation[11:0], slot[3:0]}``. A descriptor that finds no free slot is dropped and flagged (``status.overrun``). The top never sends one, because a drive's limit is at most QUEUE_DEPTH.
+
+Submission
+~~~~~~~~~~
+
+A submission writes the slot's number into the SQ map at the SQ tail, moves the tail (modulo QUEUE_ENTRIES) and schedules the SQ tail doorbell. When the drive reads SQ entry ``i``, the entry is built from the slot in map entry ``i`` as it stands at that moment.
+
+========= ============================================================
+Entry DW  Contents
+========= ============================================================
+0         opcode 01h (write) in 7:0, PSDT 0 (PRP), CID in 31:16
+1         NSID (``nsid``)
+2, 3, 4, 5 0 (no metadata pointer)
+6, 7      PRP1 = data_base + bank x 8192
+8, 9      PRP2 = PRP1 + 4096
+10, 11    SLBA
+12        NLB (``nlb``, 0-based) in 15:0, PRINFO (``prinfo``) in 29:26
+13        0
+14        expected initial reference tag = sequence number bits 47:16
+15        expected application tag = sequence number bits 15:0 in 15:0, mask FFFFh in 31:16
+========= ============================================================
+
+The full 48-bit sequence number is carried in the reference and application tags, so a namespace formatted with protection information type 3 stores it with every block. Playback can restore the recorded order only on such a namespace. On a namespace without protection information the drive ignores both tags, and the order cannot be restored from the drives alone.
+
+Completion retire
+~~~~~~~~~~~~~~~~~
+
+A completion entry is an MWr of 4 DWs to ``cq_base + 16 j``. DW3 holds the CID in 15:0, the phase tag in 16 and the status field in 31:17 (status code 24:17, status code type 27:25, DNR 31). The block keeps a CQ head and an expected phase, which is 1 after enable. Each arriving entry is handled in one cycle:
+
+1. If ``j`` is not the CQ head, or the phase differs from the expected phase, nothing changes and ``count_stale`` is incremented.
+2. Otherwise the head advances (modulo QUEUE_ENTRIES, the expected phase inverting at each wrap) and the CQ head doorbell is scheduled, whatever the CID and status.
+3. If the CID does not match a submitted slot (slot ``cid[3:0]`` busy, its generation equal to ``cid[15:4]``, and submitted), the entry is stale: ``count_stale`` is incremented and no slot changes.
+4. If the status code and type are both 0, the slot is freed, its bank is freed to the top (``bank_free_valid``), and ``count_good`` is incremented.
+5. Otherwise ``count_errors`` is incremented and ``status.error`` is set. If the slot's retry count is below ``retry_limit`` the slot is resubmitted with the next generation and its retry count incremented. Otherwise the slot is held as failed, with its bank, until software discards it (``discard`` register), which frees the slot and the bank.
+
+A completion entry that is not 4 DWs long is dropped and counted in ``count_unsupported``.
+
+Enable, halt and restart
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``control.enable`` starts at 0. Software sets it once both queues exist on the drive. While enabled and not halted the port drives ``unit_enable`` to 1 and takes descriptors. On a rising edge of ``control.enable`` the SQ tail and CQ head go to 0, the expected phase to 1, ``status.halted`` to 0, and every busy slot that is not failed is resubmitted in slot order, with a new generation. Reads of the data window and of the submission window are served whether the port is enabled or not.
+
+A reset of the port's receive path alone (``rx_rst_n``) sets ``status.halted``, because completions and requests in flight are lost. A halted port takes no descriptors, rings no doorbell and ignores completion entries. Its slots and banks are kept. Software recovers it by deleting and creating both queues on the drive, then writing ``control.enable`` to 0 and back to 1, which resubmits the kept units.
+
+Registers
+---------
+
+The register ring is a chain of nodes: the top's node 8 at the west end, then partitions 0 to 7 from west to east. A packet enters at ``ring_in_*``, passes node 8 and nodes 0 to 7, one ring_clk cycle for each node, and leaves at ``ring_out_*``. A node serves a packet whose ``valid`` is 1, ``done`` is 0 and ``node`` is its own number. It holds the packet (the ring carries ``valid`` 0 after it) until the access has been made in the core_clk domain, then sends it on with ``done`` at 1 and, for a read, the register's value in ``data``. ``error`` is set for an address that has no register, in which case a write changes nothing and a read returns 0. A packet for another node passes unchanged. A packet that comes out with ``done`` at 0 found no node of its number or found its node busy, and must be sent again.
+
+The ring master must wait for each packet to come out before sending the next. If it does not, a packet for a node that is busy passes through with ``done`` at 0, and a served packet waits in its node until the ring slot behind it is empty.
+
+Register writes are idempotent, so an access that a core reset cuts short and that the node makes again after the reset has the same effect. Registers keep their values through a ring reset, and return to their reset values on a core reset. Counters are 32 bits, wrap, and are cleared only by a core reset. Reading has no side effect.
+
+Partition registers (nodes 0 to 7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===== =============== ===== ======== ==================================================================
+Addr  Name            Acc   Reset    Fields
+===== =============== ===== ======== ==================================================================
+00h   id              R     —        7:0 port_id, 15:8 QUEUE_DEPTH, 23:16 QUEUE_ENTRIES
+01h   control         RW    0        0 enable
+02h   status          R     0        0 halted, 1 error (an error completion since enable), 2 overrun, 3 failed slot present
+03h   nsid            RW    1        namespace ID
+04h   sq_base_lo      RW    0        submission window base 31:0 (bits 10:0 read as 0)
+05h   sq_base_hi      RW    0        submission window base 63:32
+06h   cq_base_lo      RW    0        completion window base 31:0 (bits 8:0 read as 0)
+07h   cq_base_hi      RW    0        completion window base 63:32
+08h   data_base_lo    RW    0        data window base 31:0 (bits 17:0 read as 0)
+09h   data_base_hi    RW    0        data window base 63:32
+0Ah   sq_doorbell_lo  RW    0        SQ tail doorbell address 31:0 (bits 1:0 read as 0)
+0Bh   sq_doorbell_hi  RW    0        SQ tail doorbell address 63:32
+0Ch   cq_doorbell_lo  RW    0        CQ head doorbell address 31:0 (bits 1:0 read as 0)
+0Dh   cq_doorbell_hi  RW    0        CQ head doorbell address 63:32
+0Eh   max_payload     RW    0        1:0 code, 128 x 2^code bytes (3 reads as 2)
+0Fh   completer_id    RW    0        15:0 ID for completions and doorbells
+10h   nlb             RW    000Fh    15:0 NLB of every write, 19:16 PRINFO
+11h   retry_limit     RW    2        1:0 resubmissions of a failed write
+12h   discard         W     —        writing ``1 << 8 | slot`` discards a failed slot, other values do nothing
+13h   failed          R     0        15:0 one bit for each failed slot
+14h   count_good      R     0        good completions
+15h   count_errors    R     0        error completions
+16h   count_stale     R     0        completion entries ignored (not at head, wrong phase, or unmatched CID)
+17h   count_unsupported R   0        TLPs answered with unsupported request or dropped
+18h   count_parity    R     0        beats with a parity error
+19h   sq_tail         R     0        4:0 SQ tail
+1Ah   cq_head         R     0        4:0 CQ head, 8 expected phase
+===== =============== ===== ======== ==================================================================
+
+Top registers (node 8)
+~~~~~~~~~~~~~~~~~~~~~~
+
+======== =============== ===== ======== ==============================================================
+Addr     Name            Acc   Reset    Fields
+======== =============== ===== ======== ==============================================================
+00h      id              R     —        7:0 NUM_BANKS, 15:8 NUM_PORTS
+01h      unit_blocks     RW    16       15:0 LBA increment of one unit
+02h      status          R     0        0 a completed unit is waiting for a drive, 1 ingest stalled for a bank since reset
+03h      free_banks      R     NUM_BANKS 5:0 banks in the pool
+04h      units_lo        R     0        units started, bits 31:0 (the next sequence number)
+05h      units_hi        R     0        units started, bits 47:32
+06h      stall_cycles    R     0        cycles with ingest_valid at 1 and ingest_ready at 0
+08h+2d   lba_base_lo(d)  RW    0        drive d's next LBA, bits 31:0
+09h+2d   lba_base_hi(d)  RW    0        drive d's next LBA, bits 47:32
+18h+d    drive_limit(d)  RW    4        4:0 most units drive d may hold, 1 to 16 (0 is taken as 1, above 16 as 16)
+20h+d    drive_units(d)  R     0        4:0 units drive d holds
+28h+b/8  owner(b)        R     0        4 bits a bank (b%8 gives the nibble): 3 valid, 2:0 port
+======== =============== ===== ======== ==============================================================
+
+Writing ``lba_base_lo(d)`` or ``lba_base_hi(d)`` sets that half of the drive's next LBA, which reads back as it grows.
+
+Clocks
+------
+
+========== ============================ ======= =====================================================
+Clock      Source                       Period  Notes
+========== ============================ ======= =====================================================
+core_clk   pin                          1.0 ns  the whole core of both levels
+rx_fclk    pin of each port             2.0 ns  receive capture and the FIFO write side only
+tx_clk     core_clk / 2 in each port    2.0 ns  transmit pin registers, divider free-running, never reset
+tx_fclk    tx_clk, forwarded on the pin 2.0 ns
+ring_clk   pin                          10 ns   ring registers of every node
+========== ============================ ======= =====================================================
+
+The clocks of different pins are asynchronous to each other. tx_clk is related to core_clk with a fixed phase.
+
+Resets
+------
+
+Every clock domain has its own reset. Each reset pin is synchronized in every domain that it clears by two flip-flops, and both its assertion and its release act at a clock edge of that domain. No port takes a transfer while the logic behind it is in reset. Each handshake output is driven by a register that goes to 0 at the first edge at which the synchronized reset is seen, and the logic behind it is held in reset from the following edge, so that a transfer accepted at that edge is dropped by the reset rather than taken in it. Outputs of the tx domain change only at tx_clk edges, also on reset.
+
+============ ===================================== ================================================================================
+Reset        Minimum length                        What it clears
+============ ===================================== ================================================================================
+core_rst_n   32 core_clk cycles, with rx_fclk and  core_clk and tx_clk logic of both levels: pool, owner table, allocator, slots, queues, counters and registers, the
+             ring_clk running                      FIFO read side and, through a synchronizer, its write side. ingest_ready stays 0 for at least 3 and at most 8 cycles after the release.
+pN_rx_rst_n  16 rx_fclk cycles, with core_clk      port N's capture registers and FIFO write side and, through a synchronizer, the FIFO read side and the decoder.
+             running                               Sets status.halted. Slots, banks and registers are kept.
+ring_rst_n   8 ring_clk cycles, with core_clk      every node's ring registers and its ring-side handshake. A packet in flight is lost. Registers keep their values.
+             running
+============ ===================================== ================================================================================
+
+Applied together, every reset must last the longest of these. test_mode holds every synchronized reset inactive, so that scan shift and capture see no reset.
+
+Test modes
+----------
+
+============ ======== ========= ===============================================================
+Mode         scan_en  test_mode Clocks
+============ ======== ========= ===============================================================
+func         0        0         as above
+shift        1        1         every clock pin at 10 ns; tx registers clocked by core_clk through the divider bypass; every clock gate open
+============ ======== ========= ===============================================================
+
+Every flip-flop except the reset synchronizers and the data synchronizers' stages is on a scan chain, and a chain holds the flip-flops of one clock domain only.
