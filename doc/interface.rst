@@ -23,34 +23,34 @@ Top ports
 
 ``N`` is 0 to 7. Inputs are sampled and outputs launched on the rising edge of the named clock.
 
-===================== ===== ======== ========= =========================================
-Port                  Dir   Width    Clock     Meaning
-===================== ===== ======== ========= =========================================
-core_clk              in    1                  core clock, 1.0 GHz
-core_rst_n            in    1        async     core reset, active low
-ingest_data           in    256      core_clk  record stream data
-ingest_valid          in    1        core_clk  record stream valid
-ingest_ready          out   1        core_clk  record stream ready
-pN_rx_fclk            in    1                  receive clock of port N, 500 MHz, forwarded
-pN_rx_rst_n           in    1        async     receive reset of port N, active low
+===================== ===== ======== ========== =========================================
+Port                  Dir   Width    Clock      Meaning
+===================== ===== ======== ========== =========================================
+core_clk              in    1                   core clock, 1.0 GHz
+core_rst_n            in    1        async      core reset, active low
+ingest_data           in    256      core_clk   record stream data
+ingest_valid          in    1        core_clk   record stream valid
+ingest_ready          out   1        core_clk   record stream ready
+pN_rx_fclk            in    1                   receive clock of port N, 500 MHz, forwarded
+pN_rx_rst_n           in    1        async      receive reset of port N, active low
 pN_rx_data            in    144      pN_rx_fclk receive bus of port N
-pN_tx_fclk            out   1                  transmit clock of port N, core_clk / 2
+pN_tx_fclk            out   1                   transmit clock of port N, core_clk / 2
 pN_tx_data            out   144      pN_tx_fclk transmit bus of port N
-ring_clk              in    1                  register ring clock, 100 MHz
-ring_rst_n            in    1        async     register ring reset, active low
-ring_in_valid         in    1        ring_clk  ring packet present
-ring_in_write         in    1        ring_clk  1 for a write, 0 for a read
-ring_in_done          in    1        ring_clk  packet already served
-ring_in_error         in    1        ring_clk  served with an error
-ring_in_node          in    4        ring_clk  target node, 0 to 8
-ring_in_addr          in    8        ring_clk  register address (32-bit words)
-ring_in_data          in    32       ring_clk  write data, or read data once served
-ring_out_*            out   as above ring_clk  the same fields after the last node
-scan_en               in    1                  scan shift enable, 0 in func mode
-test_mode             in    1                  test mode, 0 in func mode
-scan_in               in    34                 scan chain inputs
-scan_out              out   34                 scan chain outputs
-===================== ===== ======== ========= =========================================
+ring_clk              in    1                   register ring clock, 100 MHz
+ring_rst_n            in    1        async      register ring reset, active low
+ring_in_valid         in    1        ring_clk   ring packet present
+ring_in_write         in    1        ring_clk   1 for a write, 0 for a read
+ring_in_done          in    1        ring_clk   packet already served
+ring_in_error         in    1        ring_clk   served with an error
+ring_in_node          in    4        ring_clk   target node, 0 to 8
+ring_in_addr          in    8        ring_clk   register address (32-bit words)
+ring_in_data          in    32       ring_clk   write data, or read data once served
+ring_out_*            out   as above ring_clk   the same fields after the last node
+scan_en               in    1                   scan shift enable, 0 in func mode
+test_mode             in    1                   test mode, 0 in func mode
+scan_in               in    34                  scan chain inputs
+scan_out              out   34                  scan chain outputs
+===================== ===== ======== ========== =========================================
 
 Scan chain ``4N+0`` to ``4N+3`` are partition N's core_clk, tx_clk, rx_fclk and ring_clk chains. Chain 32 is the top's core_clk chain and chain 33 the top's ring_clk chain.
 
@@ -95,14 +95,14 @@ With a bank free at every unit boundary the block takes one beat in every cycle.
 Stripe allocation
 -----------------
 
-At the first beat of a unit the lowest-numbered free bank is taken. When the last beat of the unit is written, the unit is queued for a drive. The queued unit at the head goes to the next drive in round-robin order, after the drive that took the previous unit, that has ``unit_enable`` at 1 and holds fewer units than its limit (node 8 register ``drive_limit``). A drive holds a unit from its descriptor until the partition frees the bank. The round-robin pointer starts so that unit 0 goes to drive 0. With every drive enabled and none at its limit, unit ``k`` goes to drive ``k mod 8``. A unit waits in its bank while no drive can take it, and ingest goes on while banks are free, so a paused drive never stops another drive.
+At the first beat of a unit the lowest-numbered free bank is taken. When the last beat of the unit is written, the unit is queued for a drive. The queued unit at the head goes to the next drive in round-robin order, after the drive that took the previous unit, that has ``unit_enable`` at 1 and holds fewer units than its limit (node 8 register ``drive_limit``). A drive holds a unit from its descriptor until the partition frees the bank. The round-robin pointer starts so that unit 0 goes to drive 0. With every drive enabled and none at its limit, unit ``k`` goes to drive ``k mod 8``. A unit waits in its bank while no drive can take it, and ingest goes on while banks are free, so a paused drive never stops another drive. A paused drive holds at most ``drive_limit`` banks. At 16 banks and the default limit of 4 one paused drive leaves enough banks for the rest. Two paused drives need limits of 3 or less.
 
-The descriptor carries the bank, the drive's next LBA and the sequence number. The drive's next LBA starts at the drive's ``lba_base`` and grows by ``unit_blocks`` at each descriptor. At most one descriptor is issued per cycle over all ports. The top records the drive as the bank's owner when it sends the descriptor and clears the owner when the partition frees the bank.
+The descriptor carries the bank, the drive's next LBA and the sequence number. The drive's next LBA starts at the drive's ``lba_base`` and grows by ``unit_blocks`` at each descriptor. At most one descriptor is issued per cycle over all ports, so the top drives one descriptor bus (``unit_bank``, ``unit_lba``, ``unit_seq``) to every partition, and a partition reads it only in a cycle in which its own ``unit_valid`` is 1. The top records the drive as the bank's owner when it sends the descriptor and clears the owner when the partition frees the bank.
 
 Read crossbar
 -------------
 
-A partition reads a word of a bank by a request at edge E0. The data return at the partition's ``rd_data`` pins exactly READ_LATENCY cycles after the request is launched, with ``rd_data_valid`` at 1, and one request can be issued in every cycle. A bank serves only requests from its owner, so requests never contend. A request for a bank that the port does not own is dropped by the top and returns nothing (``rd_data_valid`` stays 0). The partition never issues one, because it checks ownership first (below).
+A partition reads a word of a bank by a request from its request register (edge E0). A request launched at core_clk edge ``n`` is captured by the partition's return register at edge ``n + READ_LATENCY``, with ``rd_data_valid`` at 1, so the word is on the ``rd_data`` pins from edge ``n + 4`` (E4). One request can be issued in every cycle. A bank serves only requests from its owner, so requests never contend. A request for a bank that the port does not own is dropped by the top and returns nothing (``rd_data_valid`` stays 0). The partition never issues one, because it checks ownership first (below).
 
 Each bank's 64-bit output word is gated by a per-port return flag that travels with the request from E1 to E3, never by the owner table alone, because a port can own up to ``drive_limit`` banks and several of them can hold a word in their output registers at once.
 
@@ -111,18 +111,18 @@ The port bus
 
 Each direction of each port is a 144-bit source-synchronous bus. Bits 127:0 carry four doublewords (DW) of a TLP and bits 143:128 are the sideband.
 
-===== ========== ========================================================================
-Bit   Name       Meaning
-===== ========== ========================================================================
-128   valid      the beat carries TLP doublewords
-129   start      first beat of a TLP
-130   end        last beat of a TLP
-132:131 dwords   number of valid DWs in the beat minus 1, counted from DW0; 3 on every beat but the last
-133   ready      ready of the stream in the opposite direction (rx ready on tx, tx ready on rx)
-138:134 reserved 0 when sent, ignored when received
-139   side_par   even parity over bits 138:128
-143:140 dw_par   bit 140+i is the even parity over DW i (bits 32i+31 : 32i)
-===== ========== ========================================================================
+======= ========== ========================================================================
+Bit     Name       Meaning
+======= ========== ========================================================================
+128     valid      the beat carries TLP doublewords
+129     start      first beat of a TLP
+130     end        last beat of a TLP
+132:131 dwords     number of valid DWs in the beat minus 1, counted from DW0; 3 on every beat but the last
+133     ready      ready of the stream in the opposite direction (rx ready on tx, tx ready on rx)
+138:134 reserved   0 when sent, ignored when received
+139     side_par   even parity over bits 138:128
+143:140 dw_par     bit 140+i is the even parity over DW i (bits 32i+31 : 32i)
+======= ========== ========================================================================
 
 DW ``i`` of the beat is bits ``32i+31 : 32i``. A TLP's DW ``n`` is in beat ``n/4`` at position ``n%4``. Header DWs use the bit numbering of the PCI Express Base Specification's header figures, with byte 0 in bits 31:24. Payload DW ``k`` holds memory bytes ``4k`` to ``4k+3``, byte ``4k`` in bits 7:0. Parity bits are sent on every beat, including idle beats. The ready bit is meaningful on every beat, valid or not.
 
@@ -141,13 +141,13 @@ Ready latencies
 
 Each ready is a stop signal. When it falls, the sender may still send a bounded number of beats, and the receiver must take them.
 
-============ ======================= ========================================================================
-Stream       Ready carried in        After ready falls at the receiver's pins, the sender sends at most
-============ ======================= ========================================================================
-rx (to block) tx_data bit 133        4 further valid beats (the controller's obligation)
-tx (from block) rx_data bit 133      6 further valid beats (the block's obligation), counted in tx beats from the first rx_fclk edge that captures the 0
-ingest       ingest_ready            0 (a plain valid/ready handshake)
-============ ======================= ========================================================================
+=============== ======================= ========================================================================
+Stream          Ready carried in        After ready falls at the receiver's pins, the sender sends at most
+=============== ======================= ========================================================================
+rx (to block)   tx_data bit 133         4 further valid beats (the controller's obligation)
+tx (from block) rx_data bit 133         6 further valid beats (the block's obligation), counted in tx beats from the first rx_fclk edge that captures the 0
+ingest          ingest_ready            0 (a plain valid/ready handshake)
+=============== ======================= ========================================================================
 
 The block keeps its rx ready at 0 while fewer than 12 of the 16 receive FIFO entries are free, as seen by the FIFO's write side, and while either side of the FIFO is in reset. A sender that starts again when ready rises must see ready at 1 on the beat that it sends.
 
@@ -169,14 +169,14 @@ DW2 cpl requester ID 31:16, tag 15:8, lower address 6:0
 DW2/3   address: a 3-DW header has address 31:2 in DW2; a 4-DW header has address 63:32 in DW2 and address 31:2 in DW3
 ======= ========================================================================================
 
-=========== ====== ========= =========================================================
-TLP         fmt    type      Use
-=========== ====== ========= =========================================================
-MRd         000/001 00000    drive reads submission entries or data (3-DW or 4-DW header)
-MWr         010/011 00000    drive writes completion entries; block writes doorbells
-Cpl         000    01010     block answers a read with unsupported request
-CplD        010    01010     block returns read data
-=========== ====== ========= =========================================================
+=========== ======= ========= =========================================================
+TLP         fmt     type      Use
+=========== ======= ========= =========================================================
+MRd         000/001 00000     drive reads submission entries or data (3-DW or 4-DW header)
+MWr         010/011 00000     drive writes completion entries; block writes doorbells
+Cpl         000     01010     block answers a read with unsupported request
+CplD        010     01010     block returns read data
+=========== ======= ========= =========================================================
 
 Received TLPs are classified as follows.
 
@@ -233,20 +233,20 @@ Submission
 
 A submission writes the slot's number into the SQ map at the SQ tail, moves the tail (modulo QUEUE_ENTRIES) and schedules the SQ tail doorbell. When the drive reads SQ entry ``i``, the entry is built from the slot in map entry ``i`` as it stands at that moment.
 
-========= ============================================================
-Entry DW  Contents
-========= ============================================================
-0         opcode 01h (write) in 7:0, PSDT 0 (PRP), CID in 31:16
-1         NSID (``nsid``)
+========== ============================================================
+Entry DW   Contents
+========== ============================================================
+0          opcode 01h (write) in 7:0, PSDT 0 (PRP), CID in 31:16
+1          NSID (``nsid``)
 2, 3, 4, 5 0 (no metadata pointer)
-6, 7      PRP1 = data_base + bank x 8192
-8, 9      PRP2 = PRP1 + 4096
-10, 11    SLBA
-12        NLB (``nlb``, 0-based) in 15:0, PRINFO (``prinfo``) in 29:26
-13        0
-14        expected initial reference tag = sequence number bits 47:16
-15        expected application tag = sequence number bits 15:0 in 15:0, mask FFFFh in 31:16
-========= ============================================================
+6, 7       PRP1 = data_base + bank x 8192
+8, 9       PRP2 = PRP1 + 4096
+10, 11     SLBA
+12         NLB (``nlb``, 0-based) in 15:0, PRINFO (``prinfo``) in 29:26
+13         0
+14         initial logical block reference tag (ILBRT) = sequence number bits 47:16
+15         logical block application tag (LBAT) = sequence number bits 15:0 in 15:0, mask (LBATM) FFFFh in 31:16
+========== ============================================================
 
 The full 48-bit sequence number is carried in the reference and application tags, so a namespace formatted with protection information type 3 stores it with every block. Playback can restore the recorded order only on such a namespace. On a namespace without protection information the drive ignores both tags, and the order cannot be restored from the drives alone.
 
@@ -266,7 +266,7 @@ A completion entry that is not 4 DWs long is dropped and counted in ``count_unsu
 Enable, halt and restart
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``control.enable`` starts at 0. Software sets it once both queues exist on the drive. While enabled and not halted the port drives ``unit_enable`` to 1 and takes descriptors. On a rising edge of ``control.enable`` the SQ tail and CQ head go to 0, the expected phase to 1, ``status.halted`` to 0, and every busy slot that is not failed is resubmitted in slot order, with a new generation. Reads of the data window and of the submission window are served whether the port is enabled or not.
+``control.enable`` starts at 0. Software sets it once both queues exist on the drive. While enabled and not halted the port drives ``unit_enable`` to 1 and takes descriptors. On a rising edge of ``control.enable`` the SQ tail and CQ head go to 0, the expected phase to 1, ``status.halted`` to 0, and every busy slot that is not failed is resubmitted in slot order, with a new generation. Reads of the data window and of the submission window are served whether the port is enabled or not. While the port is disabled or halted, completion entries change nothing and are counted in ``count_stale``, and no doorbell is sent.
 
 A reset of the port's receive path alone (``rx_rst_n``) sets ``status.halted``, because completions and requests in flight are lost. A halted port takes no descriptors, rings no doorbell and ignores completion entries. Its slots and banks are kept. Software recovers it by deleting and creating both queues on the drive, then writing ``control.enable`` to 0 and back to 1, which resubmits the kept units.
 
@@ -282,57 +282,59 @@ Register writes are idempotent, so an access that a core reset cuts short and th
 Partition registers (nodes 0 to 7)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-===== =============== ===== ======== ==================================================================
-Addr  Name            Acc   Reset    Fields
-===== =============== ===== ======== ==================================================================
-00h   id              R     —        7:0 port_id, 15:8 QUEUE_DEPTH, 23:16 QUEUE_ENTRIES
-01h   control         RW    0        0 enable
-02h   status          R     0        0 halted, 1 error (an error completion since enable), 2 overrun, 3 failed slot present
-03h   nsid            RW    1        namespace ID
-04h   sq_base_lo      RW    0        submission window base 31:0 (bits 10:0 read as 0)
-05h   sq_base_hi      RW    0        submission window base 63:32
-06h   cq_base_lo      RW    0        completion window base 31:0 (bits 8:0 read as 0)
-07h   cq_base_hi      RW    0        completion window base 63:32
-08h   data_base_lo    RW    0        data window base 31:0 (bits 17:0 read as 0)
-09h   data_base_hi    RW    0        data window base 63:32
-0Ah   sq_doorbell_lo  RW    0        SQ tail doorbell address 31:0 (bits 1:0 read as 0)
-0Bh   sq_doorbell_hi  RW    0        SQ tail doorbell address 63:32
-0Ch   cq_doorbell_lo  RW    0        CQ head doorbell address 31:0 (bits 1:0 read as 0)
-0Dh   cq_doorbell_hi  RW    0        CQ head doorbell address 63:32
-0Eh   max_payload     RW    0        1:0 code, 128 x 2^code bytes (3 reads as 2)
-0Fh   completer_id    RW    0        15:0 ID for completions and doorbells
-10h   nlb             RW    000Fh    15:0 NLB of every write, 19:16 PRINFO
-11h   retry_limit     RW    2        1:0 resubmissions of a failed write
-12h   discard         W     —        writing ``1 << 8 | slot`` discards a failed slot, other values do nothing
-13h   failed          R     0        15:0 one bit for each failed slot
-14h   count_good      R     0        good completions
-15h   count_errors    R     0        error completions
-16h   count_stale     R     0        completion entries ignored (not at head, wrong phase, or unmatched CID)
-17h   count_unsupported R   0        TLPs answered with unsupported request or dropped
-18h   count_parity    R     0        beats with a parity error
-19h   sq_tail         R     0        4:0 SQ tail
-1Ah   cq_head         R     0        4:0 CQ head, 8 expected phase
-===== =============== ===== ======== ==================================================================
+===== ================= ===== ======== ==================================================================
+Addr  Name              Acc   Reset    Fields
+===== ================= ===== ======== ==================================================================
+00h   id                R     —        7:0 port_id, 15:8 QUEUE_DEPTH, 23:16 QUEUE_ENTRIES
+01h   control           RW    0        0 enable
+02h   status            R     0        0 halted, 1 error (an error completion since enable), 2 overrun, 3 failed slot present
+03h   nsid              RW    1        namespace ID
+04h   sq_base_lo        RW    0        submission window base 31:0 (bits 10:0 read as 0)
+05h   sq_base_hi        RW    0        submission window base 63:32
+06h   cq_base_lo        RW    0        completion window base 31:0 (bits 8:0 read as 0)
+07h   cq_base_hi        RW    0        completion window base 63:32
+08h   data_base_lo      RW    0        data window base 31:0 (bits 17:0 read as 0)
+09h   data_base_hi      RW    0        data window base 63:32
+0Ah   sq_doorbell_lo    RW    0        SQ tail doorbell address 31:0 (bits 1:0 read as 0)
+0Bh   sq_doorbell_hi    RW    0        SQ tail doorbell address 63:32
+0Ch   cq_doorbell_lo    RW    0        CQ head doorbell address 31:0 (bits 1:0 read as 0)
+0Dh   cq_doorbell_hi    RW    0        CQ head doorbell address 63:32
+0Eh   max_payload       RW    0        1:0 code, 128 x 2^code bytes (3 reads as 2)
+0Fh   completer_id      RW    0        15:0 ID for completions and doorbells
+10h   nlb               RW    8000Fh   15:0 NLB of every write, 19:16 PRINFO (reset value: PRACT set)
+11h   retry_limit       RW    2        1:0 resubmissions of a failed write
+12h   discard           W     —        writing ``1 << 8 | slot`` discards a failed slot, other values do nothing
+13h   failed            R     0        15:0 one bit for each failed slot
+14h   count_good        R     0        good completions
+15h   count_errors      R     0        error completions
+16h   count_stale       R     0        completion entries ignored (not at head, wrong phase, or unmatched CID)
+17h   count_unsupported R     0        TLPs answered with unsupported request or dropped
+18h   count_parity      R     0        beats with a parity error
+19h   sq_tail           R     0        4:0 SQ tail
+1Ah   cq_head           R     0        4:0 CQ head, 8 expected phase
+20h+s slot_seq(s)       R     0        sequence number bits 31:0 held by slot s (s = 0 to 15), valid while the slot is busy
+30h+s slot_lba(s)       R     0        SLBA bits 31:0 held by slot s, valid while the slot is busy
+===== ================= ===== ======== ==================================================================
 
 Top registers (node 8)
 ~~~~~~~~~~~~~~~~~~~~~~
 
-======== =============== ===== ======== ==============================================================
-Addr     Name            Acc   Reset    Fields
-======== =============== ===== ======== ==============================================================
-00h      id              R     —        7:0 NUM_BANKS, 15:8 NUM_PORTS
-01h      unit_blocks     RW    16       15:0 LBA increment of one unit
-02h      status          R     0        0 a completed unit is waiting for a drive, 1 ingest stalled for a bank since reset
+======== =============== ===== ========= ==============================================================
+Addr     Name            Acc   Reset     Fields
+======== =============== ===== ========= ==============================================================
+00h      id              R     —         7:0 NUM_BANKS, 15:8 NUM_PORTS
+01h      unit_blocks     RW    16        15:0 LBA increment of one unit
+02h      status          R     0         0 a completed unit is waiting for a drive, 1 ingest stalled for a bank since reset
 03h      free_banks      R     NUM_BANKS 5:0 banks in the pool
-04h      units_lo        R     0        units started, bits 31:0 (the next sequence number)
-05h      units_hi        R     0        units started, bits 47:32
-06h      stall_cycles    R     0        cycles with ingest_valid at 1 and ingest_ready at 0
-08h+2d   lba_base_lo(d)  RW    0        drive d's next LBA, bits 31:0
-09h+2d   lba_base_hi(d)  RW    0        drive d's next LBA, bits 47:32
-18h+d    drive_limit(d)  RW    4        4:0 most units drive d may hold, 1 to 16 (0 is taken as 1, above 16 as 16)
-20h+d    drive_units(d)  R     0        4:0 units drive d holds
-28h+b/8  owner(b)        R     0        4 bits a bank (b%8 gives the nibble): 3 valid, 2:0 port
-======== =============== ===== ======== ==============================================================
+04h      units_lo        R     0         units started, bits 31:0 (the next sequence number)
+05h      units_hi        R     0         units started, bits 47:32
+06h      stall_cycles    R     0         cycles with ingest_valid at 1 and ingest_ready at 0
+08h+2d   lba_base_lo(d)  RW    0         drive d's next LBA, bits 31:0
+09h+2d   lba_base_hi(d)  RW    0         drive d's next LBA, bits 47:32
+18h+d    drive_limit(d)  RW    4         4:0 most units drive d may hold, 1 to 16 (0 is taken as 1, above 16 as 16)
+20h+d    drive_units(d)  R     0         4:0 units drive d holds
+28h+b/8  owner(b)        R     0         4 bits a bank (b%8 gives the nibble): 3 valid, 2:0 port
+======== =============== ===== ========= ==============================================================
 
 Writing ``lba_base_lo(d)`` or ``lba_base_hi(d)`` sets that half of the drive's next LBA, which reads back as it grows.
 
@@ -359,8 +361,8 @@ Every clock domain has its own reset. Each reset pin is synchronized in every do
 ============ ===================================== ================================================================================
 Reset        Minimum length                        What it clears
 ============ ===================================== ================================================================================
-core_rst_n   32 core_clk cycles, with rx_fclk and  core_clk and tx_clk logic of both levels: pool, owner table, allocator, slots, queues, counters and registers, the
-             ring_clk running                      FIFO read side and, through a synchronizer, its write side. ingest_ready stays 0 for at least 3 and at most 8 cycles after the release.
+core_rst_n   32 core_clk cycles, with rx_fclk      core_clk and tx_clk logic of both levels: pool, owner table, allocator, slots, queues, counters and registers, the
+             running                               FIFO read side and, through a synchronizer, its write side. ingest_ready stays 0 for at least 3 and at most 8 cycles after the release.
 pN_rx_rst_n  16 rx_fclk cycles, with core_clk      port N's capture registers and FIFO write side and, through a synchronizer, the FIFO read side and the decoder.
              running                               Sets status.halted. Slots, banks and registers are kept.
 ring_rst_n   8 ring_clk cycles, with core_clk      every node's ring registers and its ring-side handshake. A packet in flight is lost. Registers keep their values.

@@ -1,0 +1,324 @@
+Specification
+=============
+
+Aizpute-NHC is the record side of a recorder chip's storage front end. It takes a 256-bit valid/ready stream at one beat per core_clk cycle, which is 32 GB/s at 1.0 GHz, collects the stream in 8 KiB units held in a pool of single-port SRAM banks, and writes each unit to one of eight NVMe drives. For each drive the block is the NVMe host. It builds write commands, rings the drive's doorbells, serves the drive's reads of submission entries and data, and retires the drive's completions. The PCIe link and transaction layers are in eight root-port controllers outside the block, and each controller is attached by a pair of 144-bit source-synchronous buses. The block is built in ASAP7 with fakeram7_256x256 banks and is signed off at SS (0.63 V, 100 C) for setup and hold and at FF for hold.
+
+Ports, sideband bits, TLPs, registers, reset lengths and test modes are specified in the Interface and are not repeated here.
+
+Levels
+------
+
+========= =========== ========================== ======= =============== ==========
+Level     Module      Instances                  Routing Planned cells   Cell limit
+========= =========== ========================== ======= =============== ==========
+top       aizpute_nhc one strip                  to M7   18,000          36,000
+partition nhc_port    u_port0 to u_port7, all R0 to M6   25,000 each     50,000
+========= =========== ========================== ======= =============== ==========
+
+The partition is hardened once and placed eight times, west to east, each facing its root-port controller. It holds no macro, and its index comes from the ``port_id`` strap, which is tied at the top. The top holds the bank pool, the stripe allocator, the write fanout, the read crossbar and node 8 of the register ring.
+
+The planned size is 8 x 25,000 + 18,000 = 218,000 cells, counted at synthesis. The cell limits of the sign-off configuration are twice the estimates. Placed counts, which add repeaters, hold buffers and clock trees, are reported beside the synthesized counts. The parameters and the unit geometry are those of the Interface, and NUM_BANKS is set as described in `NUM_BANKS selection`_.
+
+Top units
+---------
+
+Ingest
+   ``ingest_data`` and ``ingest_valid`` are registered at the north pins. ``ingest_ready`` is driven by a register, and a two-entry skid buffer takes the beats that arrive while the registered ready catches up with a stall.
+
+Stripe allocator
+   The lowest-numbered free bank is taken at the first beat of each unit, so ingest can stall only at a unit boundary with no free bank. When the last beat is written, the unit is queued for a drive. The unit at the head of the queue goes to the next drive in round-robin order that is enabled and holds fewer units than its ``drive_limit``. The descriptor carries the bank, the drive's next LBA and the unit's 48-bit sequence number. At most one descriptor is issued per cycle, so bank, LBA and sequence number travel on one bus shared by the eight partitions, with a valid bit for each port. A drive that reaches its limit is skipped, which bounds the banks that a paused drive can hold and keeps it from stalling the others.
+
+Write fanout
+   The ingest register feeds a west and an east launch register at the centre of the north band. Each drives 256 data bits, the row and the bank enables outward to its half of the banks. One bank is written per cycle, at the row given by the beat index (word[9:2]).
+
+Read crossbar
+   NUM_BANKS banks by eight ports, with 64-bit words and a fixed latency of READ_LATENCY cycles. A bank takes requests only from its owner port, so requests never contend. E1 registers the owner's request together with a return flag of one bit per port. The flag is pipelined with the request to E3, where it gates the bank's word onto the requesting port's return lane. The owner table alone cannot select the lane, because a port can own up to ``drive_limit`` banks, and several of them can hold a word in their output registers at once. Each port's lane is a west and an east partial bus built from AND-OR stages in the bank channels. Each stage ANDs a pair's word with its flag, ORs it into the passing partial bus, and also serves as the repeater. The two partials and the local pair's word meet in the port's slice at E4. The valid bit travels with the word, because a request for a bank that the port does not own must return nothing.
+
+Ring node
+   Node 8 sits at the west end of the north band and holds the allocator settings, the drives' LBA bases and limits, the bank owner table and the top's counters.
+
+Partition units
+---------------
+
+Receive capture (rx_fclk)
+   The rx bus is registered at the pins, and valid beats are written into a 16-entry asynchronous FIFO with Gray-coded pointers, which is read on core_clk. The transmit stream's ready bit is taken from the pin register through its own two-flop synchronizer and never through the FIFO, because the rx bus can stay idle for long stretches. The receive ready is computed on the FIFO's write side and reaches the tx pin register through a two-flop synchronizer.
+
+TLP decoder
+   Requests are classified as the Interface gives. After any reset that clears the receive path, and after a parity error, the decoder discards beats up to the next start beat.
+
+Queue engine
+   QUEUE_DEPTH slots, one for each outstanding write. The command ID is ``{generation, slot}``, and the generation counts every submission of the slot, resubmissions included. A descriptor takes the lowest free slot, its slot number goes into the SQ map at the SQ tail, and the SQ tail doorbell is scheduled. Each 64-byte submission entry is built from the slot at the moment the drive fetches it. A completion entry is retired in one cycle (head and phase check, ID lookup, slot update). Every entry that arrives at the CQ head with the expected phase advances the head and phase and schedules the CQ head doorbell, whatever its ID and status, so an unmatched or failed entry cannot hang the port. A good completion then frees the slot and returns the bank to the top. An error status resubmits the slot with the next generation until ``retry_limit`` is reached, after which the slot is held as failed, with its bank, until software discards it.
+
+Enable and halt
+   A rising edge of ``control.enable`` clears the SQ tail, the CQ head and the halt, sets the expected phase to 1, and resubmits every kept slot that has not failed, with a new generation. A receive reset alone halts the port, because requests and completions in flight were lost. The drive's queues must then be recreated and the port restarted by clearing and setting ``control.enable``. A core reset clears the slots and the pool and leaves the port disabled.
+
+Completion generator
+   It splits each served read into completions of at most ``max_payload`` bytes, with data from the crossbar at one 64-bit word per cycle or from the submission-entry builder. A read of a bank that the port does not own is answered with Unsupported Request and never reaches the crossbar. The return buffer holds the five words in flight and the stall registers.
+
+Transmit assembler
+   It merges completions and doorbells, moves them from core_clk to tx_clk and drives the tx beats from pin registers. The tx domain has its own reset synchronizer on tx_clk, so tx outputs change only at tx_clk edges, also on reset.
+
+Ring node
+   Node ``port_id``, with the queue, window and doorbell addresses, the namespace ID, payload size, retry limit, enable and counters. Its ring ports are registered at the pins on both sides.
+
+Read path
+---------
+
+====== ===================== =================================================================
+Edge   Place                 Registered
+====== ===================== =================================================================
+E0     partition, north pins request valid, bank[4:0] and word[9:0]
+E1     top, bank channel     the owner's request and the return flag
+E2     SRAM                  address and chip enable, inside the macro
+E3     top, bank channel     the 64-bit word selected from 256 by word[1:0], and the flag
+E4     top, port slice       the port's return lane and its valid bit
+E5     partition             return data
+====== ===================== =================================================================
+
+A request launched by E0 at edge n is captured by E5 at edge n + 5. Each stage has one core_clk cycle. At SS, 1,000 ps less the 30 ps setup uncertainty, the 5% derates, clock-to-Q and setup leave about 850 ps, and logic plus wire in every stage is planned at 700 ps or less. A long haul on M6 with strong LVT repeaters costs about 40 ps per 100 um. The longest haul runs from the centre of partition 0 (x = 72.5 um) to the channel of the east-most bank pair (x = 1,017.5 um), which is 945 um.
+
+============ ======================================== ========================================================
+Stage        Path                                     Planned delay at SS
+============ ======================================== ========================================================
+E0 to E1     north pins to the bank channel, up to    945 um at 40 ps per 100 um is 380 ps, plus the owner select
+             945 um on M6
+E1 to E2     channel register to the SRAM pins        short, with 780 ps of budget because the SRAM clock leads by 70 ps
+E2 to E3     SRAM access and word select              218 ps access (typical view), 240 ps with the 10% derate, about 330 ps in all
+E3 to E4     return lane, a gate about every 130 um   380 ps of wire through 7 or 8 AND-OR stages
+E4 to E5     port slice to the partition              the 22 um crossbar band and the partition's pin stub
+============ ======================================== ========================================================
+
+The fakeram inputs need 50 ps of hold, 55 ps with the typical-view derate. With the SRAM clock pins about 70 ps ahead of the channel registers, hold slack at the SRAM is about clock-to-Q plus wire plus 70 − 55 − 10 = 5 ps, which is positive for any flop, so the bank inputs need no hold buffers. The same lead takes 70 ps from the E1 to E2 setup budget and gives it to E2 to E3.
+
+Memories
+--------
+
+================================ ========= ===========================================================
+Memory                           Level     Implementation
+================================ ========= ===========================================================
+bank pool                        top       NUM_BANKS fakeram7_256x256, single port, behind the SRAM wrapper
+receive FIFO                     partition 16 entries of flip-flops, sized from the ready latency
+slot table, SQ map               partition flip-flops, 16 slots and QUEUE_ENTRIES map entries
+return buffer, skid buffers      both      flip-flops
+================================ ========= ===========================================================
+
+The fakeram view is typical only, so every figure that rests on it is an estimate.
+
+Clocks, resets and modes
+------------------------
+
+============ ================================== ======== ================== ==============================================
+Clock (SDC)  Source                             Period   Uncertainty (hold, Target
+                                                         setup)
+============ ================================== ======== ================== ==============================================
+core_clk     pin, chip clock generator          1.0 ns   10, 30 ps          skew 100 ps across the hierarchy, insertion 600 ps
+pN_rx_fclk   pin, forwarded with the rx bus     2.0 ns   10, 60 ps          per port insertion 350 ps, skew 80 ps
+tx_clk       core_clk / 2, divider in each port 2.0 ns   10, 30 ps
+pN_tx_fclk   tx_clk, forwarded on the output    2.0 ns   10, 60 ps          insertion 700 ps from the core_clk pin
+ring_clk     pin                                10 ns    10, 300 ps
+============ ================================== ======== ================== ==============================================
+
+In the partition the forwarded clocks are named ``rx_fclk`` and ``tx_fclk``. The rx inputs are timed against the rx_fclk edge at the pin, since the interface is source synchronous. The clocks of different pins are asynchronous to each other, and tx_clk is related to core_clk with a fixed phase.
+
+The crossings are:
+
+- rx_fclk to core_clk by the receive FIFO
+- rx_fclk to tx_clk for the transmit ready bit, from the rx pin register through a two-flop synchronizer
+- rx_fclk to tx_clk for the receive ready, from the FIFO's write side through a two-flop synchronizer
+- ring_clk to core_clk and back by a request and acknowledge handshake with held data
+- core_clk to tx_clk as related clocks of fixed phase
+- every reset by a synchronizer in each domain that it clears
+
+Every clock domain has its own reset (``core_rst_n``, ``ring_rst_n`` and one ``pN_rx_rst_n`` for each port). ASAP7 scan flops have no reset pin, so logic takes a synchronized reset synchronously. Each reset pin is sampled by two plain flip-flops in every domain that it clears, and both its assertion and its release act at a clock edge of that domain. These synchronizers and the stages of the data synchronizers are the only flops outside the scan chains. Every handshake output (ingest ready, the ready and valid bits of the tx sideband, the ring node's output) is driven by a register that goes to 0 at the first edge at which the synchronized reset is seen, and the logic behind it is held in reset from the following edge. A transfer accepted at that edge is therefore dropped by the reset rather than taken in it, and outputs never change between clock edges. The tx divider runs free with no reset. A reset of either side of the receive FIFO clears both pointers through a synchronizer, and the receive ready stays 0 until both sides are out of reset. The minimum reset lengths are those of the Interface.
+
+There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1, every clock pin runs at 10 ns, the divider is bypassed by a clock mux so that tx flops shift on core_clk, every clock gate is open, and ``test_mode`` holds the synchronized resets inactive. Scan is full, and a chain never mixes clock domains. Scan ports are declared in the RTL of both levels.
+
+Floorplan
+---------
+
+The block is a strip of about 6:1, 1,090 x 182 um, between the capture block to the north and the root-port controllers to the south. From south to north it holds five bands.
+
+============== ============ =============================================================================
+Band           Height (um)  Contents
+============== ============ =============================================================================
+edge           2            top stubs from the south pins to the partitions
+partition row  55           eight partitions of 125 x 55 um with 10 um channels, each under its controller
+crossbar band  22           eight port slices (lane merge and E4), one above each partition
+macro row      84 + 2 x 2   eight bank pairs with 2 um halos, one pair above each partition
+north band     15           ingest pins and registers at the centre, write launch registers, allocator,
+                            top ring node at the west end
+total          182
+============== ============ =============================================================================
+
+The width is 8 x 125 um of partitions, 7 x 10 um of channels and 10 um at each end, which is 1,090 um, so the slice pitch is 135 um. Each slice holds a partition, its port slice and a bank pair. A fakeram7_256x256 is 33.25 x 84 um with its pins on one edge. In each pair the west macro is mirrored (MY) and the east one is placed R0, so that both pin edges face a 40 um channel that holds E1 to E3 and the lane gates. A pair is then 2 x 33.25 + 40 = 106.5 um wide, and 28.5 um remain between neighbouring pairs.
+
+With 12 or 20 banks the pairs are spread evenly along the row. Ten pairs with 2 um outer halos need 10 x 110.5 = 1,105 um, so 20 banks fit the 1,090 um strip only with pair channels of at most 38.5 um and no gap between pairs, or with a wider strip.
+
+The partition outline is sized from the scan-inserted placed area at 58% utilization. The planned outline of 125 x 55 = 6,875 um² holds 3,990 um² of placed cells at 58%. That is about 50% at synthesis, because the scan swap adds about 9% (each flop grows from 1.08 to 1.35 um wide, and flops take about a third of the area) and taps and repair add about 6% more (0.50 x 1.09 x 1.06 = 0.58). Once the first scan-inserted partition is placed, the outline is set to its placed area divided by 0.58. The channels between partitions are 10 um, under the 12 um limit.
+
+M5 and M7 are vertical. The partitions route up to M6 with their power pins on M6, and the top routes to M7, whose straps join the partitions' M6 straps. The top routes nothing horizontal above the partitions, so its long horizontal wires use M6 over the macro row and M2, M4 and M6 in the crossbar and north bands. The partition's south pins are on M5 in the controller's order: the rx group to the west with rx_fclk at its centre, and the tx group to the east with tx_fclk at its centre. Inside the partition, receive capture and the FIFO write side are placed in the south-west, the tx pin registers and the divider in the south-east, and the queue engine and completion generator between them, close to the north pins. Scripts find macros, partitions and pins by query and place them by these rules.
+
+Wires at a vertical cut
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's horizontal tracks at any vertical cut are those of M6 over the crossbar band, the macro row and the north band, 22 + 88 + 15 = 125 um at a 64 nm pitch, which is 1,953 tracks. The top's M6 straps must leave at least 1,600 of them, so they may take up to about 18%. The wires that can cross one cut are:
+
+============================= ============================================== =========
+Group                         Derivation                                     Wires
+============================= ============================================== =========
+return lanes                  8 ports x (64 data + valid)                    520
+read requests                 8 ports x 16                                   128
+write fanout                  256 data, 8 row, up to 10 bank enables         274
+descriptors                   one shared bus, 5 + 48 + 48, and 8 valid bits  109
+bank free, unit enable        8 x 6 + 8                                      56
+owner table to the channels   4 bits a bank, 16 banks                        64
+scan chains                   4 partitions x 4 chains, in and out            32
+total                                                                        1,183
+============================= ============================================== =========
+
+The total is an upper bound, since not every group reaches its maximum at the same cut, and it uses 74% of 1,600 tracks. The return lanes, requests and write fanout do not grow with the bank count. Per-port descriptor buses (8 x 102 wires) would not fit, which is why the descriptor bus is shared.
+
+Clock tree
+----------
+
+core_clk enters at the north centre. A hand-placed trunk runs down to the crossbar band and then west and east to eight slice taps. Each tap drives its partition's core_clk pin and a local tree for the top's flops and SRAMs in that slice, whose insertion matches the partition's internal insertion. The SRAM clock pins hang on the register tree about 70 ps early. In each partition the divider is fed by an early branch from the core_clk pin. The tx_clk tree drives the tx pin registers, and tx_fclk is taken from the same tree's leaf through a branch whose delay matches the registers' clock-to-Q plus about 25 ps, so that the data lead the clock slightly. Each rx_fclk has its own tree from its pin to the capture registers, and ring_clk runs along the strip from the west edge.
+
+====================================== =========== ===========
+core_clk insertion at SS               Budget (ps) Target (ps)
+====================================== =========== ===========
+trunk to the slice tap                 250
+partition tree, or the top's local     250
+tree matched to it
+taps and pin stubs                     50
+total                                  550
+total with the 5% derate               578         600
+====================================== =========== ===========
+
+====================================== =========== ===========
+tx_fclk insertion at SS                Budget (ps) Target (ps)
+====================================== =========== ===========
+core_clk trunk                         250
+early branch to the divider            80
+divider clock-to-Q                     70
+tx_clk tree                            120
+matched branch to tx_fclk              95
+pin stub                               30
+total                                  645
+total with the 5% derate               677         700
+====================================== =========== ===========
+
+Timing budgets
+--------------
+
+Transmit window
+~~~~~~~~~~~~~~~
+
+Every tx data bit must change within 100 ps of tx_fclk at the pins. The check subtracts the uncertainty, so a bit may lag tx_fclk by at most 100 − 60 = 40 ps and lead it by at most 100 − 10 = 90 ps, with 5% derates on both paths, at SS and at FF. From the tx_clk leaf the data path is the register's clock-to-Q and a 30 ps stub, and the clock path is the 95 ps matched branch and a 30 ps stub. The register's clock-to-Q at SS is 56 to 92 ps, depending on its size and load.
+
+============================== ========================================================== ========== =======
+Case at SS                     Arithmetic                                                 Result     Limit
+============================== ========================================================== ========== =======
+lag, slow register             1.05 x (92 + 30) − 0.95 x (95 + 30)                        9 ps lag   40 ps
+lead, fast register            1.05 x (95 + 30) − 0.95 x (56 + 30)                        50 ps lead 90 ps
+============================== ========================================================== ========== =======
+
+The paths up to the tx_clk leaf are common to data and clock and cancel. Even with the derates the bits spread by about 60 ps among themselves, within the 100 ps allowed between any two of them. FF delays are shorter, and the same arithmetic scales down with them.
+
+The controller samples tx_data on the falling edge of tx_fclk, 1,000 ps after the rising edge, with 0.6 ns setup and 0.3 ns hold. Data that settle 100 ps after the rising edge and stay until 100 ps before the next one leave 1,000 − 100 − 600 = 300 ps of setup margin and 1,900 − 1,000 − 300 = 600 ps of hold margin at the pins, which also bounds the duty-cycle error and flight-time mismatch that the chip may add.
+
+Receive inputs
+~~~~~~~~~~~~~~
+
+rx_data arrives 0.5 to 1.0 ns after the rx_fclk edge at the pin and is captured on the next rising edge. With the 350 ps insertion target, setup leaves 2,000 − 60 − 1,000 + 0.95 x 350 = 1,273 ps for the pin-to-register path and setup. Hold leaves 500 − 1.05 x 350 − 10 = 122 ps plus the path delay for the register's hold time.
+
+Ready latencies
+~~~~~~~~~~~~~~~
+
+The receive FIFO lowers its ready when fewer than 12 of its 16 entries are free, so at least 11 are free when ready falls. One beat may be in the rx pin register, and the controller may send 4 more after ready falls at the pins, so ready must reach the tx pins within 11 − 4 − 1 = 6 cycles of the write that crossed the threshold. The ready register, a synchronizer of up to 3 cycles and the tx pin register take 5, which leaves one entry spare. In the other direction the block may send 6 tx beats after the rx pin register captures a 0. The synchronizer takes up to 3 tx_clk cycles, so the transmit pipeline between the stop point and the pins may hold at most 3 beats.
+
+Port budgets
+~~~~~~~~~~~~
+
+At the top, the ingest ports have 450 ps of input and output delay, which leaves 1,000 − 450 − 30 = 520 ps between the pins and the ingest registers beside them. The ring ports have 4 ns.
+
+Every partition port towards the top is registered on both sides. The partition keeps at most 150 ps between a core_clk port and its register, and the top gets the rest of the 850 ps stage budget, for example 700 ps for the E0 to E1 haul. On a ring hop between partitions, each partition keeps at most 4 ns less the 0.3 ns uncertainty between its ring register and its pin (input and output delays of 6 ns at the partition), so a hop takes at most 2 x 3.7 = 7.4 ns plus the 10 um channel against 9.7 ns. In shift mode the top's ports have 40% of the 10 ns period outside the block, as the specification's limits give, and the partition's scan ports have input and output delays of 6 ns like its ring ports.
+
+Power and threshold voltage
+---------------------------
+
+Static IR drop is limited to 3% of the supply per rail, split into 1% for the partition and 2% for the top, since their drops add. At the 0.70 V typical supply that is 7 mV and 14 mV. Each macro is assumed to draw 6 mW, so the pool draws 96 mW at 16 banks (72 mW at 12, 120 mW at 20), spread along the macro row. The top's drop is measured from its M7 pins, and the chip's own grid above them is outside this budget.
+
+SLVT cells are at most 32% of the cells in each level and overall. At the estimates that is 8,000 cells in a partition, 5,760 in the top and 69,760 in all.
+
+Throughput
+----------
+
+A unit is 256 beats, filled in 256 ns at one beat per cycle. With units striped over eight drives, each drive receives one every 8 x 256 ns = 2,048 ns, about 2.05 us, or 4 GB/s a drive. The drain time is a latency, from the SQ tail doorbell to the bank's return to the pool, and the workload sets it to 2.0 us x NUM_BANKS / 16. Drives keep up to QUEUE_DEPTH commands in flight, so throughput does not depend on the drain time. A bank is held while its unit fills and drains, and a new unit starts every 256 ns, so about (256 ns + drain time) / 256 ns banks are in use.
+
+========= ============ ================ ==============================================
+NUM_BANKS Drain time   Banks in use     With one drive paused at drive_limit 4
+========= ============ ================ ==============================================
+12        1.5 us       6.9              10.9
+16        2.0 us       8.8              12.8
+20        2.5 us       10.8             14.8
+========= ============ ================ ==============================================
+
+One paused drive therefore never stalls ingest at any accepted bank count. Two paused drives at the default limit need 16.8 banks at 16, so they stall ingest unless ``drive_limit`` is lowered to 3 (14.8 banks).
+
+A port's transmit bus carries a unit's data in completions of ``max_payload`` bytes, each with a 3-DW header, in beats of 4 DWs at 2 ns. This bounds the drain time from below.
+
+============ ================== =========== =========== ===========
+max_payload  Completions a unit DWs each    Beats each  Time a unit
+============ ================== =========== =========== ===========
+128 bytes    64                 35          9           1,152 ns
+256 bytes    32                 67          17          1,088 ns
+512 bytes    16                 131         33          1,056 ns
+============ ================== =========== =========== ===========
+
+With a 256-byte payload the floor is about 1.09 us a unit, below the 1.5 us drain time at NUM_BANKS = 12. The entry fetch (5 beats) and two doorbells add a few beats. The transmit time also limits how many drives may pause. While some drives are skipped, the others receive units more often, and a drive keeps up only while its units arrive no faster than its transmit bus can serve them. With five drives left, each takes a unit every 1.28 us, which it can serve. With four left it is every 1.02 us, which it cannot, whatever the pool holds.
+
+The workload must sustain one ingest beat per cycle (``ingest_rate_pct`` of 100), and its mean drain time scaled to 16 banks must lie between 1,800 and 2,000 ns.
+
+NUM_BANKS selection
+-------------------
+
+NUM_BANKS is set within 12 to 20 from the first synthesized counts, to the value whose total comes nearest 218,000 cells. The total is eight partitions and the top, and the top grows linearly with the bank count. With P the partition's count, T the top's count at 16 banks and B the top's cells for each bank, NUM_BANKS is 16 + (218,000 − 8P − T) / B, rounded and limited to 12 to 20. At 20 banks the floorplan needs the narrower pair channels given under `Floorplan`_.
+
+====================================== ==========
+Figure                                 Value
+====================================== ==========
+partition, synthesized (P)             pending
+top at 16 banks, synthesized (T)       pending
+top cells for each bank (B)            pending
+total at 16 banks                      pending
+NUM_BANKS chosen                       pending
+====================================== ==========
+
+Protocol model
+--------------
+
+The NVMe queue protocol between queue engine and drive, and bank ownership between allocator, queue engine and crossbar, are model-checked in Murphi before the queue engine's RTL is written. One model covers the messages (descriptor, doorbells, entry fetch, data reads, completion write, bank free, stale, mismatched and error completions) with a queue depth of 2 and three units. The other covers the retire pipeline cycle by cycle, with its slot table, CQ head and phase. They check ownership (no bank written while owned, none freed twice), data (a drive reads only its own unit), order (phase, and doorbells only after their entries are ready) and deadlock. ``make model`` runs them outside CI.
+
+Protocol model findings
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The results are pending.
+
+Verification
+------------
+
+The testbench is written from this specification and the Interface by an author other than the RTL's. It has a drive model behind a root-port controller model for each port, checks every stream (ingest, and rx and tx of each port) against a model under random stalls on both sides, and checks that each unit reaches its drive at its LBA with its sequence number and no lost, duplicated or extra beat. The drive model rejects an entry with NSID 0 or a bad PRP.
+
+=========================== ==========================================================================================
+Run                         Covers
+=========================== ==========================================================================================
+``+test=workload``          ingest held valid at the stated drain time, printing ``ingest_rate_pct``, ``unit_drain_ns`` and ``banks``
+``+test=stalls``            random stalls on every stream, ready changes on idle rx beats
+``+test=pause``             a drive paused longer than the pool could absorb, ingest at one beat per cycle
+``+test=reset_core``        core reset alone in mid-traffic, and an access in the first cycle after it
+``+test=reset_rx``          one port's receive reset alone in mid-TLP, halt and restart
+``+test=reset_ring``        ring reset alone with a packet in flight
+``+test=reset_all``         every reset together at the minimum length, from a random state
+``+test=ring``              register accesses through every node
+``+test=errors``            foreign bank, stale and mismatched completions, wrong phase, error status, retries, discard
+=========================== ==========================================================================================
