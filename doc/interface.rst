@@ -87,17 +87,17 @@ A beat is transferred at a rising edge of core_clk at which ``ingest_valid`` and
 The source may raise and drop ``ingest_valid`` in any cycle, and ``ingest_data`` is ignored while ``ingest_valid`` is 0. ``ingest_ready`` is 0 only in these cases:
 
 - the core reset is active, or its release has not yet reached the ready register (below);
-- a unit is about to start and no bank is free;
+- a unit is about to start and no bank is free, in which case up to three beats of that unit can be taken before ready falls, and they wait in the skid buffer until a bank is free;
 - the skid buffer is full (never in normal operation, because the bank write path takes one beat every cycle).
 
-With a bank free at every unit boundary the block takes one beat in every cycle.
+With a bank free at every unit boundary the block takes one beat in every cycle. ``stall_cycles`` counts the cycles out of reset in which ``ingest_valid`` is 1 and ``ingest_ready`` is 0.
 
 Stripe allocation
 -----------------
 
 At the first beat of a unit the lowest-numbered free bank is taken. When the last beat of the unit is written, the unit is queued for a drive. The queued unit at the head goes to the next drive in round-robin order, after the drive that took the previous unit, that has ``unit_enable`` at 1 and holds fewer units than its limit (node 8 register ``drive_limit``). A drive holds a unit from its descriptor until the partition frees the bank. The round-robin pointer starts so that unit 0 goes to drive 0. With every drive enabled and none at its limit, unit ``k`` goes to drive ``k mod 8``. A unit waits in its bank while no drive can take it, and ingest goes on while banks are free, so a paused drive never stops another drive. A paused drive holds at most ``drive_limit`` banks. At 16 banks and the default limit of 4 one paused drive leaves enough banks for the rest. Two paused drives need limits of 3 or less.
 
-The descriptor carries the bank, the drive's next LBA and the sequence number. The drive's next LBA starts at the drive's ``lba_base`` and grows by ``unit_blocks`` at each descriptor. At most one descriptor is issued per cycle over all ports, so the top drives one descriptor bus (``unit_bank``, ``unit_lba``, ``unit_seq``) to every partition, and a partition reads it only in a cycle in which its own ``unit_valid`` is 1. The top records the drive as the bank's owner when it sends the descriptor and clears the owner when the partition frees the bank.
+The descriptor carries the bank, the drive's next LBA and the sequence number. The drive's next LBA starts at the drive's ``lba_base`` and grows by ``unit_blocks`` at each descriptor. At most one descriptor is issued per cycle over all ports, so the top drives one descriptor bus (``unit_bank``, ``unit_lba``, ``unit_seq``) to every partition, and a partition reads it only in a cycle in which its own ``unit_valid`` is 1. The top records the drive as the bank's owner when it sends the descriptor and clears the owner when the partition frees the bank. A bank free from a port that does not own the bank is ignored. A ring write of ``lba_base`` in the same cycle as a descriptor for that drive wins over the descriptor's increment. A partition must take a descriptor that arrives up to 4 cycles after it drops ``unit_enable``.
 
 Read crossbar
 -------------
@@ -268,7 +268,7 @@ Enable, halt and restart
 
 ``control.enable`` starts at 0. Software sets it once both queues exist on the drive. While enabled and not halted the port drives ``unit_enable`` to 1 and takes descriptors. On a rising edge of ``control.enable`` the SQ tail and CQ head go to 0, the expected phase to 1, ``status.halted`` to 0, and every busy slot that is not failed is resubmitted in slot order, with a new generation. Reads of the data window and of the submission window are served whether the port is enabled or not. While the port is disabled or halted, completion entries change nothing and are counted in ``count_stale``, and no doorbell is sent.
 
-A reset of the port's receive path alone (``rx_rst_n``) sets ``status.halted``, because completions and requests in flight are lost. A halted port takes no descriptors, rings no doorbell and ignores completion entries. Its slots and banks are kept. Software recovers it by deleting and creating both queues on the drive, then writing ``control.enable`` to 0 and back to 1, which resubmits the kept units.
+A reset of the port's receive path alone (``rx_rst_n``) sets ``status.halted``, because completions and requests in flight are lost. A halted or disabled port drops ``unit_enable``. A descriptor that still arrives takes a slot and is submitted when the port is next enabled. A halted port rings no doorbell and ignores completion entries. Its slots and banks are kept. Software recovers it by deleting and creating both queues on the drive, then writing ``control.enable`` to 0 and back to 1, which resubmits the kept units.
 
 Registers
 ---------
@@ -277,7 +277,7 @@ The register ring is a chain of nodes: the top's node 8 at the west end, then pa
 
 The ring master must wait for each packet to come out before sending the next. If it does not, a packet for a node that is busy passes through with ``done`` at 0, and a served packet waits in its node until the ring slot behind it is empty.
 
-Register writes are idempotent, so an access that a core reset cuts short and that the node makes again after the reset has the same effect. Registers keep their values through a ring reset, and return to their reset values on a core reset. Counters are 32 bits, wrap, and are cleared only by a core reset. Reading has no side effect.
+A write to a read-only register changes nothing and is not an error. The ring takes packets from the fourth ring_clk edge after ``ring_rst_n`` is released, and ``ring_out_valid`` is 0 while the ring is in reset. Register writes are idempotent, so an access that a core reset cuts short and that the node makes again after the reset has the same effect. Registers keep their values through a ring reset, and return to their reset values on a core reset. Counters are 32 bits, wrap, and are cleared only by a core reset. Reading has no side effect.
 
 Partition registers (nodes 0 to 7)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -336,7 +336,7 @@ Addr     Name            Acc   Reset     Fields
 28h+b/8  owner(b)        R     0         4 bits a bank (b%8 gives the nibble): 3 valid, 2:0 port
 ======== =============== ===== ========= ==============================================================
 
-Writing ``lba_base_lo(d)`` or ``lba_base_hi(d)`` sets that half of the drive's next LBA, which reads back as it grows.
+Writing ``lba_base_lo(d)`` or ``lba_base_hi(d)`` sets that half of the drive's next LBA, which reads back as it grows. ``drive_limit`` reads back the clamped value. ``units_lo`` and ``units_hi`` are not read together, so software reads high, low and high again.
 
 Clocks
 ------
@@ -356,7 +356,7 @@ The clocks of different pins are asynchronous to each other. tx_clk is related t
 Resets
 ------
 
-Every clock domain has its own reset. Each reset pin is synchronized in every domain that it clears by two flip-flops, and both its assertion and its release act at a clock edge of that domain. No port takes a transfer while the logic behind it is in reset. Each handshake output is driven by a register that goes to 0 at the first edge at which the synchronized reset is seen, and the logic behind it is held in reset from the following edge, so that a transfer accepted at that edge is dropped by the reset rather than taken in it. Outputs of the tx domain change only at tx_clk edges, also on reset.
+Every clock domain has its own reset. Each reset pin is synchronized in every domain that it clears by two flip-flops, and both its assertion and its release act at a clock edge of that domain. No port takes a transfer while the logic behind it is in reset. Each handshake output is driven by a register that goes to 0 at the first edge at which the synchronized reset is seen, and the logic behind it is held in reset from the following edge, so that a transfer accepted at that edge is dropped by the reset rather than taken in it. Because the synchronizer takes two edges, a transfer can still complete at the first three edges after the reset pin falls. Such a transfer is dropped by the reset. Outputs of the tx domain change only at tx_clk edges, also on reset.
 
 ============ ===================================== ================================================================================
 Reset        Minimum length                        What it clears
