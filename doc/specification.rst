@@ -302,7 +302,7 @@ The NVMe queue protocol between queue engine and drive, and bank ownership betwe
 Protocol model findings
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The results are pending.
+Both models pass (2.4 million, 3.2 million and 8.1 million states in three runs of about a minute each), and every wrong rule that was tried fails them. The rules that the models settled are part of this specification and are given in the document "Queue engine rules": how the five writers of the slot table meet in one cycle, the single submission stage that makes a retry take a new SQ entry with the next generation, descriptors taken while the port is halted, completions ignored while it is disabled, one bank free per cycle with a good completion ahead of a discard, doorbell flags that a pointer move keeps set, the restart rule for software, and the reach of the 12-bit generation (about 4.5 ms of stale completions). Rules that were tried and failed are recorded as counterexamples beside the models, and each is a directed case of the testbench's ``errors`` and reset runs.
 
 Verification
 ------------
