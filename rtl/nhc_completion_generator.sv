@@ -121,7 +121,7 @@ module nhc_completion_generator
   logic                    emit_last;
   logic [1:0]              emit_dwords;
 
-  // issue sequence: one return-buffer entry for each header and each word
+  // one return-buffer entry for each header and each word
   assign credit = used != (BUFFER_INDEX + 1)'(RETURN_DEPTH);
   assign allocate = credit && (state == ISSUE_HEADER || state == ISSUE_DATA || state == ISSUE_REJECT);
   assign allocate_header = allocate && state != ISSUE_DATA;
@@ -363,7 +363,7 @@ module nhc_completion_generator
     assign entry_word[i] = stored;
   end
 
-  // packer: headers give three DWs, words one or two, into 128-bit beats
+  // packer of header and data DWs into 128-bit beats
   assign head_word = entry_word[head_index];
   assign head_header = entry_header[head_index];
   assign head_low = entry_low[head_index];

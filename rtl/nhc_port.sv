@@ -87,7 +87,7 @@ module nhc_port
   logic          request_read;
   logic          entry_valid;
   logic [4:0]    entry_index;
-  logic [31:0]   entry_dword;
+  logic [27:0]   entry_dword;
 
   // read service and transmit
   logic                  build_valid;
@@ -140,8 +140,8 @@ module nhc_port
   logic                   count_generator_unsupported;
   logic                   count_parity;
 
-  // The flow stitches the four scan chains (core_clk, tx_clk, rx_fclk,
-  // ring_clk); until then each chain input passes straight through.
+  // The flow stitches the four scan chains of core_clk, tx_clk, rx_fclk and
+  // ring_clk. Until then each chain input passes straight through.
   assign scan_out = scan_in;
 
   nhc_tx_clock u_tx_clock (

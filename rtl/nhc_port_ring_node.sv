@@ -97,6 +97,8 @@ module nhc_port_ring_node
     REG_CQ_HEAD = 8'h1a
   } register_t;
 
+  localparam int COUNTERS = 5;
+
   // ring side
   node_state_t                state;
   logic                       match;
@@ -122,13 +124,15 @@ module nhc_port_ring_node
   logic        write;
   logic [31:0] read_value;
   logic        known;
-  logic [31:0] good_count;
-  logic [31:0] error_count;
-  logic [31:0] stale_count;
-  logic [31:0] unsupported_count;
-  logic [31:0] parity_count;
+  logic [1:0]  count_step [COUNTERS];
+  logic [16:0] count_sum [COUNTERS];
+  logic [15:0] count_low [COUNTERS];
+  logic [15:0] count_high [COUNTERS];
+  logic [COUNTERS-1:0] count_carry;
+  logic [2:0]  counter;
+  logic [31:0] counter_value;
 
-  // one ring_clk cycle for each node: the pins feed the out register directly
+  // one ring_clk cycle for each node, so the pins feed the out register
   assign match = ring_in_valid && !ring_in_done && ring_in_node == {1'b0, port_id};
   assign capture = state == NODE_EMPTY && match && ring_idle && !ring_reset;
   assign inject = state == NODE_READY && !ring_in_valid;
@@ -233,7 +237,8 @@ module nhc_port_ring_node
     .core_response_error (core_response_error)
   );
 
-  // register file; the doorbell TLP's parity and header size are kept with the address
+  // The doorbell TLP's header size and parity are stored with each address,
+  // which keeps parity trees off the transmit assembler's decision path.
   assign write = core_request && core_request_write;
 
   always_ff @(posedge core_clk) begin
@@ -314,22 +319,49 @@ module nhc_port_ring_node
     end
   end
 
-  // counters, cleared only by a core reset
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      good_count <= '0;
-      error_count <= '0;
-      stale_count <= '0;
-      unsupported_count <= '0;
-      parity_count <= '0;
-    end else begin
-      good_count <= good_count + 32'(count_good);
-      error_count <= error_count + 32'(count_errors);
-      stale_count <= stale_count + 32'(count_stale);
-      unsupported_count <= unsupported_count + 32'(count_decoder_unsupported) + 32'(count_generator_unsupported);
-      parity_count <= parity_count + 32'(count_parity);
+  // Counters, cleared only by a core reset. The carry out of the low half is
+  // registered and added to the high half one cycle later, and a read adds a
+  // carry still in flight, so that every read is exact.
+  assign count_step[0] = {1'b0, count_good};
+  assign count_step[1] = {1'b0, count_errors};
+  assign count_step[2] = {1'b0, count_stale};
+  assign count_step[3] = {count_decoder_unsupported && count_generator_unsupported, count_decoder_unsupported != count_generator_unsupported};
+  assign count_step[4] = {1'b0, count_parity};
+
+  always_comb begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      count_sum[i] = {1'b0, count_low[i]} + {15'd0, count_step[i]};
     end
   end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        count_low[i] <= '0;
+        count_high[i] <= '0;
+      end
+      count_carry <= '0;
+    end else begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        count_low[i] <= count_sum[i][15:0];
+        count_high[i] <= count_high[i] + {15'd0, count_carry[i]};
+        count_carry[i] <= count_sum[i][16];
+      end
+    end
+  end
+
+  // count_good to count_parity are at 14h to 18h
+  always_comb begin
+    case (core_request_addr[2:0])
+      3'd5: counter = 3'd1;
+      3'd6: counter = 3'd2;
+      3'd7: counter = 3'd3;
+      3'd0: counter = 3'd4;
+      default: counter = 3'd0;
+    endcase
+  end
+
+  assign counter_value = {count_high[counter] + {15'd0, count_carry[counter]}, count_low[counter]};
 
   always_comb begin
     read_value = '0;
@@ -355,11 +387,11 @@ module nhc_port_ring_node
       REG_RETRY_LIMIT: read_value = {30'd0, retry_limit};
       REG_DISCARD: read_value = '0;
       REG_FAILED: read_value = {16'd0, failed};
-      REG_COUNT_GOOD: read_value = good_count;
-      REG_COUNT_ERRORS: read_value = error_count;
-      REG_COUNT_STALE: read_value = stale_count;
-      REG_COUNT_UNSUPPORTED: read_value = unsupported_count;
-      REG_COUNT_PARITY: read_value = parity_count;
+      REG_COUNT_GOOD: read_value = counter_value;
+      REG_COUNT_ERRORS: read_value = counter_value;
+      REG_COUNT_STALE: read_value = counter_value;
+      REG_COUNT_UNSUPPORTED: read_value = counter_value;
+      REG_COUNT_PARITY: read_value = counter_value;
       REG_SQ_TAIL: read_value = {27'd0, sq_tail};
       REG_CQ_HEAD: read_value = {23'd0, cq_phase, 3'd0, cq_head};
       default: known = 1'b0;

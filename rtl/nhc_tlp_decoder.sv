@@ -19,7 +19,7 @@ module nhc_tlp_decoder
 
   output logic          entry_valid,
   output logic [4:0]    entry_index,
-  output logic [31:0]   entry_dword,
+  output logic [27:0]   entry_dword,
 
   output logic          count_unsupported,
   output logic          count_parity
@@ -58,7 +58,8 @@ module nhc_tlp_decoder
   logic [1:0]  decoded_dwords;
   logic        decoded_parity_error;
   logic        decoded_broken;
-  logic [63:0] decoded_upper;
+  logic [27:0] decoded_lane2;
+  logic [27:0] decoded_lane3;
   logic        decoded_read;
   logic        decoded_write;
   logic        decoded_non_posted;
@@ -158,7 +159,8 @@ module nhc_tlp_decoder
       decoded_dwords <= beat.dwords;
       decoded_parity_error <= beat.parity_error;
       decoded_broken <= beat.broken;
-      decoded_upper <= beat.data[127:64];
+      decoded_lane2 <= beat.data[91:64];
+      decoded_lane3 <= beat.data[123:96];
       decoded_read <= memory && !format[1];
       decoded_write <= memory && format[1];
       decoded_non_posted <= non_posted;
@@ -205,7 +207,7 @@ module nhc_tlp_decoder
     current_request.tag = decoded_tag;
   end
 
-  // tlp framing; a start beat in the middle of a TLP ends the old one unseen
+  // a start beat inside a TLP ends the old one unseen
   assign action = decoded_valid && !decoded_parity_error && decoded_last
                   && (decoded_first || (in_tlp && !decoded_broken && !discard));
   assign action_request = decoded_first ? current_request : header_request;
@@ -270,7 +272,7 @@ module nhc_tlp_decoder
   always_ff @(posedge clk) begin
     if (action) begin
       entry_index <= header_entry;
-      entry_dword <= header_four_dword ? decoded_upper[63:32] : decoded_upper[31:0];
+      entry_dword <= header_four_dword ? decoded_lane3 : decoded_lane2;
     end
   end
 

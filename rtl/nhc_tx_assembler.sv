@@ -241,7 +241,7 @@ module nhc_tx_assembler
     end
   end
 
-  // tx pin register; the receive ready joins the beat here
+  // tx pin register, where the receive ready joins the beat
   always_ff @(posedge tx_clk) begin
     if (tx_reset) begin
       tx_data <= '0;
