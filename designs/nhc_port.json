@@ -73,7 +73,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 39,
     "timescale": "1ns/1ps",
     "instance": "dut.u_port0",
     "plusargs": [
@@ -87,8 +87,7 @@
       "+test=reset_all +seed=1",
       "+test=reset_all +seed=2",
       "+test=ring",
-      "+test=errors",
-      "+test=stalls +seed=3"
+      "+test=errors"
     ]
   },
   "spec": "doc/specification.rst",

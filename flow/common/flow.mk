@@ -1,0 +1,79 @@
+# Stages of one level. Each stage has a stamp that holds the digest of its
+# inputs, settings and tool versions, and the stamp is rewritten only when that
+# digest changes, so a stage is redone when the content of its inputs changes
+# and never for their dates alone.
+
+LEVEL ?= nhc_port
+BUILD ?= build
+include flow/$(LEVEL)/config.mk
+include flow/common/kit.mk
+
+export FLOW_HOME
+export FLOW_LEVEL := $(LEVEL)
+export FLOW_OUT := $(BUILD)/$(LEVEL)
+export FLOW_THREADS := 4
+OUT := $(FLOW_OUT)
+
+STAMP := python3 flow/py/stamp.py
+RUN := python3 flow/py/run.py
+OPENROAD := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+YOSYS := yosys -q
+export TMPDIR := /tmp
+
+COMMON_MAKE := flow/common/flow.mk flow/common/kit.mk flow/$(LEVEL)/config.mk
+COMMON_TCL := flow/common/open.tcl flow/common/report.tcl
+MACRO_VIEWS := $(DESIGN_MACRO_LEFS) $(DESIGN_MACRO_LIBS)
+KIT_SETTINGS := DESIGN_ KIT_
+
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan pdn place ci-place FORCE
+
+synth: $(OUT)/1_synth.v
+floorplan: $(OUT)/2_floorplan.odb
+pdn: $(OUT)/3_pdn.odb
+place: $(OUT)/4_place.odb
+
+# synthesis
+$(OUT)/stamps/1_synth: FORCE
+	@$(STAMP) $@ --design $(DESIGN_JSON) --settings $(KIT_SETTINGS) SYNTH_ --tools yosys \
+	  --files $(COMMON_MAKE) flow/common/synth.tcl flow/py/synth_report.py $(SYNTH_MACRO_LIBS)
+
+$(OUT)/1_synth.v: $(OUT)/stamps/1_synth
+	@mkdir -p $(OUT)/logs $(OUT)/reports
+	@$(RUN) $(OUT)/logs/1_synth.log -- $(YOSYS) -l $(OUT)/logs/1_synth.yosys.log -c flow/common/synth.tcl
+	@python3 flow/py/synth_report.py $(OUT) > $(OUT)/1_synth.json
+
+# floorplan, scan flops and taps
+$(OUT)/stamps/2_floorplan: $(OUT)/1_synth.v FORCE
+	@$(STAMP) $@ --settings $(KIT_SETTINGS) FLOORPLAN_ --tools openroad \
+	  --files $(OUT)/1_synth.v $(OUT)/1_synth.json $(COMMON_MAKE) $(COMMON_TCL) $(MACRO_VIEWS) flow/common/scan.tcl \
+	  flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/tapcell.tcl $(FLOORPLAN_PIN_ORDER)
+
+$(OUT)/2_floorplan.odb: $(OUT)/stamps/2_floorplan
+	@$(RUN) $(OUT)/logs/2_floorplan.log -- $(OPENROAD) flow/$(LEVEL)/floorplan.tcl
+
+# power grid
+$(OUT)/stamps/3_pdn: $(OUT)/2_floorplan.odb FORCE
+	@$(STAMP) $@ --settings $(KIT_SETTINGS) PDN_ --tools openroad \
+	  --files $(OUT)/2_floorplan.odb $(COMMON_MAKE) $(COMMON_TCL) $(MACRO_VIEWS) flow/$(LEVEL)/pdn.tcl
+
+$(OUT)/3_pdn.odb: $(OUT)/stamps/3_pdn
+	@$(RUN) $(OUT)/logs/3_pdn.log -- $(OPENROAD) flow/$(LEVEL)/pdn.tcl
+
+# placement and scan chains
+$(OUT)/stamps/4_place: $(OUT)/3_pdn.odb FORCE
+	@$(STAMP) $@ --settings $(KIT_SETTINGS) PLACE_ --tools openroad \
+	  --files $(OUT)/3_pdn.odb $(COMMON_MAKE) $(COMMON_TCL) $(MACRO_VIEWS) flow/common/scan.tcl \
+	  flow/$(LEVEL)/place.tcl $(SDC_FUNC) $(SDC_SHIFT)
+
+$(OUT)/4_place.odb: $(OUT)/stamps/4_place
+	@$(RUN) $(OUT)/logs/4_place.log -- $(OPENROAD) flow/$(LEVEL)/place.tcl
+
+# checks that gate a landing; always run, since they judge the committed constraints
+ci-place: $(OUT)/4_place.odb
+	@FLOW_CHECK_MODE=func FLOW_CHECK_SDC=$(SDC_FUNC) \
+	  $(RUN) $(OUT)/logs/ci_place_func.log -- $(OPENROAD) flow/common/check_place.tcl
+	@FLOW_CHECK_MODE=shift FLOW_CHECK_SDC=$(SDC_SHIFT) \
+	  $(RUN) $(OUT)/logs/ci_place_shift.log -- $(OPENROAD) flow/common/check_place.tcl
+
+FORCE:

@@ -1,0 +1,36 @@
+export DESIGN_NAME := nhc_port
+export DESIGN_JSON ?= designs/nhc_port.json
+SDC_FUNC ?= constraints/nhc_port.func.sdc
+SDC_SHIFT ?= constraints/nhc_port.shift.sdc
+export SDC_FUNC SDC_SHIFT
+
+# synthesis
+export SYNTH_VT := LVT RVT SLVT
+export SYNTH_PERIOD_PS := 1000
+export SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_R
+export SYNTH_CLOCK_GATE_MIN_FLOPS := 4
+export SYNTH_NONSCAN_MODULES := nhc_sync* nhc_reset_sync*
+
+# floorplan
+export FLOORPLAN_UTILIZATION := 0.58
+export FLOORPLAN_PLACED_GROWTH := 1.02
+export FLOORPLAN_ASPECT := 0.44
+export FLOORPLAN_MARGIN_X_UM := 1.296
+export FLOORPLAN_MARGIN_Y_UM := 1.08
+export FLOORPLAN_PIN_ORDER := flow/nhc_port/pin_order.txt
+export FLOORPLAN_TAP_DISTANCE_UM := 25
+
+# power grid
+export PDN_PIN_LAYER := M6
+export PDN_M5_WIDTH_UM := 0.12
+export PDN_M5_PITCH_UM := 5.4
+export PDN_M6_WIDTH_UM := 0.288
+export PDN_M6_PITCH_UM := 5.4
+
+# placement
+export PLACE_MIN_LAYER := M2
+export PLACE_MAX_LAYER := M6
+export PLACE_CLOCK_MIN_LAYER := M4
+export PLACE_LAYER_ADJUSTMENT := 0.25
+export PLACE_DENSITY := 0.66
+export PLACE_SCAN_COLUMN_UM := 10
