@@ -73,7 +73,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 39,
+    "seconds": 38,
     "timescale": "1ns/1ps",
     "instance": "dut.u_port0",
     "plusargs": [

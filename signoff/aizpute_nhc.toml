@@ -1,0 +1,29 @@
+include = "signoff/aizpute_nhc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/aizpute_nhc/1_synth.v"
+odb = "build/aizpute_nhc/6_final.odb"
+gds = "build/aizpute_nhc/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/aizpute_nhc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/aizpute_nhc.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "nhc_port"
+lef = "build/nhc_port/nhc_port.lef"
+gds = "build/nhc_port/6_final.gds"
+lib = { slow = "build/nhc_port/nhc_port_ss.lib", typical = "build/nhc_port/nhc_port_tt.lib", fast = "build/nhc_port/nhc_port_ff.lib" }
+
+[power]
+workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
