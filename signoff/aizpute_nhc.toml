@@ -27,3 +27,12 @@ lib = { slow = "build/nhc_port/nhc_port_ss.lib", typical = "build/nhc_port/nhc_p
 workload = "test=workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
+
+# second review of the plan, cases 2 and 6
+[[fault]]
+patch = "tests/faults/head_only_on_match.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lane_gate_by_owner.patch"
+fails = "bench"
