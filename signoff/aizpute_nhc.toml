@@ -36,3 +36,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/lane_gate_by_owner.patch"
 fails = "bench"
+
+# second review of the plan, case 5
+[[fault]]
+patch = "tests/faults/tx_valid_async_reset.patch"
+fails = "bench"
