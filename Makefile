@@ -1,6 +1,6 @@
 PARTITION := nhc_port
 TOP := aizpute_nhc
-STAGES := synth floorplan pdn place ci-place
+STAGES := synth floorplan pdn place cts ci-place
 FLOW := $(MAKE) --no-print-directory -f flow/common/flow.mk
 
 .PHONY: all synth floorplan pdn place ci-place
@@ -14,7 +14,7 @@ place: place-$(PARTITION) place-$(TOP)
 # CI places the partition only
 ci-place: ci-place-$(PARTITION)
 
-# flow stages of each level: synth-LEVEL, floorplan-LEVEL, pdn-LEVEL, place-LEVEL, ci-place-LEVEL
+# flow stages of each level: synth-LEVEL, floorplan-LEVEL, pdn-LEVEL, place-LEVEL, cts-LEVEL, ci-place-LEVEL
 .PHONY: $(foreach stage,$(STAGES),$(stage)-$(PARTITION) $(stage)-$(TOP))
 $(addsuffix -$(PARTITION),$(STAGES)): %-$(PARTITION):
 	@$(FLOW) LEVEL=$(PARTITION) $*
@@ -22,6 +22,11 @@ $(addsuffix -$(PARTITION),$(STAGES)): %-$(PARTITION):
 $(addsuffix -$(TOP),$(STAGES)): %-$(TOP):
 	@test -f flow/$(TOP)/config.mk || { echo "$@: the top level has no flow yet (flow/$(TOP)/config.mk is missing)" >&2; exit 1; }
 	@$(FLOW) LEVEL=$(TOP) $*
+
+# floorplan and scan targets of a placed level
+.PHONY: check-floorplan-$(PARTITION) check-floorplan-$(TOP)
+check-floorplan-$(PARTITION) check-floorplan-$(TOP): check-floorplan-%:
+	@python3 flow/py/check_floorplan.py --level $*
 
 # protocol models, run outside CI
 
@@ -78,3 +83,8 @@ model-faults:
 	$(call model_run,fault_resubmit_at_retire,nhc_retire_pipeline,1,$(call MODEL_FAULT,4),resubmission and submission share an SQ entry)
 	$(call model_run,fault_retire_in_enable_cycle,nhc_retire_pipeline,1,$(call MODEL_FAULT,5),port and drive agree on the CQ head and phase)
 	$(call model_run,fault_one_bit_generation_pipeline,nhc_retire_pipeline,1,$(call MODEL_SET,GENERATIONS,2),bank freed before the drive wrote its unit)
+
+# landing checks, the test command of the README
+.PHONY: ci
+ci:
+	@python3 flow/py/ci.py

@@ -7,11 +7,19 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 # tx_clk is defined on the output of the divider bypass mux, a gate after the
 # divider flop, because a clock created on the flop's own output stops the tree
-# builder. The mux has no fixed instance name, so its output pin is found as
-# the driver of the net tx_clk.
-set tx_clock_root [get_pins -of_objects [get_nets tx_clk] -filter "direction == output"]
+# builder.
+set tx_clock_root [get_pins u_tx_clock.u_bypass.u_mux/Y]
 create_generated_clock -name tx_clk -source [get_ports core_clk] -divide_by 2 $tx_clock_root
 create_generated_clock -name tx_fclk -source $tx_clock_root -divide_by 1 [get_ports tx_fclk]
+
+# Until the tree is built, tx_fclk stands for its planned branch from the tx
+# register leaf: 95 ps matched to the registers' clock-to-Q (70 ps) plus 25 ps,
+# then the 30 ps pin stub, so 125 ps after the ideal tx_clk. An ideal forwarded
+# clock would reach its pin with the register clocks, and every tx bit would
+# lag it by its whole path. The built tree replaces this estimate.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set_clock_latency 125 [get_clocks tx_fclk]
+}
 
 # the functional mode holds scan and test off
 set_case_analysis 0 [get_ports scan_en]
@@ -61,15 +69,16 @@ set_output_delay -clock tx_fclk -min 100 $tx_outputs
 set_multicycle_path 0 -setup -to $tx_outputs
 set_multicycle_path -1 -hold -to $tx_outputs
 
-# Ring ports are registered at the pins. A hop from one partition's ring_out
-# to the next one's ring_in gets 4.6 ns in each partition and 0.5 ns in the
-# channel, which is the 9.7 ns left after uncertainty.
+# Ring ports are registered at the pins. Each partition keeps 3.7 ns between
+# its ring register and its pin, so a hop from one partition's ring_out to the
+# next one's ring_in takes at most 7.4 ns plus the channel, of the 9.7 ns left
+# after uncertainty.
 set ring [at_mean_arrival ring_clk]
 set ring_inputs [get_ports {ring_in_*}]
 set ring_outputs [get_ports {ring_out_*}]
-set_input_delay {*}$ring -max 5100 $ring_inputs
+set_input_delay {*}$ring -max 6000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
-set_output_delay {*}$ring -max 5100 $ring_outputs
+set_output_delay {*}$ring -max 6000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # The scan ports carry nothing in this mode, since scan_en is 0 and no flop

@@ -9,6 +9,15 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 # the forwarded clock run on core_clk and tx_clk does not exist in this mode
 create_generated_clock -name tx_fclk -source [get_ports core_clk] -divide_by 1 [get_ports tx_fclk]
 
+# Until the tree is built, tx_fclk stands for its planned branch from the tx
+# register leaf: 95 ps matched to the registers' clock-to-Q (70 ps) plus 25 ps,
+# then the 30 ps pin stub, so 125 ps after the ideal core_clk. An ideal forwarded
+# clock would reach its pin with the register clocks, and every tx bit would
+# lag it by its whole path. The built tree replaces this estimate.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set_clock_latency 125 [get_clocks tx_fclk]
+}
+
 # shift mode holds scan and test on
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
@@ -29,14 +38,14 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# scan chains in the order core, tx, rx, ring, each port with 40% of the period
+# scan chains in the order core, tx, rx, ring, each port with 6 ns outside like the ring ports
 set core [at_mean_arrival core_clk]
 set rx [at_mean_arrival rx_fclk]
 set ring [at_mean_arrival ring_clk]
 foreach chain {0 1 2 3} outside [list $core $core $rx $ring] {
-  set_input_delay {*}$outside -max 4000 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -max 6000 [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$outside -max 4000 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -max 6000 [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
@@ -64,9 +73,9 @@ set_multicycle_path -1 -hold -to $tx_outputs
 # ring ports, split between the two partitions of a hop
 set ring_inputs [get_ports {ring_in_*}]
 set ring_outputs [get_ports {ring_out_*}]
-set_input_delay {*}$ring -max 5100 $ring_inputs
+set_input_delay {*}$ring -max 6000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
-set_output_delay {*}$ring -max 5100 $ring_outputs
+set_output_delay {*}$ring -max 6000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # port_id is a strap that the top ties to a constant, read in both the core

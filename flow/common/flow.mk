@@ -26,12 +26,13 @@ MACRO_VIEWS := $(DESIGN_MACRO_LEFS) $(DESIGN_MACRO_LIBS)
 KIT_SETTINGS := DESIGN_ KIT_
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place ci-place FORCE
+.PHONY: synth floorplan pdn place cts ci-place FORCE
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
 pdn: $(OUT)/3_pdn.odb
 place: $(OUT)/4_place.odb
+cts: $(OUT)/5_cts.odb
 
 # synthesis
 $(OUT)/stamps/1_synth: FORCE
@@ -68,6 +69,14 @@ $(OUT)/stamps/4_place: $(OUT)/3_pdn.odb FORCE
 
 $(OUT)/4_place.odb: $(OUT)/stamps/4_place
 	@$(RUN) $(OUT)/logs/4_place.log -- $(OPENROAD) flow/$(LEVEL)/place.tcl
+
+# clock trees, then timing repair against them
+$(OUT)/stamps/5_cts: $(OUT)/4_place.odb FORCE
+	@$(STAMP) $@ --settings $(KIT_SETTINGS) PLACE_ CTS_ --tools openroad \
+	  --files $(OUT)/4_place.odb $(COMMON_MAKE) $(COMMON_TCL) $(MACRO_VIEWS) flow/$(LEVEL)/cts.tcl $(SDC_FUNC)
+
+$(OUT)/5_cts.odb: $(OUT)/stamps/5_cts
+	@$(RUN) $(OUT)/logs/5_cts.log -- $(OPENROAD) flow/$(LEVEL)/cts.tcl
 
 # checks that gate a landing; always run, since they judge the committed constraints
 ci-place: $(OUT)/4_place.odb
