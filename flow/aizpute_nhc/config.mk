@@ -1,0 +1,51 @@
+export DESIGN_NAME := aizpute_nhc
+export DESIGN_JSON ?= design.json
+SDC_FUNC ?= constraints/aizpute_nhc.func.sdc
+SDC_SHIFT ?= constraints/aizpute_nhc.shift.sdc
+export SDC_FUNC SDC_SHIFT
+
+# the banks, and the partition's views as its own flow writes them
+PARTITION_VIEWS ?= $(BUILD)/nhc_port
+export DESIGN_MACRO_LEFS = $(KIT_DIR)/lef/fakeram7_256x256.lef $(PARTITION_VIEWS)/nhc_port.lef
+export DESIGN_MACRO_LIBS = $(KIT_LIB_DIR)/fakeram7_256x256.lib $(PARTITION_VIEWS)/nhc_port_ss.lib
+
+# synthesis, with the partition kept as a black box
+export SYNTH_VT := LVT RVT SLVT
+export SYNTH_PERIOD_PS := 1000
+export SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_R
+export SYNTH_CLOCK_GATE_MIN_FLOPS := 4
+export SYNTH_NONSCAN_MODULES := nhc_sync* nhc_reset_sync*
+export SYNTH_BLACKBOXES := nhc_port
+export SYNTH_MACRO_LIBS = $(KIT_LIB_DIR)/fakeram7_256x256.lib
+
+# floorplan, south to north
+export FLOORPLAN_MARGIN_X_UM := 0.864
+export FLOORPLAN_MARGIN_Y_UM := 0.54
+export FLOORPLAN_EDGE_UM := 2.16
+export FLOORPLAN_END_UM := 10
+export FLOORPLAN_CHANNEL_UM := 10
+export FLOORPLAN_CROSSBAR_UM := 22
+export FLOORPLAN_BANK_HALO_UM := 2
+export FLOORPLAN_PAIR_CHANNEL_UM := 40
+export FLOORPLAN_NORTH_UM := 15
+export FLOORPLAN_INGEST_SPAN_UM := 270
+export FLOORPLAN_REGISTER_STRIP_UM := 8
+export FLOORPLAN_PIN_ORDER := flow/nhc_port/pin_order.txt
+export FLOORPLAN_TAP_DISTANCE_UM := 25
+
+# power grid
+export PDN_PIN_LAYER := M7
+export PDN_M5_WIDTH_UM := 0.12
+export PDN_M5_PITCH_UM := 5.4
+export PDN_M6_WIDTH_UM := 0.288
+export PDN_M6_PITCH_UM := 10.8
+export PDN_M7_WIDTH_UM := 0.544
+export PDN_M7_PITCH_UM := 10.8
+
+# placement
+export PLACE_MIN_LAYER := M2
+export PLACE_MAX_LAYER := M7
+export PLACE_CLOCK_MIN_LAYER := M4
+export PLACE_LAYER_ADJUSTMENT := 0.25
+export PLACE_DENSITY := 0.60
+export PLACE_SCAN_COLUMN_UM := 20

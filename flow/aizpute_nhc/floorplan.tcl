@@ -1,0 +1,479 @@
+source flow/common/open.tcl
+source flow/common/scan.tcl
+package require json
+
+read_verilog $out/1_synth.v
+link_design $design
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# scan flops
+set synthesis [json::json2dict [read [open $out/1_synth.json]]]
+scan_swap [dict get $synthesis nonscan_flop_names] scan_en $out/reports/scan_swap.txt
+
+# partitions by instance name, banks by their generate index
+set partitions [dict create]
+set banks [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  if {[regexp {^u_port(\d+)$} $name -> index]} {
+    dict set partitions $index $inst
+  } elseif {[regexp {^gen_bank\\?\[(\d+)\\?\]\.} $name -> index]} {
+    dict set banks $index $inst
+  } else {
+    error "floorplan: macro $name is neither a partition nor a bank"
+  }
+}
+set partition_count [dict size $partitions]
+set bank_count [dict size $banks]
+foreach {kind found} [list partition $partitions bank $banks] {
+  for {set index 0} {$index < [dict size $found]} {incr index} {
+    if {![dict exists $found $index]} {
+      error "floorplan: $kind $index is missing"
+    }
+  }
+}
+
+# All lengths are in database units. Partitions sit on a grid of 0.432 um
+# (eight sites, nine M5 tracks) and 2.16 um (eight rows, 45 M4 tracks), as
+# their own outlines do, so that their pins and rows match the top's tracks.
+proc dbu {name} {
+  return [expr {round($::env($name) * $::units)}]
+}
+proc snap_up {value grid} {
+  return [expr {(($value + $grid - 1) / $grid) * $grid}]
+}
+set grid_x 432
+set grid_y 2160
+set site_width 54
+set row_height 270
+
+set partition_master [[dict get $partitions 0] getMaster]
+set partition_width [$partition_master getWidth]
+set partition_height [$partition_master getHeight]
+set bank_master [[dict get $banks 0] getMaster]
+set bank_width [$bank_master getWidth]
+set bank_height [$bank_master getHeight]
+
+# strip, south to north
+set margin_x [dbu FLOORPLAN_MARGIN_X_UM]
+set margin_y [dbu FLOORPLAN_MARGIN_Y_UM]
+set end [snap_up [dbu FLOORPLAN_END_UM] $grid_x]
+set pitch [snap_up [expr {$partition_width + [dbu FLOORPLAN_CHANNEL_UM]}] $grid_x]
+set die_width [expr {2 * $end + ($partition_count - 1) * $pitch + $partition_width}]
+
+set halo [dbu FLOORPLAN_BANK_HALO_UM]
+set partition_bottom [snap_up [dbu FLOORPLAN_EDGE_UM] $grid_y]
+set partition_top [expr {$partition_bottom + $partition_height}]
+set bank_bottom [snap_up [expr {$partition_top + [dbu FLOORPLAN_CROSSBAR_UM] + $halo}] $grid_y]
+set bank_top [expr {$bank_bottom + $bank_height}]
+set die_height [snap_up [expr {$bank_top + $halo + [dbu FLOORPLAN_NORTH_UM]}] $grid_y]
+
+set core [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+initialize_floorplan -site $::env(KIT_SITE) \
+  -die_area [list 0 0 [expr {double($die_width) / $units}] [expr {double($die_height) / $units}]] \
+  -core_area [lmap value $core {expr {double($value) / $units}}]
+source $::env(KIT_TRACKS_TCL)
+
+# Bank pairs are spread evenly over the partitions' slices, pair p holding
+# banks 2p and 2p+1, as the crossbar's lane order assumes. The west bank is
+# mirrored so that both pin edges face the pair's channel. A placed origin
+# must lie on the site grid, and a mirrored macro's origin is its east edge.
+set pair_count [expr {($bank_count + 1) / 2}]
+set slice_west [expr {$end - ($pitch - $partition_width) / 2}]
+set pair_channel [dbu FLOORPLAN_PAIR_CHANNEL_UM]
+dict for {index inst} $banks {
+  set centre [expr {$slice_west + (($index / 2) + 0.5) * $partition_count * $pitch / $pair_count}]
+  if {$index % 2 == 0} {
+    set edge [expr {int(floor(($centre - $pair_channel / 2 - $margin_x) / $site_width)) * $site_width + $margin_x}]
+    $inst setOrient MY
+  } else {
+    set edge [expr {int(ceil(($centre + $pair_channel / 2 - $margin_x) / $site_width)) * $site_width + $margin_x}]
+    $inst setOrient R0
+  }
+  $inst setOrigin $edge $bank_bottom
+  $inst setPlacementStatus FIRM
+}
+
+# Rows stay 2 um clear of the banks, whose pins are on M4 at the channel edge.
+cut_rows -halo_width_x $::env(FLOORPLAN_BANK_HALO_UM) -halo_width_y $::env(FLOORPLAN_BANK_HALO_UM)
+
+# partitions west to east, each under its controller and its bank pair
+dict for {index inst} $partitions {
+  $inst setOrient R0
+  $inst setOrigin [expr {$end + $index * $pitch}] $partition_bottom
+  $inst setPlacementStatus FIRM
+}
+
+# The channels between partitions carry the ring hops and the top's straps.
+# Their rows are removed, since top cells would otherwise gather there on the
+# way from the partitions' north pins to the crossbar band.
+proc cut_rows_across {x1 y1 x2 y2} {
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y2 || [$box yMax] <= $y1 || [$box xMin] >= $x2 || [$box xMax] <= $x1} continue
+    set site [$row getSite]
+    set width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] x y
+    set row_end [$box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x1 - $x) / $width}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $::block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $width
+    }
+    set east_start [expr {$x + (($x2 - $x + $width - 1) / $width) * $width}]
+    set east_sites [expr {($row_end - $east_start) / $width}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $::block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $width
+    }
+  }
+}
+for {set index 1} {$index < $partition_count} {incr index} {
+  set west [expr {$end + ($index - 1) * $pitch + $partition_width}]
+  cut_rows_across $west $partition_bottom [expr {$end + $index * $pitch}] $partition_top
+}
+
+# Register regions. The registers of the read path and of the ingest are
+# held to the places that the data flow gives them, found by what they are
+# wired to: the E1 registers drive a bank's address and enables and the E3
+# registers take its read word, both in a strip of the pair's channel along
+# the bank's pins, together with the logic that feeds them and the
+# registers that only that logic reads. The E4 registers drive a
+# partition's return pins, from a strip of the crossbar band above them,
+# and the ingest and launch registers sit at the centre of the north edge.
+# The return lanes and the request wires between them are placed freely.
+# The placer keeps other cells out of the strips, so they are made no
+# larger than their cells need.
+proc is_flop {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+proc flops_driving {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set inst [$driver getInst]
+    if {[is_flop $inst]} {
+      return [list $inst]
+    }
+    if {[is_repeater $inst]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal]} {
+          return [flops_driving $pin]
+        }
+      }
+    }
+  }
+  return {}
+}
+proc flops_fed_by {net depth} {
+  set found {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst [$load getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[is_flop $inst]} {
+      lappend found $inst
+    } elseif {$depth > 1} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          lappend found {*}[flops_fed_by [$pin getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+proc fanin_cone {insts} {
+  set cone [dict create]
+  set boundary [dict create]
+  set pending $insts
+  while {[llength $pending]} {
+    set pending [lassign $pending inst]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm isClocked] || [$iterm getNet] eq "NULL"} continue
+      foreach driver [[$iterm getNet] getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set source [$driver getInst]
+        if {[[$source getMaster] isBlock] || [dict exists $cone $source]} continue
+        if {[is_flop $source]} {
+          dict set boundary $source 1
+        } elseif {![string match TIE* [[$source getMaster] getName]]} {
+          dict set cone $source 1
+          lappend pending $source
+        }
+      }
+    }
+  }
+  set members [concat $insts [dict keys $cone]]
+  foreach flop [dict keys $boundary] {
+    set local 1
+    foreach iterm [$flop getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && [lsearch -exact $members [$load getInst]] < 0} {
+          set local 0
+        }
+      }
+    }
+    if {$local} {
+      lappend members $flop
+    }
+  }
+  return $members
+}
+proc register_region {name box insts} {
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [lsort -unique $insts] {
+    if {[$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  if {!$count} {
+    error "floorplan: no registers found for $name"
+  }
+  dict set ::region_counts $name $count
+}
+set region_counts [dict create]
+
+set strip [dbu FLOORPLAN_REGISTER_STRIP_UM]
+set north_centre [list [expr {$die_width / 2 - [dbu FLOORPLAN_INGEST_SPAN_UM] / 2}] [expr {$die_height - $margin_y - $strip}] \
+  [expr {$die_width / 2 + [dbu FLOORPLAN_INGEST_SPAN_UM] / 2}] [expr {$die_height - $margin_y}]]
+set ingest {}
+foreach bterm [$block getBTerms] {
+  if {[string match ingest_* [$bterm getName]] && [$bterm getIoType] eq "INPUT"} {
+    lappend ingest {*}[flops_fed_by [$bterm getNet] 2]
+  }
+}
+dict for {index inst} $banks {
+  foreach iterm [$inst getITerms] {
+    if {[string match wd_in* [[$iterm getMTerm] getName]]} {
+      lappend ingest {*}[flops_driving $iterm]
+    }
+  }
+}
+register_region ingest $north_centre $ingest
+
+# ABC shares some request decoding between banks. A cell in the cones of
+# several banks joins none of their regions, so that no path is pulled
+# back and forth along the strip.
+set cones [dict create]
+set owners [dict create]
+dict for {index inst} $banks {
+  set registers {}
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^(addr_in|ce_in|we_in)} $pin]} {
+      lappend registers {*}[flops_driving $iterm]
+    } elseif {[string match rd_out* $pin] && [$iterm getNet] ne "NULL"} {
+      lappend registers {*}[flops_fed_by [$iterm getNet] 3]
+    }
+  }
+  set cone [lsort -unique [fanin_cone $registers]]
+  dict set cones $index $cone
+  foreach member $cone {
+    dict incr owners $member
+  }
+}
+dict for {index inst} $banks {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set pins [list [expr {[$box xMax] + $halo}] [expr {[$box xMax] + $halo + $strip}]]
+  } else {
+    set pins [list [expr {[$box xMin] - $halo - $strip}] [expr {[$box xMin] - $halo}]]
+  }
+  set members {}
+  foreach member [dict get $cones $index] {
+    if {[dict get $owners $member] == 1} {
+      lappend members $member
+    }
+  }
+  register_region bank_$index [list [lindex $pins 0] $bank_bottom [lindex $pins 1] $bank_top] $members
+}
+
+dict for {index inst} $partitions {
+  set registers {}
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[string match rd_data* [[$iterm getMTerm] getName]]} {
+      lappend registers {*}[flops_driving $iterm]
+      lappend pins [[$iterm getBBox] xMin]
+    }
+  }
+  set pins [lsort -integer $pins]
+  register_region port_slice_$index [list [lindex $pins 0] $partition_top [lindex $pins end] [expr {$partition_top + $strip}]] $registers
+}
+
+# Pin layout. A port that is wired straight to a partition pin on an outer
+# edge is placed level with that pin: every south pin, and the west pins of
+# the first partition and the east pins of the last. The ring reset is the
+# exception, since it reaches all partitions and its bound of 1 ns leaves no
+# room for a path from one end of the strip to the other.
+proc place_port {bterm layer x y} {
+  set size [expr {$layer eq "M5" ? {0.024 0.2} : {0.2 0.024}}]
+  place_pin -pin_name [$bterm getName] -layer $layer -pin_size $size -force_to_die_boundary \
+    -location [list [expr {double($x) / $::units}] [expr {double($y) / $::units}]]
+  dict set ::placed [$bterm getName] 1
+}
+set placed [dict create]
+set south_order {}
+foreach {index edge} [list 0 west [expr {$partition_count - 1}] east] {
+  lappend facing [dict get $partitions $index] $edge
+}
+dict for {index inst} $partitions {
+  lappend facing $inst south
+}
+foreach {inst edge} $facing {
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] && ![$iterm isInputSignal]} continue
+    set pin [$iterm getBBox]
+    set outer [dict get [dict create south [expr {[$pin yMin] == [$box yMin]}] \
+      west [expr {[$pin xMin] == [$box xMin]}] east [expr {[$pin xMax] == [$box xMax]}]] $edge]
+    if {!$outer} continue
+    set geometry [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry]
+    set layer [[lindex $geometry 0] getTechLayer]
+    set net [$iterm getNet]
+    if {$edge eq "south"} {
+      lappend south_order [list [$pin xMin] [[$iterm getMTerm] getName] $inst]
+    }
+    if {$net eq "NULL"} continue
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "ring_rst_n"} continue
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      switch $edge {
+        south {place_port $bterm [$layer getName] $x 0}
+        west {place_port $bterm [$layer getName] 0 $y}
+        east {place_port $bterm [$layer getName] $die_width $y}
+      }
+    }
+  }
+}
+
+# The partition's south pins must follow the controller's order, which the
+# pin order file gives from west to east.
+proc expand_pins {names} {
+  set pins {}
+  foreach name $names {
+    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> bus first last]} {
+      set step [expr {$last >= $first ? 1 : -1}]
+      for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+        lappend pins "$bus\[$bit\]"
+      }
+    } else {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+set expected {}
+set order [open $::env(FLOORPLAN_PIN_ORDER)]
+while {[gets $order line] >= 0} {
+  if {[regexp {^\s*(#|$)} $line]} continue
+  set names [lassign $line edge layer from to]
+  if {$edge eq "south"} {
+    lappend expected {*}[expand_pins $names]
+  }
+}
+close $order
+dict for {index inst} $partitions {
+  set found {}
+  foreach pin [lsort -integer -index 0 $south_order] {
+    if {[lindex $pin 2] eq $inst} {
+      lappend found [lindex $pin 1]
+    }
+  }
+  if {$found ne $expected} {
+    error "floorplan: the south pins of [$inst getName] are not in the controller's order"
+  }
+}
+
+# The rest go by band: ingest, clock and resets centred on the north edge,
+# the ring's entry beside node 8 at the west end of the north band, and the
+# scan ports in the crossbar band, entering west and leaving east.
+proc place_row {names edge layer from to} {
+  set remaining {}
+  foreach name $names {
+    if {![dict exists $::placed $name]} {
+      lappend remaining $name
+    }
+  }
+  set names $remaining
+  set step [expr {double($to - $from) / [llength $names]}]
+  set along [expr {$from + $step / 2}]
+  foreach name $names {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: $name is not a port of $::design"
+    }
+    set position [expr {round($along)}]
+    switch $edge {
+      north {place_port $bterm $layer $position $::die_height}
+      west {place_port $bterm $layer 0 $position}
+      east {place_port $bterm $layer $::die_width $position}
+    }
+    set along [expr {$along + $step}]
+  }
+}
+proc ports_like {pattern} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+set centre [expr {$die_width / 2}]
+set span [expr {[dbu FLOORPLAN_INGEST_SPAN_UM] / 2}]
+set gap 2000
+set ingest_west [lrange [ports_like {ingest_data*}] 0 127]
+set ingest_east [lrange [ports_like {ingest_data*}] 128 end]
+place_row [list core_clk] north M5 [expr {$centre - 100}] [expr {$centre + 100}]
+place_row [list {*}$ingest_west ingest_valid ring_rst_n core_rst_n] north M5 [expr {$centre - $span}] [expr {$centre - $gap}]
+place_row [list ingest_ready {*}$ingest_east] north M5 [expr {$centre + $gap}] [expr {$centre + $span}]
+
+set north_band [list [expr {$bank_top + $halo}] [expr {$die_height - $margin_y}]]
+set crossbar_band [list $partition_top [expr {$bank_bottom - $halo}]]
+place_row [list ring_clk {*}[ports_like {ring_in_*}]] west M4 {*}$north_band
+place_row [list scan_en test_mode {*}[ports_like {scan_in*}]] west M4 {*}$crossbar_band
+place_row [ports_like {scan_out*}] east M4 {*}$crossbar_band
+
+foreach bterm [$block getBTerms] {
+  if {![dict exists $placed [$bterm getName]]} {
+    error "floorplan: port [$bterm getName] has no place"
+  }
+}
+
+source flow/$::env(FLOW_LEVEL)/tapcell.tcl
+
+write_db $out/2_floorplan.odb
+
+set file [open $out/reports/2_floorplan.txt w]
+puts $file "die: [expr {double($die_width) / $units}] x [expr {double($die_height) / $units}] um"
+puts $file "partition: [expr {double($partition_width) / $units}] x [expr {double($partition_height) / $units}] um, pitch [expr {double($pitch) / $units}] um, channel [expr {double($pitch - $partition_width) / $units}] um"
+puts $file "bands: edge 0 to [expr {double($partition_bottom) / $units}], partitions to [expr {double($partition_top) / $units}], crossbar to [expr {double($bank_bottom - $halo) / $units}], banks [expr {double($bank_bottom) / $units}] to [expr {double($bank_top) / $units}], north [expr {double($bank_top + $halo) / $units}] to [expr {double($die_height) / $units}] um"
+puts $file "banks: $bank_count in $pair_count pairs"
+puts $file "register regions: $region_counts"
+foreach inst [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} [concat [dict values $banks] [dict values $partitions]]] {
+  set box [$inst getBBox]
+  puts $file [format "%-40s %-4s %9.3f %8.3f %9.3f %8.3f" [$inst getName] [$inst getOrient] \
+    [expr {double([$box xMin]) / $units}] [expr {double([$box yMin]) / $units}] \
+    [expr {double([$box xMax]) / $units}] [expr {double([$box yMax]) / $units}]]
+}
+close $file
