@@ -88,3 +88,13 @@ model-faults:
 .PHONY: ci
 ci:
 	@python3 flow/py/ci.py
+
+# layout picture of a level's database, e.g. make picture-nhc_port STAGE=5_cts
+STAGE ?= 4_place
+PYTHON_EXE ?= /opt/eda/bin/python3
+picture-%:
+	@mkdir -p build/$*/reports build/$*/logs
+	@PICTURE_ODB=build/$*/$(STAGE).odb PICTURE_BOXES=build/$*/reports/$(STAGE).boxes.csv \
+	  openroad -no_init -no_splash -exit flow/common/cell_boxes.tcl > build/$*/logs/$(STAGE).picture.log
+	@$(PYTHON_EXE) flow/py/picture.py build/$*/reports/$(STAGE).boxes.csv build/$*/reports/$(STAGE).png 1200
+	@echo "picture: build/$*/reports/$(STAGE).png"
