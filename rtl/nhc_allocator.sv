@@ -43,14 +43,17 @@ module nhc_allocator
 );
 
   localparam int QUEUE_POINTER_WIDTH = $clog2(BANKS);
+  localparam int COUNT_PARTS = SEQ_WIDTH / 8;
 
   // free pool
   logic [BANKS-1:0]             free_q;
-  logic [BANKS-1:0]             freed;
   logic [BANK_WIDTH-1:0]        lowest_free_q;
   logic                         any_free_q;
   logic [BANK_WIDTH-1:0]        lowest_free;
-  logic [5:0]                   free_count;
+  logic [3:0]                   free_west_count;
+  logic [3:0]                   free_east_count;
+  logic [3:0]                   free_west_count_q;
+  logic [3:0]                   free_east_count_q;
   logic [5:0]                   free_count_q;
 
   // unit being filled
@@ -59,7 +62,11 @@ module nhc_allocator
   logic                         unit_start;
   logic [BANKS-1:0]             pool_take;
   logic                         unit_end;
-  logic [SEQ_WIDTH-1:0]         units_started_q;
+  logic                         start_taken;
+  logic                         start_taken_q;
+  logic [COUNT_PARTS-1:0][7:0]  started_q;
+  logic [COUNT_PARTS-2:0]       started_full_q;
+  logic [COUNT_PARTS-1:0]       started_carry;
   logic                         bank_stall_q;
 
   // units waiting for a drive
@@ -67,37 +74,55 @@ module nhc_allocator
   logic [QUEUE_POINTER_WIDTH-1:0] queue_write_q;
   logic [QUEUE_POINTER_WIDTH-1:0] queue_read_q;
   logic [BANK_WIDTH:0]          queue_count_q;
+  logic                         queue_push_q;
   logic                         queue_pop;
 
   // partition inputs
   logic [NUM_PORTS-1:0]         unit_enable_q;
   logic [NUM_PORTS-1:0]         free_valid_q;
   logic [BANK_WIDTH-1:0]        free_bank_q [NUM_PORTS];
+  logic [BANKS-1:0]             freed;
   logic [NUM_PORTS-1:0]         free_match;
+  logic [BANKS-1:0]             freed_q;
+  logic [NUM_PORTS-1:0]         free_match_q;
 
   // drive selection
   logic [4:0]                   held_q [NUM_PORTS];
   logic [NUM_PORTS-1:0]         eligible_q;
-  logic [PORT_WIDTH-1:0]        last_drive_q;
+  logic [NUM_PORTS-1:0]         after_last_q;
+  logic [NUM_PORTS-1:0]         after_issued;
+  logic [NUM_PORTS-1:0]         eligible_after;
+  logic [NUM_PORTS-1:0]         grant_onehot;
   logic [PORT_WIDTH-1:0]        grant_drive;
   logic                         grant_found;
   logic                         grant;
 
   // descriptor pipeline
   logic                         issue_q;
+  logic                         issue_late_q;
   logic [PORT_WIDTH-1:0]        issue_drive_q;
+  logic [NUM_PORTS-1:0]         issue_onehot_q;
   logic [BANK_WIDTH-1:0]        issue_bank_q;
-  logic [SEQ_WIDTH-1:0]         issue_seq_q;
-  logic [SEQ_WIDTH-1:0]         next_seq_q;
+  logic [COUNT_PARTS-1:0][7:0]  seq_q;
+  logic [COUNT_PARTS-2:0]       seq_full_q;
+  logic [COUNT_PARTS-1:0]       seq_carry;
   logic [NUM_PORTS-1:0]         unit_valid_q;
   logic [BANK_WIDTH-1:0]        unit_bank_q;
   logic [LBA_WIDTH-1:0]         unit_lba_q;
   logic [SEQ_WIDTH-1:0]         unit_seq_q;
   logic                         advance_q;
+  logic                         advance_late_q;
   logic [PORT_WIDTH-1:0]        advance_drive_q;
+  logic [7:0]                   advance_low_q;
+  logic                         advance_low_carry_q;
+  logic [8:0]                   advance_upper_q;
+  logic [8:0]                   advance_upper_carried_q;
+  logic                         advance_carry;
+  logic [15:0]                  advance_middle_q;
+  logic                         advance_middle_full_q;
+  logic [LBA_WIDTH-33:0]        advance_high_q;
   logic [LBA_WIDTH-1:0]         advanced_lba;
   logic [LBA_WIDTH-1:0]         lba_q [NUM_PORTS];
-  logic [NUM_PORTS-1:0]         issued_drive;
   logic [BANKS-1:0]             issued_bank;
 
   // owner table
@@ -121,17 +146,29 @@ module nhc_allocator
     end
   end
 
-  // a free counts only from the bank's owner
+  // A free counts only from the bank's owner. The match is registered before
+  // it reaches the pool, the owner table and the unit counts, so a bank whose
+  // owner is still being cleared is masked against a second free.
   always_comb begin
     freed = '0;
     free_match = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int port = 0; port < NUM_PORTS; port++) begin
-        if (free_valid_q[port] && (free_bank_q[port] == BANK_WIDTH'(bank)) && owner_valid_q[bank] && (owner_port_q[bank] == PORT_WIDTH'(port))) begin
+        if (free_valid_q[port] && (free_bank_q[port] == BANK_WIDTH'(bank)) && owner_valid_q[bank] && !freed_q[bank] && (owner_port_q[bank] == PORT_WIDTH'(port))) begin
           freed[bank] = 1'b1;
           free_match[port] = 1'b1;
         end
       end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      freed_q <= '0;
+      free_match_q <= '0;
+    end else begin
+      freed_q <= freed;
+      free_match_q <= free_match;
     end
   end
 
@@ -145,10 +182,15 @@ module nhc_allocator
     end
   end
 
+  // banks in the pool, counted in two halves and then summed
   always_comb begin
-    free_count = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      free_count = free_count + 6'(free_q[bank]);
+    free_west_count = '0;
+    free_east_count = '0;
+    for (int bank = 0; bank < BANKS / 2; bank++) begin
+      free_west_count = free_west_count + 4'(free_q[bank]);
+    end
+    for (int bank = BANKS / 2; bank < BANKS; bank++) begin
+      free_east_count = free_east_count + 4'(free_q[bank]);
     end
   end
 
@@ -156,11 +198,15 @@ module nhc_allocator
     if (reset) begin
       any_free_q <= 1'b1;
       lowest_free_q <= '0;
+      free_west_count_q <= 4'(BANKS / 2);
+      free_east_count_q <= 4'(BANKS - BANKS / 2);
       free_count_q <= 6'(BANKS);
     end else begin
       any_free_q <= |free_q;
       lowest_free_q <= lowest_free;
-      free_count_q <= free_count;
+      free_west_count_q <= free_west_count;
+      free_east_count_q <= free_east_count;
+      free_count_q <= 6'(free_west_count_q) + 6'(free_east_count_q);
     end
   end
 
@@ -181,15 +227,11 @@ module nhc_allocator
     if (reset) begin
       free_q <= '1;
       beat_index_q <= '0;
-      units_started_q <= '0;
       bank_stall_q <= 1'b0;
     end else begin
-      free_q <= (free_q | freed) & ~pool_take;
+      free_q <= (free_q | freed_q) & ~pool_take;
       if (beat_take) begin
         beat_index_q <= beat_index_q + 1'b1;
-      end
-      if (beat_take && unit_start) begin
-        units_started_q <= units_started_q + 1'b1;
       end
       if (beat_valid && unit_start && !any_free_q) begin
         bank_stall_q <= 1'b1;
@@ -197,8 +239,46 @@ module nhc_allocator
     end
   end
 
+  // Units started, counted a cycle late in bytes. A byte steps when every
+  // byte below it is full, which is kept in registered flags.
+  assign start_taken = beat_take && unit_start;
+
+  assign started_carry[0] = 1'b1;
+
+  for (genvar part = 1; part < COUNT_PARTS; part++) begin : gen_started_carry
+    assign started_carry[part] = &started_full_q[part-1:0];
+  end
+
   always_ff @(posedge core_clk) begin
-    if (beat_take && unit_start) begin
+    if (reset) begin
+      start_taken_q <= 1'b0;
+    end else begin
+      start_taken_q <= start_taken;
+    end
+  end
+
+  for (genvar part = 0; part < COUNT_PARTS; part++) begin : gen_started
+    always_ff @(posedge core_clk) begin
+      if (reset) begin
+        started_q[part] <= '0;
+      end else if (start_taken_q && started_carry[part]) begin
+        started_q[part] <= started_q[part] + 1'b1;
+      end
+    end
+
+    if (part < COUNT_PARTS - 1) begin : gen_full
+      always_ff @(posedge core_clk) begin
+        if (reset) begin
+          started_full_q[part] <= 1'b0;
+        end else if (start_taken_q && started_carry[part]) begin
+          started_full_q[part] <= started_q[part] == 8'hFE;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (start_taken) begin
       fill_bank_q <= lowest_free_q;
     end
   end
@@ -206,10 +286,13 @@ module nhc_allocator
   // completed units wait here in order for a drive
   assign queue_pop = grant;
 
+  // The count follows registered push and issue events. A pushed unit is
+  // granted a cycle later, and the issue cycle itself never grants.
   always_ff @(posedge core_clk) begin
     if (reset) begin
       queue_write_q <= '0;
       queue_read_q <= '0;
+      queue_push_q <= 1'b0;
       queue_count_q <= '0;
     end else begin
       if (beat_take && unit_end) begin
@@ -218,7 +301,8 @@ module nhc_allocator
       if (queue_pop) begin
         queue_read_q <= (queue_read_q == QUEUE_POINTER_WIDTH'(BANKS - 1)) ? '0 : queue_read_q + 1'b1;
       end
-      queue_count_q <= queue_count_q + (BANK_WIDTH + 1)'(beat_take && unit_end) - (BANK_WIDTH + 1)'(queue_pop);
+      queue_push_q <= beat_take && unit_end;
+      queue_count_q <= queue_count_q + (BANK_WIDTH + 1)'(queue_push_q) - (BANK_WIDTH + 1)'(issue_q);
     end
   end
 
@@ -239,33 +323,82 @@ module nhc_allocator
     end
   end
 
-  // round robin from the drive after the one that took the last unit
+  // round robin from the drive after the one that took the last unit, by a
+  // registered mask of the drives above it
+  assign eligible_after = eligible_q & after_last_q;
 
   always_comb begin
+    grant_onehot = '0;
     grant_found = 1'b0;
-    grant_drive = '0;
-    for (int step = 1; step <= NUM_PORTS; step++) begin
-      if (!grant_found && eligible_q[last_drive_q + PORT_WIDTH'(step)]) begin
+    for (int drive = 0; drive < NUM_PORTS; drive++) begin
+      if (!grant_found && eligible_after[drive]) begin
         grant_found = 1'b1;
-        grant_drive = last_drive_q + PORT_WIDTH'(step);
+        grant_onehot[drive] = 1'b1;
+      end
+    end
+    for (int drive = 0; drive < NUM_PORTS; drive++) begin
+      if (!grant_found && eligible_q[drive]) begin
+        grant_found = 1'b1;
+        grant_onehot[drive] = 1'b1;
       end
     end
   end
 
-  // one issue every other cycle, so that the drive's eligibility and LBA are
-  // up to date before its next grant
-  assign grant = grant_found && (queue_count_q != '0) && !issue_q;
+  always_comb begin
+    grant_drive = '0;
+    for (int drive = 0; drive < NUM_PORTS; drive++) begin
+      grant_drive = grant_drive | (grant_onehot[drive] ? PORT_WIDTH'(drive) : '0);
+    end
+  end
+
+  always_comb begin
+    after_issued = '0;
+    for (int drive = 1; drive < NUM_PORTS; drive++) begin
+      after_issued[drive] = after_issued[drive-1] || issue_onehot_q[drive-1];
+    end
+  end
+
+  // One issue every third cycle, so that the drive's unit count, its
+  // eligibility and its LBA are up to date before its next grant.
+  assign grant = grant_found && (queue_count_q != '0) && !issue_q && !issue_late_q;
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
       issue_q <= 1'b0;
-      last_drive_q <= PORT_WIDTH'(NUM_PORTS - 1);
-      next_seq_q <= '0;
+      issue_late_q <= 1'b0;
+      after_last_q <= '0;
     end else begin
       issue_q <= grant;
-      if (grant) begin
-        last_drive_q <= grant_drive;
-        next_seq_q <= next_seq_q + 1'b1;
+      issue_late_q <= issue_q;
+      if (issue_q) begin
+        after_last_q <= after_issued;
+      end
+    end
+  end
+
+  // sequence number of the next descriptor, counted at each issue in bytes
+  assign seq_carry[0] = 1'b1;
+
+  for (genvar part = 1; part < COUNT_PARTS; part++) begin : gen_seq_carry
+    assign seq_carry[part] = &seq_full_q[part-1:0];
+  end
+
+  for (genvar part = 0; part < COUNT_PARTS; part++) begin : gen_seq
+    always_ff @(posedge core_clk) begin
+      if (reset) begin
+        seq_q[part] <= '0;
+      end else if (issue_q && seq_carry[part]) begin
+        seq_q[part] <= seq_q[part] + 1'b1;
+      end
+    end
+
+    if (part < COUNT_PARTS - 1) begin : gen_full
+      always_ff @(posedge core_clk) begin
+        if (reset) begin
+          seq_full_q[part] <= 1'b0;
+        end else if (issue_q && seq_carry[part]) begin
+          seq_full_q[part] <= seq_q[part] == 8'hFE;
+        end
       end
     end
   end
@@ -273,23 +406,23 @@ module nhc_allocator
   always_ff @(posedge core_clk) begin
     if (grant) begin
       issue_drive_q <= grant_drive;
+      issue_onehot_q <= grant_onehot;
       issue_bank_q <= queue_bank_q[queue_read_q];
-      issue_seq_q <= next_seq_q;
     end
   end
 
-  // units held by each drive
+  // units held by each drive, counted from registered events
   for (genvar drive = 0; drive < NUM_PORTS; drive++) begin : gen_held
     logic taken;
 
-    assign taken = grant && (grant_drive == PORT_WIDTH'(drive));
+    assign taken = issue_q && issue_onehot_q[drive];
 
     always_ff @(posedge core_clk) begin
       if (reset) begin
         held_q[drive] <= '0;
-      end else if (taken && !free_match[drive]) begin
+      end else if (taken && !free_match_q[drive]) begin
         held_q[drive] <= held_q[drive] + 1'b1;
-      end else if (!taken && free_match[drive]) begin
+      end else if (!taken && free_match_q[drive]) begin
         held_q[drive] <= held_q[drive] - 1'b1;
       end
     end
@@ -297,9 +430,6 @@ module nhc_allocator
 
   // descriptor launch
   always_comb begin
-    for (int drive = 0; drive < NUM_PORTS; drive++) begin
-      issued_drive[drive] = issue_q && (issue_drive_q == PORT_WIDTH'(drive));
-    end
     for (int bank = 0; bank < BANKS; bank++) begin
       issued_bank[bank] = issue_q && (issue_bank_q == BANK_WIDTH'(bank));
     end
@@ -309,9 +439,11 @@ module nhc_allocator
     if (reset) begin
       unit_valid_q <= '0;
       advance_q <= 1'b0;
+      advance_late_q <= 1'b0;
     end else begin
-      unit_valid_q <= issued_drive;
+      unit_valid_q <= issue_onehot_q & {NUM_PORTS{issue_q}};
       advance_q <= issue_q && !(lba_write && (lba_write_drive == issue_drive_q));
+      advance_late_q <= advance_q && !(lba_write && (lba_write_drive == advance_drive_q));
     end
   end
 
@@ -319,28 +451,53 @@ module nhc_allocator
     if (issue_q) begin
       unit_bank_q <= issue_bank_q;
       unit_lba_q <= lba_q[issue_drive_q];
-      unit_seq_q <= issue_seq_q;
+      unit_seq_q <= seq_q;
       advance_drive_q <= issue_drive_q;
     end
   end
 
-  // next LBA of each drive, where a register write wins over the advance
-  assign advanced_lba = unit_lba_q + LBA_WIDTH'(unit_blocks);
+  // The LBA advance is added over two cycles and lands before the next grant
+  // can read the drive's LBA. Every part is added with and without its carry
+  // in the first cycle, and the carries pick the results in the second. A
+  // register write in the issue cycle or the cycle after wins over the
+  // advance, and a write in the landing cycle replaces only its own half.
+  always_ff @(posedge core_clk) begin
+    if (advance_q) begin
+      {advance_low_carry_q, advance_low_q} <= 9'(unit_lba_q[7:0]) + 9'(unit_blocks[7:0]);
+      advance_upper_q <= 9'(unit_lba_q[15:8]) + 9'(unit_blocks[15:8]);
+      advance_upper_carried_q <= 9'(unit_lba_q[15:8]) + 9'(unit_blocks[15:8]) + 9'd1;
+      advance_middle_q <= unit_lba_q[31:16] + 1'b1;
+      advance_middle_full_q <= &unit_lba_q[31:16];
+      advance_high_q <= unit_lba_q[LBA_WIDTH-1:32] + 1'b1;
+    end
+  end
+
+  assign {advance_carry, advanced_lba[15:8]} = advance_low_carry_q ? advance_upper_carried_q : advance_upper_q;
+  assign advanced_lba[7:0] = advance_low_q;
+  assign advanced_lba[31:16] = advance_carry ? advance_middle_q : unit_lba_q[31:16];
+  assign advanced_lba[LBA_WIDTH-1:32] = (advance_carry && advance_middle_full_q) ? advance_high_q : unit_lba_q[LBA_WIDTH-1:32];
 
   for (genvar drive = 0; drive < NUM_PORTS; drive++) begin : gen_lba
     logic written;
+    logic advanced;
 
     assign written = lba_write && (lba_write_drive == PORT_WIDTH'(drive));
+    assign advanced = advance_late_q && (advance_drive_q == PORT_WIDTH'(drive));
 
     always_ff @(posedge core_clk) begin
       if (reset) begin
         lba_q[drive] <= '0;
-      end else if (written && lba_write_high) begin
-        lba_q[drive][LBA_WIDTH-1:32] <= lba_write_data[LBA_WIDTH-33:0];
-      end else if (written) begin
-        lba_q[drive][31:0] <= lba_write_data;
-      end else if (advance_q && (advance_drive_q == PORT_WIDTH'(drive))) begin
-        lba_q[drive] <= advanced_lba;
+      end else begin
+        if (written && lba_write_high) begin
+          lba_q[drive][LBA_WIDTH-1:32] <= lba_write_data[LBA_WIDTH-33:0];
+        end else if (advanced) begin
+          lba_q[drive][LBA_WIDTH-1:32] <= advanced_lba[LBA_WIDTH-1:32];
+        end
+        if (written && !lba_write_high) begin
+          lba_q[drive][31:0] <= lba_write_data;
+        end else if (advanced) begin
+          lba_q[drive][31:0] <= advanced_lba[31:0];
+        end
       end
     end
   end
@@ -350,7 +507,7 @@ module nhc_allocator
     if (reset) begin
       owner_valid_q <= '0;
     end else begin
-      owner_valid_q <= (owner_valid_q & ~freed) | issued_bank;
+      owner_valid_q <= (owner_valid_q & ~freed_q) | issued_bank;
     end
   end
 
@@ -372,7 +529,7 @@ module nhc_allocator
   assign unit_waiting = queue_count_q != '0;
   assign bank_stall_seen = bank_stall_q;
   assign free_banks = free_count_q;
-  assign units_started = units_started_q;
+  assign units_started = started_q;
   assign drive_lba = lba_q;
   assign drive_units = held_q;
 

@@ -30,8 +30,10 @@ module nhc_bank_slice
 
   logic                         owner_valid_q;
   logic [PORT_WIDTH-1:0]        owner_port_q;
+  logic [NUM_PORTS-1:0]         owner_onehot_q;
 
   logic                         owner_request;
+  logic [PORT_WIDTH-1:0]        owner_index;
   logic [BANK_WIDTH-1:0]        owner_bank;
   logic [WORD_INDEX_WIDTH-1:0]  owner_word;
   logic                         read;
@@ -53,12 +55,17 @@ module nhc_bank_slice
   logic [NUM_PORTS-1:0]         flag;
   logic [NUM_PORTS-1:0]         flag_q;
 
-  // local copy of the owner
+  // Local copy of the owner, then one-hot. The extra cycle is free, because
+  // a port reads a bank only long after its descriptor.
   always_ff @(posedge core_clk) begin
     if (reset) begin
       owner_valid_q <= 1'b0;
+      owner_onehot_q <= '0;
     end else begin
       owner_valid_q <= owner_valid;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        owner_onehot_q[port] <= owner_valid_q && (owner_port_q == PORT_WIDTH'(port));
+      end
     end
   end
 
@@ -66,11 +73,24 @@ module nhc_bank_slice
     owner_port_q <= owner_port;
   end
 
-  // E1 takes the owner's request, or the write, which wins
-  assign owner_request = request_valid[owner_port_q];
-  assign owner_bank = request_bank[owner_port_q];
-  assign owner_word = request_word[owner_port_q];
-  assign read = owner_valid_q && owner_request && (owner_bank == BANK_WIDTH'(BANK)) && !write;
+  // E1 takes the owner's request, or the write, which wins. The request is
+  // picked by an AND-OR on the registered one-hot owner before the bank is
+  // compared, so no decode of the long-haul request bits is shared between
+  // banks at opposite ends of the row.
+  always_comb begin
+    owner_request = 1'b0;
+    owner_index = '0;
+    owner_bank = '0;
+    owner_word = '0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      owner_request = owner_request | (request_valid[port] & owner_onehot_q[port]);
+      owner_index = owner_index | (PORT_WIDTH'(port) & {PORT_WIDTH{owner_onehot_q[port]}});
+      owner_bank = owner_bank | (request_bank[port] & {BANK_WIDTH{owner_onehot_q[port]}});
+      owner_word = owner_word | (request_word[port] & {WORD_INDEX_WIDTH{owner_onehot_q[port]}});
+    end
+  end
+
+  assign read = owner_request && (owner_bank == BANK_WIDTH'(BANK)) && !write;
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
@@ -86,7 +106,7 @@ module nhc_bank_slice
 
   always_ff @(posedge core_clk) begin
     address_q <= write ? write_row : owner_word[WORD_INDEX_WIDTH-1:WORD_SELECT_WIDTH];
-    read_port_q <= owner_port_q;
+    read_port_q <= owner_index;
     select_q <= owner_word[WORD_SELECT_WIDTH-1:0];
   end
 

@@ -36,6 +36,22 @@ module nhc_top_registers
 );
 
   localparam int OWNER_REGISTERS = (BANKS + 7) / 8;
+  localparam int STALL_PARTS = 4;
+
+  // read groups, one select bit each
+  localparam int READ_ID = 0;
+  localparam int READ_UNIT_BLOCKS = 1;
+  localparam int READ_STATUS = 2;
+  localparam int READ_FREE_BANKS = 3;
+  localparam int READ_UNITS_LO = 4;
+  localparam int READ_UNITS_HI = 5;
+  localparam int READ_STALL_CYCLES = 6;
+  localparam int READ_LBA_LO = 7;
+  localparam int READ_LBA_HI = 8;
+  localparam int READ_DRIVE_LIMIT = 9;
+  localparam int READ_DRIVE_UNITS = 10;
+  localparam int READ_OWNER = 11;
+  localparam int READ_GROUPS = 12;
 
   logic                  request_q;
   logic                  write_q;
@@ -45,11 +61,16 @@ module nhc_top_registers
   logic [15:0]           unit_blocks_q;
   logic [4:0]            drive_limit_q [NUM_PORTS];
   logic [4:0]            limit_written;
-  logic [31:0]           stall_cycles_q;
+  logic [STALL_PARTS-1:0][7:0] stall_cycles_q;
+  logic [STALL_PARTS-2:0] stall_full_q;
+  logic [STALL_PARTS-1:0] stall_carry;
   logic [4*8*OWNER_REGISTERS-1:0] owner_nibbles;
   logic [PORT_WIDTH-1:0] lba_drive;
 
+  logic [READ_GROUPS-1:0] read_select;
   logic                  known;
+  logic [READ_GROUPS-1:0] read_select_q;
+  logic                  known_q;
   logic [31:0]           read_value;
   logic                  response_q;
   logic [31:0]           response_data_q;
@@ -64,11 +85,47 @@ module nhc_top_registers
     end
   end
 
+  // The read is decoded as the access is taken, so that the response
+  // register sees only an AND-OR of the selected group. A write selects none.
+  always_comb begin
+    read_select = '0;
+    known = 1'b1;
+    if (request_addr == 8'h00) begin
+      read_select[READ_ID] = 1'b1;
+    end else if (request_addr == 8'h01) begin
+      read_select[READ_UNIT_BLOCKS] = 1'b1;
+    end else if (request_addr == 8'h02) begin
+      read_select[READ_STATUS] = 1'b1;
+    end else if (request_addr == 8'h03) begin
+      read_select[READ_FREE_BANKS] = 1'b1;
+    end else if (request_addr == 8'h04) begin
+      read_select[READ_UNITS_LO] = 1'b1;
+    end else if (request_addr == 8'h05) begin
+      read_select[READ_UNITS_HI] = 1'b1;
+    end else if (request_addr == 8'h06) begin
+      read_select[READ_STALL_CYCLES] = 1'b1;
+    end else if ((request_addr >= 8'h08) && (request_addr < 8'h18) && !request_addr[0]) begin
+      read_select[READ_LBA_LO] = 1'b1;
+    end else if ((request_addr >= 8'h08) && (request_addr < 8'h18)) begin
+      read_select[READ_LBA_HI] = 1'b1;
+    end else if ((request_addr >= 8'h18) && (request_addr < 8'h20)) begin
+      read_select[READ_DRIVE_LIMIT] = 1'b1;
+    end else if ((request_addr >= 8'h20) && (request_addr < 8'h28)) begin
+      read_select[READ_DRIVE_UNITS] = 1'b1;
+    end else if ((request_addr >= 8'h28) && (request_addr < 8'h28 + 8'(OWNER_REGISTERS))) begin
+      read_select[READ_OWNER] = 1'b1;
+    end else begin
+      known = 1'b0;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (request) begin
       write_q <= request_write;
       addr_q <= request_addr;
       data_q <= request_data;
+      read_select_q <= request_write ? '0 : read_select;
+      known_q <= known;
     end
   end
 
@@ -108,12 +165,30 @@ module nhc_top_registers
   assign lba_write_high = addr_q[0];
   assign lba_write_data = data_q;
 
-  // counters
-  always_ff @(posedge core_clk) begin
-    if (reset) begin
-      stall_cycles_q <= '0;
-    end else if (stall_cycle) begin
-      stall_cycles_q <= stall_cycles_q + 1'b1;
+  // stall counter in bytes, each stepping when every byte below it is full
+  assign stall_carry[0] = 1'b1;
+
+  for (genvar part = 1; part < STALL_PARTS; part++) begin : gen_stall_carry
+    assign stall_carry[part] = &stall_full_q[part-1:0];
+  end
+
+  for (genvar part = 0; part < STALL_PARTS; part++) begin : gen_stall
+    always_ff @(posedge core_clk) begin
+      if (reset) begin
+        stall_cycles_q[part] <= '0;
+      end else if (stall_cycle && stall_carry[part]) begin
+        stall_cycles_q[part] <= stall_cycles_q[part] + 1'b1;
+      end
+    end
+
+    if (part < STALL_PARTS - 1) begin : gen_full
+      always_ff @(posedge core_clk) begin
+        if (reset) begin
+          stall_full_q[part] <= 1'b0;
+        end else if (stall_cycle && stall_carry[part]) begin
+          stall_full_q[part] <= stall_cycles_q[part] == 8'hFE;
+        end
+      end
     end
   end
 
@@ -125,37 +200,21 @@ module nhc_top_registers
     end
   end
 
-  // read decode
+  // read data
   always_comb begin
-    known = 1'b1;
     read_value = '0;
-    if (addr_q == 8'h00) begin
-      read_value = {16'd0, 8'(NUM_PORTS), 8'(BANKS)};
-    end else if (addr_q == 8'h01) begin
-      read_value = {16'd0, unit_blocks_q};
-    end else if (addr_q == 8'h02) begin
-      read_value = {30'd0, bank_stall_seen, unit_waiting};
-    end else if (addr_q == 8'h03) begin
-      read_value = {26'd0, free_banks};
-    end else if (addr_q == 8'h04) begin
-      read_value = units_started[31:0];
-    end else if (addr_q == 8'h05) begin
-      read_value = {16'd0, units_started[SEQ_WIDTH-1:32]};
-    end else if (addr_q == 8'h06) begin
-      read_value = stall_cycles_q;
-    end else if ((addr_q >= 8'h08) && (addr_q < 8'h18) && !addr_q[0]) begin
-      read_value = drive_lba[lba_drive][31:0];
-    end else if ((addr_q >= 8'h08) && (addr_q < 8'h18)) begin
-      read_value = {16'd0, drive_lba[lba_drive][LBA_WIDTH-1:32]};
-    end else if ((addr_q >= 8'h18) && (addr_q < 8'h20)) begin
-      read_value = {27'd0, drive_limit_q[addr_q[2:0]]};
-    end else if ((addr_q >= 8'h20) && (addr_q < 8'h28)) begin
-      read_value = {27'd0, drive_units[addr_q[2:0]]};
-    end else if ((addr_q >= 8'h28) && (addr_q < 8'h28 + 8'(OWNER_REGISTERS))) begin
-      read_value = owner_nibbles[32 * (addr_q - 8'h28) +: 32];
-    end else begin
-      known = 1'b0;
-    end
+    read_value = read_value | ({16'd0, 8'(NUM_PORTS), 8'(BANKS)} & {32{read_select_q[READ_ID]}});
+    read_value = read_value | ({16'd0, unit_blocks_q} & {32{read_select_q[READ_UNIT_BLOCKS]}});
+    read_value = read_value | ({30'd0, bank_stall_seen, unit_waiting} & {32{read_select_q[READ_STATUS]}});
+    read_value = read_value | ({26'd0, free_banks} & {32{read_select_q[READ_FREE_BANKS]}});
+    read_value = read_value | (units_started[31:0] & {32{read_select_q[READ_UNITS_LO]}});
+    read_value = read_value | ({16'd0, units_started[SEQ_WIDTH-1:32]} & {32{read_select_q[READ_UNITS_HI]}});
+    read_value = read_value | (stall_cycles_q & {32{read_select_q[READ_STALL_CYCLES]}});
+    read_value = read_value | (drive_lba[lba_drive][31:0] & {32{read_select_q[READ_LBA_LO]}});
+    read_value = read_value | ({16'd0, drive_lba[lba_drive][LBA_WIDTH-1:32]} & {32{read_select_q[READ_LBA_HI]}});
+    read_value = read_value | ({27'd0, drive_limit_q[addr_q[2:0]]} & {32{read_select_q[READ_DRIVE_LIMIT]}});
+    read_value = read_value | ({27'd0, drive_units[addr_q[2:0]]} & {32{read_select_q[READ_DRIVE_UNITS]}});
+    read_value = read_value | (owner_nibbles[32 * addr_q[$clog2(OWNER_REGISTERS + 1)-1:0] +: 32] & {32{read_select_q[READ_OWNER]}});
   end
 
   // response, one long haul back to the ring node
@@ -169,8 +228,8 @@ module nhc_top_registers
 
   always_ff @(posedge core_clk) begin
     if (request_q) begin
-      response_data_q <= (write_q || !known) ? 32'd0 : read_value;
-      response_error_q <= !known;
+      response_data_q <= read_value;
+      response_error_q <= !known_q;
     end
   end
 
