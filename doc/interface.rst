@@ -97,7 +97,7 @@ Stripe allocation
 
 At the first beat of a unit the lowest-numbered free bank is taken. When the last beat of the unit is written, the unit is queued for a drive. The queued unit at the head goes to the next drive in round-robin order, after the drive that took the previous unit, that has ``unit_enable`` at 1 and holds fewer units than its limit (node 8 register ``drive_limit``). A drive holds a unit from its descriptor until the partition frees the bank. The round-robin pointer starts so that unit 0 goes to drive 0. With every drive enabled and none at its limit, unit ``k`` goes to drive ``k mod 8``. A unit waits in its bank while no drive can take it, and ingest goes on while banks are free, so a paused drive never stops another drive. A paused drive holds at most ``drive_limit`` banks. At 16 banks and the default limit of 4 one paused drive leaves enough banks for the rest. Two paused drives need limits of 3 or less.
 
-The descriptor carries the bank, the drive's next LBA and the sequence number. The drive's next LBA starts at the drive's ``lba_base`` and grows by ``unit_blocks`` at each descriptor. At most one descriptor is issued per cycle over all ports, so the top drives one descriptor bus (``unit_bank``, ``unit_lba``, ``unit_seq``) to every partition, and a partition reads it only in a cycle in which its own ``unit_valid`` is 1. The top records the drive as the bank's owner when it sends the descriptor and clears the owner when the partition frees the bank. A bank free from a port that does not own the bank is ignored. A ring write of ``lba_base`` in the same cycle as a descriptor for that drive wins over the descriptor's increment. A partition must take a descriptor that arrives up to 4 cycles after it drops ``unit_enable``.
+The descriptor carries the bank, the drive's next LBA and the sequence number. The drive's next LBA starts at the drive's ``lba_base`` and grows by ``unit_blocks`` at each descriptor. At most one descriptor is issued every third cycle over all ports, so the top drives one descriptor bus (``unit_bank``, ``unit_lba``, ``unit_seq``) to every partition, and a partition reads it only in a cycle in which its own ``unit_valid`` is 1. The top records the drive as the bank's owner when it sends the descriptor and clears the owner when the partition frees the bank. A bank free from a port that does not own the bank is ignored. A ring write of ``lba_base`` in the same cycle as a descriptor for that drive wins over the descriptor's increment. A partition must take a descriptor that arrives up to 4 cycles after it drops ``unit_enable``.
 
 Read crossbar
 -------------
@@ -336,7 +336,7 @@ Addr     Name            Acc   Reset     Fields
 28h+b/8  owner(b)        R     0         4 bits a bank (b%8 gives the nibble): 3 valid, 2:0 port
 ======== =============== ===== ========= ==============================================================
 
-Writing ``lba_base_lo(d)`` or ``lba_base_hi(d)`` sets that half of the drive's next LBA, which reads back as it grows. ``drive_limit`` reads back the clamped value. ``units_lo`` and ``units_hi`` are not read together, so software reads high, low and high again.
+Writing ``lba_base_lo(d)`` or ``lba_base_hi(d)`` sets that half of the drive's next LBA, which reads back as it grows. ``drive_limit`` reads back the clamped value. ``units_lo``, ``units_hi``, ``free_banks``, ``drive_units``, ``owner`` and the next LBA read back up to two cycles after the event that changes them. ``units_lo`` and ``units_hi`` are not read together, so software reads high, low and high again.
 
 Clocks
 ------
