@@ -284,15 +284,17 @@ NUM_BANKS selection
 
 NUM_BANKS is set within 12 to 20 from the first synthesized counts, to the value whose total comes nearest 218,000 cells. The total is eight partitions and the top, and the top grows linearly with the bank count. With P the partition's count, T the top's count at 16 banks and B the top's cells for each bank, NUM_BANKS is 16 + (218,000 − 8P − T) / B, rounded and limited to 12 to 20. At 20 banks the floorplan needs the narrower pair channels given under `Floorplan`_.
 
-====================================== ==========
-Figure                                 Value
-====================================== ==========
-partition, synthesized (P)             pending
-top at 16 banks, synthesized (T)       pending
-top cells for each bank (B)            pending
-total at 16 banks                      pending
-NUM_BANKS chosen                       pending
-====================================== ==========
+=========================================== =================== ==================
+Figure (synthesis of the committed RTL)     Logic cells         All cells
+=========================================== =================== ==================
+partition (P)                               23,935              25,963
+top at 16 banks (T)                         25,556              28,080
+top at 12 banks                             21,700              23,752
+top cells for each bank (B)                 964                 1,082
+total at 16 banks, 8P + T                   217,036             235,784
+=========================================== =================== ==================
+
+Logic cells leave out buffers and ties, as the sign-off tool counts a synthesized netlist against its cell limits. By that count the total at 16 banks lies 0.44% below 218,000, and the formula gives 17.0. By the count of all cells it lies 8.2% above, and the formula gives 12. The top's own count moved by about 600 logic cells between three revisions of its RTL during timing work, which is more than half a bank. NUM_BANKS therefore stays at the planned 16 until the RTL is frozen, and the choice is made again from the frozen counts, by logic cells.
 
 Protocol model
 --------------
