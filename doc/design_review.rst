@@ -63,7 +63,7 @@ First review
      - M5 and M7 are vertical, so long horizontal wires have only M6 over the macro row, and the bands. Sixteen bank buses (1,024 wires), requests (128) and a write bus doubled between the quarter points (512) make 1,664 wires against about 1,860 tracks, over 100% after straps, and 1,920 wires at 20 banks.
      - Per-port return lanes of AND-OR stages in the channels (512 data wires whatever the bank count) and write launch registers at the centre (256 wires at any cut). The Specification counts at most 1,183 wires against 1,600 tracks.
      - floorplan and placement runs (top global route overflow), the Specification's track count
-     - open: the top is not yet routed
+     - global route of the top: no overflow, M6 at 30.7%; detailed routing open
    * - R9
      - high
      - With tx_fclk a plain copy of the tx_clk leaf, data lag it by a flop's clock-to-Q (56 to 92 ps at SS, about 79 ps with derates) against the 40 ps left after the 60 ps uncertainty. Padding the clock branch pushes tx_fclk insertion past 700 ps on the old budget.

@@ -47,14 +47,11 @@ proc snap_up {value grid} {
 set grid_x 432
 set grid_y 2160
 set site_width 54
-set row_height 270
 
 set partition_master [[dict get $partitions 0] getMaster]
 set partition_width [$partition_master getWidth]
 set partition_height [$partition_master getHeight]
-set bank_master [[dict get $banks 0] getMaster]
-set bank_width [$bank_master getWidth]
-set bank_height [$bank_master getHeight]
+set bank_height [[[dict get $banks 0] getMaster] getHeight]
 
 # strip, south to north
 set margin_x [dbu FLOORPLAN_MARGIN_X_UM]
@@ -145,8 +142,8 @@ for {set index 1} {$index < $partition_count} {incr index} {
 # partition's return pins, from a strip of the crossbar band above them,
 # and the ingest and launch registers sit at the centre of the north edge.
 # The return lanes and the request wires between them are placed freely.
-# The placer keeps other cells out of the strips, so they are made no
-# larger than their cells need.
+# The placer keeps every other cell out of these areas, so they are kept to
+# narrow strips.
 proc is_flop {inst} {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }

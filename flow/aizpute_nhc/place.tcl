@@ -7,7 +7,7 @@ set_routing_layers -signal $::env(PLACE_MIN_LAYER)-$::env(PLACE_MAX_LAYER) \
   -clock $::env(PLACE_CLOCK_MIN_LAYER)-$::env(PLACE_MAX_LAYER)
 set_global_routing_layer_adjustment $::env(PLACE_MIN_LAYER)-$::env(PLACE_MAX_LAYER) $::env(PLACE_LAYER_ADJUSTMENT)
 
-# global placement; the banks and partitions are fixed and have no rows beneath
+# global placement around the fixed banks and partitions, with the register regions of the floorplan
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # The top's own chains, one per clock domain. The partitions' chains pass

@@ -14,6 +14,9 @@ foreach inst [$block getInsts] {
 }
 
 foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach pin [$term getBPins] {
     set box [$pin getBBox]
     puts $out "[$term getName],PIN,[expr {[$box xMin] / double($dbu)}],[expr {[$box yMin] / double($dbu)}],[expr {[$box xMax] / double($dbu)}],[expr {[$box yMax] / double($dbu)}]"
