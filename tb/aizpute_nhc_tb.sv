@@ -190,6 +190,49 @@ module aizpute_nhc_tb;
     forever #5.0 ring_clk = ~ring_clk;
   end
 
+  // tx_fclk phase after each core reset
+  // The divider is loaded a fixed number of core_clk edges after the release, so every port's tx_fclk must rise on core_clk edges
+  // of the same parity, counted from the first edge that sees the release, after every core reset of the run.
+  realtime release_edge;
+  bit release_pending;
+  bit [NUM_PORTS-1:0] phase_due;
+  int tx_parity;
+
+  initial begin
+    release_pending = 0;
+    phase_due = '0;
+    tx_parity = -1;
+  end
+
+  always @(posedge core_rst_n) release_pending = 1;
+
+  always @(negedge core_rst_n) begin
+    release_pending = 0;
+    phase_due = '0;
+  end
+
+  always @(posedge core_clk) begin
+    if (release_pending && core_rst_n) begin
+      release_edge = $realtime;
+      release_pending = 0;
+      phase_due = '1;
+    end
+  end
+
+  for (genvar n = 0; n < NUM_PORTS; n++) begin : g_tx_phase
+    always @(posedge tx_fclk[n]) begin
+      int parity;
+      if (phase_due[n] && core_rst_n && $realtime > release_edge + 20.0) begin
+        phase_due[n] = 1'b0;
+        parity = int'(($realtime - release_edge) / core_period_ns + 0.5) % 2;
+        if (tx_parity < 0) tx_parity = parity;
+        else if (parity != tx_parity)
+          fail($sformatf("port %0d: tx_fclk rises on core_clk edges of parity %0d after the core reset released at %0.3f ns, %0d before",
+                         n, parity, release_edge, tx_parity));
+      end
+    end
+  end
+
   // pins driven by the sequence
 
   // the resets go through a whole vector, because Verilator does not update a generate loop's select of a package variable

@@ -46,6 +46,12 @@ module nhc_root_port (
   realtime core_release;
   realtime rx_assert;
   realtime rx_release;
+  int core_reset_edges;
+  int rx_reset_edges;
+  bit rx_reset_level;
+  bit core_bound_valid;
+  bit core_bound_ready;
+  bit rx_bound_ready;
   int trace_port;
 
   initial begin
@@ -78,12 +84,19 @@ module nhc_root_port (
     core_release = 0.0;
     rx_assert = NEVER;
     rx_release = 0.0;
+    core_reset_edges = 0;
+    rx_reset_edges = 0;
+    rx_reset_level = 0;
+    core_bound_valid = 0;
+    core_bound_ready = 0;
+    rx_bound_ready = 0;
   end
 
-  always @(negedge core_rst_n) core_assert = $realtime;
+  always @(negedge core_rst_n) begin
+    core_assert = $realtime;
+    core_reset_edges = 0;
+  end
   always @(posedge core_rst_n) core_release = $realtime;
-  always @(negedge rx_rst_n) rx_assert = $realtime;
-  always @(posedge rx_rst_n) rx_release = $realtime;
 
   function automatic bit choose_ready();
     if (link[index].tx_ready_pct >= 100) return 1'b1;
@@ -198,6 +211,19 @@ module nhc_root_port (
     realtime now;
     now = $realtime;
     if (changed_at < NEVER && now - changed_at <= 0.1) changed_at = NEVER;
+    if (core_assert < NEVER && core_assert > core_release) core_reset_edges++;
+
+    // edge events of rx_rst_n are missed in this simulator, so its fall is taken from the level seen at each tx_fclk edge
+    if (!rx_rst_n && rx_reset_level) begin
+      rx_reset_edges = 0;
+      rx_assert = now;
+    end
+    if (rx_rst_n && !rx_reset_level) rx_release = now;
+    rx_reset_level = rx_rst_n;
+    if (!rx_rst_n) rx_reset_edges++;
+    core_bound_valid = core_assert < NEVER && core_assert > core_release && core_reset_edges >= 4;
+    core_bound_ready = core_assert < NEVER && core_assert > core_release && core_reset_edges >= 7;
+    rx_bound_ready = !rx_rst_n && rx_reset_edges >= 7;
     if (links_armed && core_rst_n && core_release < now - 20.0 && last_rise > 0.0) begin
       if (now - last_rise < 1.99 || now - last_rise > 2.01)
         fail($sformatf("port %0d: tx_fclk period %0.3f ns", index, now - last_rise));
@@ -261,6 +287,14 @@ module nhc_root_port (
       if (core_quiet && (beat[BIT_VALID] || beat[BIT_READY]))
         fail($sformatf("port %0d: tx valid %0d ready %0d during the core reset", index, beat[BIT_VALID], beat[BIT_READY]));
       if (rx_quiet && beat[BIT_READY]) fail($sformatf("port %0d: rx ready is 1 during the rx reset", index));
+
+      // the bounds counted in tx_clk edges from the reset pin's fall, while the pin is still low
+      if (core_bound_valid && beat[BIT_VALID])
+        fail($sformatf("port %0d: tx valid is 1 at tx_clk edge %0d after core_rst_n fell", index, core_reset_edges));
+      if (core_bound_ready && beat[BIT_READY])
+        fail($sformatf("port %0d: rx ready is 1 at tx_clk edge %0d after core_rst_n fell", index, core_reset_edges));
+      if (rx_bound_ready && beat[BIT_READY])
+        fail($sformatf("port %0d: rx ready is 1 at tx_clk edge %0d after rx_rst_n fell", index, rx_reset_edges));
 
       if (beat[BIT_VALID]) begin
         tx_beats++;

@@ -613,7 +613,10 @@ package nhc_test_pkg;
         p = (n + 3) % NUM_PORTS;
         #(real'(random.range(20, 200)));
         while (!block_rx_ready[p]) #1.0;
-        at_time(nudge($realtime + 0.3));
+        // Every other port falls just after a rising edge of its rx_fclk, where the synchronizer costs most tx_clk edges,
+        // so the rx ready bound of the Resets section is met with no edge to spare.
+        if (n % 2 == 0) at_time(nudge(rx_phase[p] + 1.0 + 2.0 * $ceil(($realtime - 0.7 - rx_phase[p]) / 2.0) + 0.1));
+        else at_time(nudge($realtime + 0.3));
         rx_reset_pulse(p, 32.0, 1);
 
         // beats of a TLP without its start must be dropped, and the first request afterwards served
@@ -1020,9 +1023,23 @@ package nhc_test_pkg;
       settle(400.0);
       wait_settled(5000.0);
 
-      // with every unit retired no port holds a bank, so a read of the bank it held last is unsupported
+      // a unit that finds every slot of its drive free takes slot 0
+      ingest.target_units = 25;
+      wait_accepted(25, 4000.0);
+      fork
+        wait (pool.units.size() > 24 && pool.units[24].revealed && drive[pool.units[24].drive].commands.size() > 0);
+        #3000.0;
+      join_any
+      disable fork;
+      if (pool.units.size() <= 24 || !pool.units[24].revealed) fail("unit 24 reached no drive");
+      else if (drive[pool.units[24].drive].commands.size() == 0) fail($sformatf("drive %0d fetched no command for unit 24", pool.units[24].drive));
+      else if (drive[pool.units[24].drive].commands[0].cid[3:0] != 4'd0)
+        fail($sformatf("unit 24 at idle drive %0d has CID %04h, not slot 0", pool.units[24].drive, drive[pool.units[24].drive].commands[0].cid));
+      wait_settled(5000.0);
+
+      // with every unit retired no port holds a bank, so a read of any bank of the data window is unsupported
       for (int p = 0; p < NUM_PORTS; p++)
-        if (drive[p].retired_banks.size() > 0) drive[p].inject(drive[p].probe(bank_address(p, drive[p].retired_banks[$]), 8, 1));
+        for (int b = 0; b < 32; b++) drive[p].inject(drive[p].probe(bank_address(p, b) + 64'(8 * b), 2, 1));
       wait_settled(5000.0);
       final_checks(8'hFF, 0);
       report_traffic();
