@@ -30,17 +30,21 @@ Testbench
 
 The workload run printed ``ingest_rate_pct 100.00``, ``unit_drain_ns 1936.0`` and ``banks 16``. The drain time is measured at the ports, from the SQ tail doorbell that announces a unit to the CQ head doorbell that follows its completion, so it is an upper bound on the time to the bank's return. The drive model completes each write 80 ns before the programmed 2.0 us.
 
-Mutants caught 26 of 30 over all modules (85% needed) and 17 of 20 in control logic (70% needed). The seven survivors were:
+Mutants caught 26 of 30 over all modules (85% needed) and 17 of 20 in control logic (70% needed) in the first run. Directed checks were then added for the survivors, and the same draw caught 29 of 30 and 17 of 20, with 39.4 s of simulation for the eleven runs. The bench's old check that rx ready is 0 during an rx reset could never fail, because edge events on ``rx_rst_n`` are missed in Verilator. It now takes the reset's fall and release from the pin's level at each tx_fclk edge.
 
-- a good completion that never clears the slot's busy bit (no run passed more than QUEUE_DEPTH units through one drive);
-- the rx reset's own term in the rx ready reset;
-- the core reset term in the tx divider's load;
-- the bank ownership bit of the foreign-bank check;
-- the carry into a counter's high half;
-- a discard that no longer waits for a cycle without a good completion;
-- an inverted condition in the decoder's entry index.
+================================================ =============================================================================
+Survivor                                         Outcome
+================================================ =============================================================================
+rx reset term of the rx ready reset              caught: rx ready must be 0 from the 7th tx_clk edge after ``rx_rst_n`` falls
+core reset term of the tx divider load           caught: every port's tx_fclk must rise on core_clk edges of one parity after each core reset
+ownership bit of the foreign-bank check          caught: every port reads all 32 banks of the data window while idle and must get unsupported request
+good completion that never clears busy           survives: one bit for a slot that is never used at drive_limit 4; needs about 32 units through one drive (about 4 s of simulation)
+carry into a counter's high half                 survives: needs 65,536 events of one counter (about 18 s of simulation)
+discard in the same cycle as a good completion   survives: no directed sweep of the discard write around a retire yet
+decoder entry index with back-to-back beats      survives: needs a completion entry decoded in consecutive cycles behind a backlog of more than 4 reads
+================================================ =============================================================================
 
-Each is being given a directed check. Until then they are listed as a weakness of the bench.
+The four survivors are a known weakness of the bench, listed here until their tests exist.
 
 Planted faults
 --------------

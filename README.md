@@ -26,7 +26,7 @@ Figures are at ASAP7 SS (0.63 V, 100 C) with 5% derates and the specification's 
 | Channels between partitions | < 12 um | 10.37 um | top-3 floorplan check |
 | IR drop | 1% partition, 2% top | not measured | — |
 | Cells | 25,000 a partition, 18,000 top | 25,963 partition (23,935 logic), 28,080 top (25,556 logic) at synthesis | synthesis |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | CI function check |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20; four survivors listed in `runs/function.rst` | function run |
 
 The open items with their figures are in `signoff/pending` and in the run records.
 
