@@ -26,7 +26,17 @@ registers in their planned regions        1.79 m            -711 ps           -7
 
 Global routing of the planned arrangement finished with no overflow, using 30.7% of M6 and 0.8% of M7. A timing repair on that route ran for 55 minutes without finishing and was stopped.
 
-The next steps are repeaters sized for the long hauls on M6 (planned spacing about 130 um), synthesis that keeps the lane gates and the bank slices as separate modules so that each lane stays a chain, and a reset register in each slice for the reset net (``core_reset_held``, 1,124 ps across the strip).
+A further attempt kept the bank slices, lane gates and port slices as separate modules through mapping and buffered long nets on M6 every 130 um with strong buffers. It made E3 to E4 worse, because each lane became a real chain of 16 AO21 stages across the strip, while the flattened trees had been shallower. Its changes were not kept.
+
+========================================= ========== ========== =============== ==========
+Run (budget view of the partition)        E0 to E1   E3 to E4   core_clk TNS    Overflow
+========================================= ========== ========== =============== ==========
+before, global route                      -590.8     -611.3     -230,581        0
+kept modules, M6 repeaters, global route  -357.1     -1,231.4   -324,415        0
+the same, repaired, global route          -468.4     -833.7     -224,050        0
+========================================= ========== ========== =============== ==========
+
+The next steps are a lane built as a balanced tree of strong AND-OR cells placed along the channel row rather than a chain, or a bank slice kept as its own module with the lane left to synthesis, repeaters sized for the long hauls, and a reset register in each slice for the reset net (``core_reset_held``, 1,124 ps across the strip).
 
 ======== ============ ========== ============ ========= ==========
 Run      Stage        WNS (ps)   TNS (ps)     Hold (ps) Overflow
