@@ -85,8 +85,17 @@ module nhc_top_ring_node
     end
   end
 
+  // The ring reset clears every field of the output register, as in the
+  // partitions' nodes, so that no ring output is unknown after reset.
   always_ff @(posedge ring_clk) begin
-    if (send) begin
+    if (ring_reset) begin
+      out_q.write <= 1'b0;
+      out_q.done <= 1'b0;
+      out_q.error <= 1'b0;
+      out_q.node <= '0;
+      out_q.addr <= '0;
+      out_q.data <= '0;
+    end else if (send) begin
       out_q.write <= packet_write_q;
       out_q.done <= 1'b1;
       out_q.error <= packet_error_q;
