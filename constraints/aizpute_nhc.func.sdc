@@ -95,9 +95,12 @@ proc scan_chain_delays {chain clock delay cycles} {
   set_output_delay {*}$outside -min 0 $output
   if {$cycles > 1} {
     set hold [expr {$cycles - 1}]
-    # chain ports only shift, at 10 ns, as explained above
-    set_multicycle_path $cycles -setup -from $input
-    set_multicycle_path $hold -hold -from $input
+    # Chain ports only shift, at 10 ns, as explained above. The cycles are
+    # counted on the launching port's clock (-start): inside a partition the
+    # tx_clk chain's first flop takes the divided clock, and counted on that
+    # capture clock the hold check would move by whole tx_clk cycles.
+    set_multicycle_path $cycles -setup -start -from $input
+    set_multicycle_path $hold -hold -start -from $input
     set_multicycle_path $cycles -setup -to $output
     set_multicycle_path $hold -hold -to $output
   }

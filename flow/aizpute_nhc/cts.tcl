@@ -392,7 +392,7 @@ proc delay_ahead {iterm count name} {
   for {set buffer 0} {$buffer < $count} {incr buffer} {
     insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins [list [sta_pin $iterm]] \
       -location [list [expr {double($x) / $::units}] [expr {double($y) / $::units}]] \
-      -buffer_name ${name}_delay -net_name ${name}_delay
+      -buffer_name ${name}_delay -net_name ${name}_delay_net
   }
 }
 
