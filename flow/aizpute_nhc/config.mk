@@ -8,6 +8,8 @@ export SDC_FUNC SDC_SHIFT
 PARTITION_VIEWS ?= $(BUILD)/nhc_port
 export DESIGN_MACRO_LEFS = $(KIT_DIR)/lef/fakeram7_256x256.lef $(PARTITION_VIEWS)/nhc_port.lef
 export DESIGN_MACRO_LIBS = $(KIT_LIB_DIR)/fakeram7_256x256.lib $(PARTITION_VIEWS)/nhc_port_ss.lib
+# the bank has one view; the partition has its own at FF
+export DESIGN_MACRO_LIBS_FAST = $(KIT_LIB_DIR)/fakeram7_256x256.lib $(PARTITION_VIEWS)/nhc_port_ff.lib
 
 # synthesis, with the partition kept as a black box
 export SYNTH_VT := LVT RVT SLVT
@@ -60,6 +62,8 @@ export ROUTE_LAYER_ADJUSTMENT := 0.25
 export ROUTE_SETUP_PASSES := 2
 export ROUTE_SETUP_TNS_PERCENT := 0
 export ROUTE_HOLD_MARGIN_PS := 6
+# hold is repaired with the slow and the fast corner loaded
+export ROUTE_CORNERS := slow fast
 export ROUTE_THREADS := 8
 
 # ECO sessions after routing, corner:mode:sdc:setup. None is listed while the

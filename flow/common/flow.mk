@@ -24,7 +24,7 @@ YOSYS := yosys -q
 export TMPDIR := /tmp
 
 COMMON_TCL := flow/common/open.tcl flow/common/report.tcl
-MACRO_VIEWS := $(DESIGN_MACRO_LEFS) $(DESIGN_MACRO_LIBS)
+MACRO_VIEWS := $(DESIGN_MACRO_LEFS) $(DESIGN_MACRO_LIBS) $(DESIGN_MACRO_LIBS_FAST)
 KIT_SETTINGS := DESIGN_ KIT_
 
 # Each stage runs a copy of its script, since OpenROAD reads a script as it
@@ -92,10 +92,11 @@ $(OUT)/5_cts.odb: $(OUT)/stamps/5_cts
 # global route with repair, fill, detailed route
 $(OUT)/stamps/6_route: $(OUT)/5_cts.odb FORCE
 	@$(STAMP) $@ --settings $(KIT_SETTINGS) ROUTE_ FLOW_TIMING_TCL --tools openroad \
-	  --files $(OUT)/5_cts.odb $(COMMON_TCL) $(MACRO_VIEWS) flow/common/route.tcl $(SDC_FUNC) $(FLOW_TIMING_TCL)
+	  --files $(OUT)/5_cts.odb $(COMMON_TCL) $(MACRO_VIEWS) flow/common/route.tcl flow/common/route_drt.tcl $(SDC_FUNC) $(FLOW_TIMING_TCL)
 
 $(OUT)/6_2_route.odb: $(OUT)/stamps/6_route
-	@$(RUN) $(OUT)/logs/6_route.log -- $(OPENROAD) $(call stage_script,flow/common/route.tcl)
+	@FLOW_CORNERS="$(ROUTE_CORNERS)" $(RUN) $(OUT)/logs/6_route.log -- $(OPENROAD) $(call stage_script,flow/common/route.tcl)
+	@$(RUN) $(OUT)/logs/6_route_drt.log -- $(OPENROAD) $(call stage_script,flow/common/route_drt.tcl)
 
 # repair of the last misses on the extracted routing
 $(OUT)/stamps/6_eco: $(OUT)/6_2_route.odb FORCE

@@ -8,23 +8,44 @@ read_lef $::env(KIT_TECH_LEF)
 foreach lef $::env(KIT_CELL_LEFS) {
   read_lef $lef
 }
-# one corner a session: slow unless FLOW_CORNER names another
+# One corner a session, slow unless FLOW_CORNER names another. FLOW_CORNERS
+# with more than one name loads each of them as a corner of its own, for a
+# repair that sees every corner; a level's macros then take the views named
+# by DESIGN_MACRO_LIBS_<CORNER>, or DESIGN_MACRO_LIBS where a corner has none.
 set corner slow
 if {[info exists ::env(FLOW_CORNER)]} {
   set corner $::env(FLOW_CORNER)
 }
-foreach lib $::env(KIT_[string toupper $corner]_LIBS) {
-  read_liberty $lib
+set corners [list $corner]
+if {[info exists ::env(FLOW_CORNERS)] && [llength $::env(FLOW_CORNERS)] > 1} {
+  set corners $::env(FLOW_CORNERS)
+  set corner [lindex $corners 0]
 }
 
-# macros and hardened partitions of the level
 if {[info exists ::env(DESIGN_MACRO_LEFS)]} {
   foreach lef $::env(DESIGN_MACRO_LEFS) {
     read_lef $lef
   }
 }
-if {[info exists ::env(DESIGN_MACRO_LIBS)]} {
-  foreach lib $::env(DESIGN_MACRO_LIBS) {
+proc macro_libs {corner} {
+  set name DESIGN_MACRO_LIBS_[string toupper $corner]
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  if {[info exists ::env(DESIGN_MACRO_LIBS)]} {
+    return $::env(DESIGN_MACRO_LIBS)
+  }
+  return {}
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach c $corners {
+    foreach lib [concat $::env(KIT_[string toupper $c]_LIBS) [macro_libs $c]] {
+      read_liberty -corner $c $lib
+    }
+  }
+} else {
+  foreach lib [concat $::env(KIT_[string toupper $corner]_LIBS) [macro_libs $corner]] {
     read_liberty $lib
   }
 }

@@ -35,7 +35,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# repair against the routed estimates, then route what moved
+# Repair against the routed estimates, then route what moved. With
+# ROUTE_CORNERS of slow and fast the session holds both corners, so that hold
+# is repaired where the fast corner misses it as well.
 global_route -start_incremental
 repair_design
 repair_timing -setup -max_passes $::env(ROUTE_SETUP_PASSES) -repair_tns $::env(ROUTE_SETUP_TNS_PERCENT) -verbose
@@ -59,9 +61,3 @@ foreach inst [[ord::get_db_block] getInsts] {
 global_connect
 write_db $out/6_1_grt.odb
 report_stage 6_1_grt -global_routing
-
-# detailed route, at its own pinned thread count
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $out/reports/6_2_route.drc.rpt -output_maze $out/reports/6_2_route.maze.log \
-  -drc_report_iter_step 10 -verbose 1
-write_db $out/6_2_route.odb

@@ -21,6 +21,31 @@ set divider_clock [[$block findInst {u_tx_clock.divider$_SDFF_PP0_}] findITerm C
 $divider_clock disconnect
 $divider_clock connect [[$block findBTerm core_clk] getNet]
 
+# In shift mode test_mode selects core_clk at the bypass mux's A1 pin. The
+# tree builder balances that pin as a sink and hung it behind a chain of
+# delay buffers, about 290 ps at SS, which put the tx flops that far behind
+# the core_clk registers in shift mode and failed hold on every path into
+# them (port-signoff-2). The pin joins the divider's early branch at the
+# core_clk pin, so that tx_clk reaches its tree at about the same time in
+# both modes, and the buffers that fed only that pin are removed.
+set bypass_pin [[$block findInst u_tx_clock.u_bypass.u_mux] findITerm A1]
+set net [$bypass_pin getNet]
+$bypass_pin disconnect
+$bypass_pin connect [[$block findBTerm core_clk] getNet]
+set removed 0
+while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+  set driver [[lindex [$net getITerms] 0] getInst]
+  if {[[$driver getMaster] getType] ne "CORE" || ![string match BUF* [[$driver getMaster] getName]]} {
+    break
+  }
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr removed
+  set net $input
+}
+puts "bypass: A1 on the core_clk pin's net, $removed buffers removed ahead of it"
+
 # clocks propagated from here on, and port budgets against the built tree
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
