@@ -10,6 +10,15 @@ if {[info exists ::env(FLOW_TIMING_TCL)]} {
   source $::env(FLOW_TIMING_TCL)
 }
 
+# The scan enable is left free, so that the chains' shift paths get hold
+# repair as well. The sign-off modes hold it by case analysis.
+foreach port $::env(ROUTE_FREE_PORTS) {
+  unset_case_analysis [get_ports $port]
+}
+if {[llength $corners] > 1 && [info exists ::env(ROUTE_CORNERS_TCL)]} {
+  source $::env(ROUTE_CORNERS_TCL)
+}
+
 set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
   -clock $::env(ROUTE_CLOCK_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
 set_global_routing_layer_adjustment $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) $::env(ROUTE_LAYER_ADJUSTMENT)

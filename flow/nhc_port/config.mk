@@ -53,6 +53,8 @@ export ROUTE_SETUP_TNS_PERCENT := 100
 export ROUTE_HOLD_MARGIN_PS := 6
 # hold is repaired with the slow and the fast corner loaded
 export ROUTE_CORNERS := slow fast
+export ROUTE_FREE_PORTS := scan_en
+export ROUTE_CORNERS_TCL := flow/nhc_port/route_corners.tcl
 export ROUTE_THREADS := 8
 
 # ECO sessions after routing, corner:mode:sdc:setup. None is listed while the
