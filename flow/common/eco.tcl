@@ -1,50 +1,69 @@
 source flow/common/open.tcl
 source flow/common/report.tcl
-open_checkpoint $::env(ECO_IN).odb
+open_checkpoint 6_2_route.odb
 set block [ord::get_db_block]
 
-# one mode at one corner a session
+# the route stage's timing setup, on extracted parasitics
 set ::clock_tree_built 1
-read_constraints $::env(ECO_SDC)
+read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 if {[info exists ::env(FLOW_TIMING_TCL)]} {
   source $::env(FLOW_TIMING_TCL)
 }
+foreach port $::env(ROUTE_FREE_PORTS) {
+  unset_case_analysis [get_ports $port]
+}
+if {[llength $corners] > 1 && [info exists ::env(ROUTE_CORNERS_TCL)]} {
+  source $::env(ROUTE_CORNERS_TCL)
+}
 set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
   -clock $::env(ROUTE_CLOCK_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
 
-# Routed nets get extracted parasitics. Nets rerouted by an earlier session
-# have only guides and are timed without wire, which is the safe side for hold.
 extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
-set name $::env(ECO_NAME)
-sta::redirect_file_begin $out/reports/6_3_eco.$name.before.txt
+write_spef $out/6_3_eco.before.spef
+foreach c $corners {
+  read_spef -corner $c $out/6_3_eco.before.spef
+}
+sta::redirect_file_begin $out/reports/6_3_eco.before.txt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_checks -path_delay min -group_path_count 5 -format end
 sta::redirect_file_end
 
+# Cells that stand are locked around legalization, so that only the new
+# buffers move.
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS) -verbose
-if {$::env(ECO_SETUP)} {
-  repair_timing -setup -max_passes $::env(ROUTE_SETUP_PASSES) -repair_tns $::env(ROUTE_SETUP_TNS_PERCENT) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
 }
 detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus [lindex [dict get $before $name] 2]
+  }
+}
 check_placement -verbose
 
-# The wires of every net on a new or moved cell are taken up and get new
-# guides, for the detailed route after the last session.
+# wires of every net on a new or resized cell are taken up for new guides
 set touched [dict create]
 foreach inst [$block getInsts] {
-  set inst_name [$inst getName]
-  if {[dict exists $before $inst_name] && [dict get $before $inst_name] eq [$inst getLocation]} {
-    continue
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] location master
+    if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} {
+      continue
+    }
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -58,8 +77,8 @@ dict for {net_name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco $name: [dict size $touched] nets to route again"
-global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/6_3_eco.$name.congestion.rpt
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $out/reports/6_3_eco.congestion.rpt
 
 global_connect
-write_db $out/$::env(ECO_OUT).odb
+write_db $out/6_3_eco_placed.odb

@@ -101,22 +101,17 @@ $(OUT)/6_2_route.odb: $(OUT)/stamps/6_route
 # repair of the last misses on the extracted routing
 $(OUT)/stamps/6_eco: $(OUT)/6_2_route.odb FORCE
 	@$(STAMP) $@ --settings $(KIT_SETTINGS) ROUTE_ ECO_ FLOW_TIMING_TCL --tools openroad \
-	  --files $(OUT)/6_2_route.odb $(COMMON_TCL) $(MACRO_VIEWS) flow/common/eco.tcl flow/common/eco_route.tcl $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_TIMING_TCL)
+	  --files $(OUT)/6_2_route.odb $(COMMON_TCL) $(MACRO_VIEWS) flow/common/eco.tcl flow/common/eco_route.tcl $(SDC_FUNC) $(FLOW_TIMING_TCL) $(ROUTE_CORNERS_TCL)
 
-# Hold is repaired in each mode and corner that ECO_SESSIONS lists
-# (corner:mode:sdc:setup), one session each, and the changed nets are routed
-# in detail once. With no session listed the routed database passes through.
+# Hold is repaired once more on the extracted routing, with the corners
+# that ECO_CORNERS lists loaded in one session, and the changed nets are
+# routed in detail. With no corner listed the routed database passes through.
 $(OUT)/6_3_eco.odb: $(OUT)/stamps/6_eco
-	@cp $(OUT)/6_2_route.odb $(OUT)/6_3_eco_placed.odb
-	@set -e; for session in $(ECO_SESSIONS); do \
-	  corner=$${session%%:*}; rest=$${session#*:}; mode=$${rest%%:*}; rest=$${rest#*:}; sdc=$${rest%%:*}; setup=$${rest#*:}; \
-	  FLOW_CORNER=$$corner ECO_NAME=$$corner.$$mode ECO_SDC=$$sdc ECO_SETUP=$$setup ECO_IN=6_3_eco_placed ECO_OUT=6_3_eco_placed \
-	  $(RUN) $(OUT)/logs/6_eco.$$corner.$$mode.log -- $(OPENROAD) $(call stage_script,flow/common/eco.tcl); \
-	done
-	@if [ -n "$(strip $(ECO_SESSIONS))" ]; then \
+	@if [ -n "$(strip $(ECO_CORNERS))" ]; then \
+	  FLOW_CORNERS="$(ECO_CORNERS)" $(RUN) $(OUT)/logs/6_eco.log -- $(OPENROAD) $(call stage_script,flow/common/eco.tcl) && \
 	  $(RUN) $(OUT)/logs/6_eco_route.log -- $(OPENROAD) $(call stage_script,flow/common/eco_route.tcl); \
 	else \
-	  mv $(OUT)/6_3_eco_placed.odb $@; echo "6_eco: no session listed, the routed database passes through"; \
+	  cp $(OUT)/6_2_route.odb $@; echo "6_eco: no corner listed, the routed database passes through"; \
 	fi
 
 # final database, netlists, DEF and extracted parasitics

@@ -57,11 +57,9 @@ export ROUTE_FREE_PORTS := scan_en
 export ROUTE_CORNERS_TCL := flow/nhc_port/route_corners.tcl
 export ROUTE_THREADS := 8
 
-# ECO sessions after routing, corner:mode:sdc:setup. None is listed while the
-# stage's detailed route of the changed nets does not converge (run record of
-# the partition's routing, port-eco-1); the sessions it was run with were
-# slow:func:$(SDC_FUNC):1 slow:shift:$(SDC_SHIFT):0 fast:func:$(SDC_FUNC):0 fast:shift:$(SDC_SHIFT):0
-export ECO_SESSIONS :=
+# corners of the ECO on the routed database; empty skips the stage
+export ECO_CORNERS :=
+export ECO_HOLD_MARGIN_PS := 4
 
 # GDS
 export GDS_ALLOW_EMPTY :=
