@@ -111,6 +111,39 @@ Cause. The output register of ring node 8 (``nhc_top_ring_node``) resets its val
 
 In the top's ``5_cts.odb``, 165 cells of the clock tree (the trunk, tap and spine buffers of ``core_clk`` and ``ring_clk`` and 104 delay buffers) share their names with their output nets, which Verilog does not allow, so Icarus stopped on the written netlist. The scripts rename such cells in the simulated copy only. Distinct names would have to come from the top's tree script.
 
+After the ring node fix
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Ring node 8 now clears the write, done, error, node, address and data fields of its output register on the ring reset, as the partitions' nodes do. In the top's new synthesis ``ring_addr``, ``ring_data``, ``ring_node``, ``ring_error`` and one bit of ``ring_top_out``, which the old netlist held in enable flops without reset (``$_DFFE_PP_``), are enable flops with a synchronous reset (``$_SDFFE_PP0P_``). When run top-xsim-2 started, the top's latest database was still the tree on the old RTL (``5_cts.odb``), so each run named its netlist with ``--netlist``:
+
+.. code-block:: text
+
+   python3 flow/py/reset_sim.py --level aizpute_nhc --netlist build/aizpute_nhc/1_synth.v
+
+Run top-xsim-2 simulated the synthesized netlist, whose flops are plain and whose scan ports are wired straight through as in the RTL. Run top-xsim-3 simulated the netlist written from the new ``3_pdn.odb``, in which every flop but the eight synchronizer flops has been swapped for its scan twin. Both took the routed partition's netlist (``6_final.odb``) in every instance, and neither has a clock tree.
+
+==================== ========================================= ============ ================== ==================
+Run                  Netlists                                  Checked      Unknown control    Unknown data
+                                                               cycles       outputs            outputs
+==================== ========================================= ============ ================== ==================
+dft-xsim-top-3       aizpute_nhc 5_cts (old RTL), with         2,200        6 of 48            none
+                     nhc_port 6_final in each port
+top-xsim-2           aizpute_nhc 1_synth (fixed RTL), with     2,200        0 of 48            none
+                     nhc_port 6_final in each port
+top-xsim-3           aizpute_nhc 3_pdn (fixed RTL, scan        2,200        0 of 48            none
+                     flops), with nhc_port 6_final
+==================== ========================================= ============ ================== ==================
+
+.. code-block:: text
+
+   aizpute_nhc: netlist build/aizpute_nhc/1_synth.v
+   nhc_port: netlist of build/nhc_port/6_final.odb, simulated in every instance
+   aizpute_nhc: compiled in 35 s, simulated in 105 s
+   reset_tb: 48 control outputs checked in 2200 cycles, 0 of them unknown
+   pass aizpute_nhc: 48 control outputs known in all 2200 checked cycles
+
+The ring outputs are now known after every reset, and the other 42 control outputs stay known as before. The placed, tree and routed databases of the fixed RTL have not been simulated yet, and ``make xsim-aizpute_nhc`` will take the latest of them once the flow has rebuilt it.
+
 Seen to fail
 ------------
 

@@ -54,6 +54,48 @@ Findings on the last inputs
 - SLVT is 2.46% of the partition's cells, 19.11% of the top's and 5.19% overall, on the top's tree netlist.
 - The worst clock tree slew is 206.4 ps at SS, at the input of a leaf buffer of the top's tree, on estimated parasitics.
 
+Scan input multicycles on the launching clock
+---------------------------------------------
+
+The top's func constraints now count the multicycles from the scan inputs on the launching port's clock (``set_multicycle_path 10 -setup -start`` and ``9 -hold -start`` for the core_clk chains, 5 and 4 for the rx chains). Chain 4N+1 is launched on core_clk at the top but enters the partition on a tx_clk flop, so a multicycle counted on the capture clock had moved the setup edge by 18 ns and the hold edge by 9 ns. Run flat-estimate-2 repeated the four flat sessions on the inputs of the run with the top after its tree (the top's estimated parasitics, the routed partition's netlist and SPEF) with the new constraints. Func sessions at SS and FF on the previous constraints reproduced that run's worst slacks exactly, so the inputs are the same. Each session ran the make rule's command on one thread, with the worst slack from every scan input and ``report_checks`` from four of them added after the records, and ``flat_timing.py`` read the four sessions.
+
+The checks from ``scan_in[1]`` to ``u_port0/tx_data[3]$_SDFF_PP0_/SI`` at SS, after the change:
+
+.. code-block:: text
+
+   1000.00 1000.00   clock core_clk (rise edge)
+  11000.00 11000.00   clock p0_tx_clk (rise edge)
+          9447.26   slack (MET)
+
+      0.00    0.00   clock core_clk (rise edge)
+      0.00    0.00   clock p0_tx_clk (rise edge)
+           -80.19   slack (VIOLATED)
+
+Before the change the same path was checked from core_clk at 1,000 ps to p0_tx_clk at 20,000 ps for setup and from 0 to 9,000 ps for hold. The core_clk chains (``scan_in[0]``, ``scan_in[32]``) and the rx chains (``scan_in[2]``) are still checked over 10 ns for setup and on the same edge for hold.
+
+============================================ ===================== =====================
+Figure, func                                 before                flat-estimate-2
+============================================ ===================== =====================
+scan_in[1] setup relationship                19 ns                 10 ns
+scan_in[1] hold relationship                 9 ns after launch     same edge
+scan_in[4N+1] worst hold, SS                 -9,080.2 ps (port 0)  -80.2 ps (port 0)
+scan_in[4N+1] worst hold, FF                 -9,026.2 ps (port 0)  -26.2 ps (port 0)
+scan_in[4N+1] hold, ports 1 to 7, SS         -8,933.4 to           66.6 to 754.6 ps
+                                             -8,245.4 ps
+scan_in[4N] worst hold, SS and FF            49.1 and 15.4 ps      49.1 and 15.4 ps
+scan_in[4N+2] worst hold, SS and FF          177.7 and 75.6 ps     177.7 and 75.6 ps
+scan_in[32] hold, SS and FF                  94.1 and 50.4 ps      94.1 and 50.4 ps
+hold WNS, SS                                 -9,080.2 ps, 293      -151.5 ps, 286
+hold WNS, FF                                 -9,026.2 ps, 10,475   -107.4 ps, 10,468
+setup WNS, SS and FF                         -302.5 and 26.8 ps    -302.5 and 26.8 ps
+============================================ ===================== =====================
+
+At SS and FF every scan input other than the eight tx_clk chain inputs kept exactly its setup and hold slack. The shift constraints did not change, and both shift sessions gave the earlier figures (hold -289.7 ps at SS and -166.9 ps at FF, ``scan_in[1]`` again the worst).
+
+The tx_clk chain of port 0 still misses hold on the same edge. The input's minimum delay is 0 from core_clk's mean arrival (303.4 ps at SS), so the data reach the SI pin at 378.0 ps, while tx_clk reaches the flop through the divider and its bypass mux at 444.2 ps, and uncertainty and hold add 14.0 ps. Port 0 has the shortest wire from the west scan pins, and the other ports pass. In func, scan_en is 0 and no flop takes its scan input, so the check that matters for this path is the shift mode's, which misses by more (-289.7 ps at SS). The func hold list is now led by the top's own ``beat_row`` to ``bank_row`` paths (-151.5 ps at SS), which were among the 293 endpoints before.
+
+The added reports of the first func sessions stopped on an error in the added script after the records were written, so the scan input slacks and checks of func were taken from a second session at each corner on the same inputs, whose worst slacks equal the first sessions'.
+
 Seen to fail
 ------------
 
