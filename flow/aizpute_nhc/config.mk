@@ -69,7 +69,8 @@ export ROUTE_THREADS := 8
 
 # corners of the ECO on the routed database; empty skips the stage
 export ECO_CORNERS :=
-export ECO_HOLD_MARGIN_PS := 4
+export ECO_REROUTE := all
+export ECO_HOLD_MARGIN_PS :=
 
 # GDS: the kit's fakeram has an abstract only
 export GDS_MACROS = $(PARTITION_VIEWS)/6_final.gds

@@ -18,11 +18,16 @@ if {[llength $corners] > 1 && [info exists ::env(ROUTE_CORNERS_TCL)]} {
 }
 set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
   -clock $::env(ROUTE_CLOCK_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
+set_global_routing_layer_adjustment $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) $::env(ROUTE_LAYER_ADJUSTMENT)
 
 extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
 write_spef $out/6_3_eco.before.spef
-foreach c $corners {
-  read_spef -corner $c $out/6_3_eco.before.spef
+if {[llength $corners] > 1} {
+  foreach c $corners {
+    read_spef -corner $c $out/6_3_eco.before.spef
+  }
+} else {
+  read_spef $out/6_3_eco.before.spef
 }
 sta::redirect_file_begin $out/reports/6_3_eco.before.txt
 report_worst_slack -max -digits 1
@@ -38,9 +43,20 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
+# The session's own global route gives the incremental route its starting
+# point; the nets keep their wires.
 remove_fillers
+global_route -congestion_report_file $out/reports/6_3_eco.congestion_start.rpt
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
+
+# the level's own edits, which list in ::eco_nets the nets they rewire
+set ::eco_nets [list]
+if {[info exists ::env(ECO_EDITS_TCL)]} {
+  source $::env(ECO_EDITS_TCL)
+}
+if {$::env(ECO_HOLD_MARGIN_PS) ne ""} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
+}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -70,6 +86,23 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
     }
+  }
+}
+# A detailed route of the changed nets alone, beside the kept wires, did not
+# converge (above 400,000 violations in its first iteration, port-eco-1 and
+# port-eco-2), so with ECO_REROUTE set to all every signal net is routed
+# again in detail along the session's new guides.
+if {$::env(ECO_REROUTE) eq "all"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net_name $::eco_nets {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL"} {
+    dict set touched $net_name $net
   }
 }
 dict for {net_name net} $touched {

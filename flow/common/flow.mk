@@ -101,7 +101,7 @@ $(OUT)/6_2_route.odb: $(OUT)/stamps/6_route
 # repair of the last misses on the extracted routing
 $(OUT)/stamps/6_eco: $(OUT)/6_2_route.odb FORCE
 	@$(STAMP) $@ --settings $(KIT_SETTINGS) ROUTE_ ECO_ FLOW_TIMING_TCL --tools openroad \
-	  --files $(OUT)/6_2_route.odb $(COMMON_TCL) $(MACRO_VIEWS) flow/common/eco.tcl flow/common/eco_route.tcl $(SDC_FUNC) $(FLOW_TIMING_TCL) $(ROUTE_CORNERS_TCL)
+	  --files $(OUT)/6_2_route.odb $(COMMON_TCL) $(MACRO_VIEWS) flow/common/eco.tcl flow/common/eco_route.tcl $(SDC_FUNC) $(FLOW_TIMING_TCL) $(ROUTE_CORNERS_TCL) $(ECO_EDITS_TCL)
 
 # Hold is repaired once more on the extracted routing, with the corners
 # that ECO_CORNERS lists loaded in one session, and the changed nets are

@@ -58,8 +58,13 @@ export ROUTE_CORNERS_TCL := flow/nhc_port/route_corners.tcl
 export ROUTE_THREADS := 8
 
 # corners of the ECO on the routed database; empty skips the stage
-export ECO_CORNERS :=
-export ECO_HOLD_MARGIN_PS := 4
+export ECO_CORNERS := slow
+export ECO_REROUTE := all
+export ECO_HOLD_MARGIN_PS :=
+export ECO_EDITS_TCL := flow/nhc_port/eco_edits.tcl
+export ECO_DELAY_BUFFER := BUFx2_ASAP7_75t_L
+export ECO_TX_LEAD_PS := 4
+export ECO_TX_LAG_ROOM_PS := 30
 
 # GDS
 export GDS_ALLOW_EMPTY :=
