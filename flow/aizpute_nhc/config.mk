@@ -62,8 +62,10 @@ export ROUTE_LAYER_ADJUSTMENT := 0.25
 export ROUTE_SETUP_PASSES := 2
 export ROUTE_SETUP_TNS_PERCENT := 0
 export ROUTE_HOLD_MARGIN_PS := 6
-# hold is repaired with the slow and the fast corner loaded
-export ROUTE_CORNERS := slow fast
+# Hold is repaired at the slow corner only. With the fast corner loaded as
+# well the repair had not ended after 105 minutes (TNS from -165.6 to
+# -36.7 ns, worst -172.8 ps on scan hops between clock branches, top-route-3).
+export ROUTE_CORNERS := slow
 export ROUTE_FREE_PORTS := scan_en
 export ROUTE_THREADS := 8
 
