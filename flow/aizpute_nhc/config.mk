@@ -69,8 +69,8 @@ export ROUTE_CORNERS := slow
 export ROUTE_FREE_PORTS := scan_en
 export ROUTE_THREADS := 8
 
-# corners of the ECO on the routed database; empty skips the stage
-export ECO_CORNERS :=
+# ECO sessions on the routed database (corner:mode); none skips the stage
+export ECO_SESSIONS := 
 export ECO_REROUTE := all
 export ECO_HOLD_MARGIN_PS :=
 

@@ -1,11 +1,12 @@
 source flow/common/open.tcl
 source flow/common/report.tcl
-open_checkpoint 6_2_route.odb
+open_checkpoint $::env(ECO_IN).odb
 set block [ord::get_db_block]
 
-# the route stage's timing setup, on extracted parasitics
+# the route stage's timing setup in this session's mode, on extracted
+# parasitics
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
+read_constraints $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 if {[info exists ::env(FLOW_TIMING_TCL)]} {
   source $::env(FLOW_TIMING_TCL)
@@ -21,15 +22,15 @@ set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
 set_global_routing_layer_adjustment $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) $::env(ROUTE_LAYER_ADJUSTMENT)
 
 extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
-write_spef $out/6_3_eco.before.spef
+write_spef $out/6_3_eco.$::env(ECO_NAME).spef
 if {[llength $corners] > 1} {
   foreach c $corners {
-    read_spef -corner $c $out/6_3_eco.before.spef
+    read_spef -corner $c $out/6_3_eco.$::env(ECO_NAME).spef
   }
 } else {
-  read_spef $out/6_3_eco.before.spef
+  read_spef $out/6_3_eco.$::env(ECO_NAME).spef
 }
-sta::redirect_file_begin $out/reports/6_3_eco.before.txt
+sta::redirect_file_begin $out/reports/6_3_eco.$::env(ECO_NAME).before.txt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
@@ -46,12 +47,12 @@ foreach inst [$block getInsts] {
 # The session's own global route gives the incremental route its starting
 # point; the nets keep their wires.
 remove_fillers
-global_route -congestion_report_file $out/reports/6_3_eco.congestion_start.rpt
+global_route -congestion_report_file $out/reports/6_3_eco.$::env(ECO_NAME).congestion_start.rpt
 global_route -start_incremental
 
 # the level's own edits, which list in ::eco_nets the nets they rewire
 set ::eco_nets [list]
-if {[info exists ::env(ECO_EDITS_TCL)]} {
+if {$::env(ECO_FIRST) && [info exists ::env(ECO_EDITS_TCL)]} {
   source $::env(ECO_EDITS_TCL)
 }
 if {$::env(ECO_HOLD_MARGIN_PS) ne ""} {
@@ -92,7 +93,7 @@ foreach inst [$block getInsts] {
 # converge (above 400,000 violations in its first iteration, port-eco-1 and
 # port-eco-2), so with ECO_REROUTE set to all every signal net is routed
 # again in detail along the session's new guides.
-if {$::env(ECO_REROUTE) eq "all"} {
+if {$::env(ECO_LAST) && $::env(ECO_REROUTE) eq "all"} {
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
       dict set touched [$net getName] $net
@@ -110,8 +111,8 @@ dict for {net_name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $out/reports/6_3_eco.congestion.rpt
+puts "eco $::env(ECO_NAME): [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $out/reports/6_3_eco.$::env(ECO_NAME).congestion.rpt
 
 global_connect
-write_db $out/6_3_eco_placed.odb
+write_db $out/$::env(ECO_OUT).odb

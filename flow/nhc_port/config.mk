@@ -57,10 +57,10 @@ export ROUTE_FREE_PORTS := scan_en
 export ROUTE_CORNERS_TCL := flow/nhc_port/route_corners.tcl
 export ROUTE_THREADS := 8
 
-# corners of the ECO on the routed database; empty skips the stage
-export ECO_CORNERS := slow
+# ECO sessions on the routed database (corner:mode); none skips the stage
+export ECO_SESSIONS := slow:func fast:shift fast:func
 export ECO_REROUTE := all
-export ECO_HOLD_MARGIN_PS :=
+export ECO_HOLD_MARGIN_PS := 8
 export ECO_EDITS_TCL := flow/nhc_port/eco_edits.tcl
 export ECO_DELAY_BUFFER := BUFx2_ASAP7_75t_L
 export ECO_TX_LEAD_PS := 4
