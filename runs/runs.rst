@@ -30,6 +30,16 @@ top-route-1                  aizpute_nhc  6_route    -558.2    -283,545     +3.4
 top-9                        aizpute_nhc  4_place    -214.7    -33,602      +15.5     —         —     frozen RTL, partition's routed views
 top-cts-4                    aizpute_nhc  5_cts      -322.8    -78,432      +1.0      —         —     insertion 691.1 ps, skew 90.7 ps
 top-route-2                  aizpute_nhc  6_route    -424.3    -97,515      +4.4      0 (GRT)   —     45,912 cells, SLVT 20.5%; detailed route not finished
+port-cts-2                   nhc_port     5_cts      -4.2      -4           -0.9      —         —     bypass pin on the core_clk pin's net
+port-route-3                 nhc_port     6_route    -6.9      -7           +1.8      0 (GRT)   0     two corners, 4,118 hold buffers, 176,769 um
+port-signoff-3               nhc_port     sign-off   +10.5     —            -8.9      —         0     23 pass; tx lead, shift FF hold, divider slew fail
+port-eco-2                   nhc_port     6_eco      —         —            —         —         422k  changed nets only, stopped in detailed routing
+port-eco-3                   nhc_port     6_eco      +20.6     0            —         —         0     edits, every net routed again, 176,943 um
+port-signoff-4               nhc_port     sign-off   +6.3      —            -10.7     —         0     24 pass; hold at FF fails, 67.96%
+top-10                       aizpute_nhc  4_place    -237.3    -39,236      +14.2     —         —     ring node 8 reset fix (d00bc41), 40,221 cells
+top-cts-5                    aizpute_nhc  5_cts      -305.9    -82,095      +5.0      —         —     skew 139.0 ps, top registers mean 695.6 ps
+top-route-3                  aizpute_nhc  6_route    —         —            -172.8    0 (GRT)   —     two-corner hold repair stopped after 105 min
+top-route-4                  aizpute_nhc  6_route    -590.9    -143,070     +1.1      0 (GRT)   —     slow-corner repair, 51,995 nets
 ============================ ============ ========== ========= ============ ========= ========= ===== ================================
 
 Records of the runs that decided something:
@@ -39,6 +49,7 @@ Records of the runs that decided something:
 - ``top_cts.rst``: the top's hand-placed trunk, balanced local trees and SRAM lead.
 - ``dft_sim.rst``: scan shift of every chain and four-state resets at both levels.
 - ``port_route.rst``: the partition's routing, its first full sign-off and the first ECO attempt.
+- ``port_closure.rst``: the partition's shift-mode clock, two-corner repair and ECO stage, and its later sign-offs.
 - ``top_route.rst``: the top's first clock tree and route on the partition's own views.
 - ``function.rst``: protocol models, testbench, mutants and planted faults.
 
