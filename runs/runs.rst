@@ -36,6 +36,8 @@ port-signoff-3               nhc_port     sign-off   +10.5     —            -8
 port-eco-2                   nhc_port     6_eco      —         —            —         —         422k  changed nets only, stopped in detailed routing
 port-eco-3                   nhc_port     6_eco      +20.6     0            —         —         0     edits, every net routed again, 176,943 um
 port-signoff-4               nhc_port     sign-off   +6.3      —            -10.7     —         0     24 pass; hold at FF fails, 67.96%
+port-eco-4                   nhc_port     6_eco      —         —            —         —         0     FF hold sessions, every net routed again, 178,014 um
+port-signoff-5               nhc_port     sign-off   -16.7     —            +3.5      —         0     24 pass; one SS setup miss, 69.0%
 top-10                       aizpute_nhc  4_place    -237.3    -39,236      +14.2     —         —     ring node 8 reset fix (d00bc41), 40,221 cells
 top-cts-5                    aizpute_nhc  5_cts      -305.9    -82,095      +5.0      —         —     skew 139.0 ps, top registers mean 695.6 ps
 top-route-3                  aizpute_nhc  6_route    —         —            -172.8    0 (GRT)   —     two-corner hold repair stopped after 105 min

@@ -44,3 +44,34 @@ top-route-2 routes top-cts-4 with the plain global route. The resistance-aware l
 Its detailed route was started at eight threads and was stopped before the end of the session at 60% of its first iteration, with 21,607 violations and 23.8 GB in use after 13 minutes, so a whole detailed route of the top takes one and a half to two hours.
 
 Not run: detailed routing to the end, GDS, sign-off, flat timing and the per-port report of the top.
+
+Second pass after the ring node fix
+-----------------------------------
+
+The top was synthesized again with ring node 8's output register cleared on reset (commit d00bc41), placed (top-10), given its tree (top-cts-5) and routed on the partition's views of port-route-2. The tree delay buffers now get net names of their own, and the scan inputs' multicycles count launching cycles (c7ab551).
+
+=================================== ======================= =======================
+Figure                              top-cts-4               top-cts-5
+=================================== ======================= =======================
+setup WNS / TNS after placement     -214.7 / -33,602 ps     -237.3 / -39,236 ps
+skew across the hierarchy           90.7 ps                 139.0 ps
+mean at the top's registers         691.1 ps                695.6 ps
+worst hold at the SRAM inputs       +51.7 ps                +25.4 ps
+hold cells of the tree stage        2,926                   2,973
+setup WNS / TNS after the tree      -322.8 / -78,432 ps     -305.9 / -82,095 ps
+=================================== ======================= =======================
+
+top-route-3 repaired hold at global route with the slow and fast corners loaded, as the partition does. Before repair it had 3,139 hold endpoints, the worst -222.2 ps on scan hops from the north band's registers into the allocator and -212.4 ps at the banks' write data. After 105 minutes the repair was still running, with TNS down from -165.6 to -36.7 ns and the worst endpoint at -172.8 ps, and it was stopped. Those scan hops join registers on different branches of the tree, whose arrivals part by up to 270 ps once the clock nets have global-route parasitics, so a hold buffer chain cannot close them at both corners.
+
+top-route-4 repairs hold at SS only. After repair the top has -590.9 ps of setup (TNS -143,070 ps) and +1.1 ps of hold at SS, with 46,469 cells besides fill. The worst path runs from bank 0's read registers at the west end through seven crossbar stages to port 7's slice at the east end:
+
+.. code-block:: text
+
+                      888.6  888.6   clock network delay (propagated)
+   959.0 ^ gen_bank[0].u_slice.read_word[41]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+  2170.4 v gen_port_slice[7].u_slice.data_q[41]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                      617.8 1617.8   clock network delay (propagated)
+                            -590.9   slack (VIOLATED)
+
+The logic and wire take 1,282 ps, and the launching clock arrives 270 ps after the capturing one. The tree was balanced at the tree stage on M5 wire estimates, and with global-route parasitics the west end of the trunk is late. Before the top can close, the tree needs balancing against routed clock wires, and the return lanes need the M6 tracks that the plan gives the long hauls, where the router now leaves them on M2 to M4.
+

@@ -12,6 +12,15 @@ if {[info exists ::env(FLOW_TIMING_TCL)]} {
 global_connect
 check_placement -verbose
 
+# A net named like an instance makes the written Verilog illegal (the top's
+# trunk buffers and their nets), so such a net takes a suffix.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 # hand-off views of the routed level, written before extraction
 write_db $out/6_final.odb
 write_def $out/6_final.def

@@ -4,7 +4,7 @@ Aizpute-NHC is the eight-drive NVMe host controller and stream buffer on the rec
 
 ![nhc_port routed, cells coloured by unit: receive path blue, queue engine green, decoder cyan, ring node purple, transmit red, clock tree yellow, fill grey](runs/nhc_port_route.png)
 
-The design is **not signed off**. The partition is routed with no router violation, streamed to GDS, written as an abstract and as timing views at SS, TT and FF, and signed off in full (`signoff run signoff/nhc_port.toml`, run port-signoff-2): DRC, LVS, routing, gate-level simulation, equivalence, crossings, power and IR drop pass, and hold at TT and FF and in the shift mode fail. The partition's mutant draw failed in that run (21 of 30) and passes with the bench's later checks (27 of 30). The top is placed and has its clock tree on the partition's own views, and its detailed route has not finished, so the top has no GDS and no sign-off run, and flat timing and the per-port report have run only on the routed partition inside the top after its tree, with the top's parasitics estimated.
+The design is **not signed off**. The partition is routed with no router violation, streamed to GDS, written as an abstract and as timing views at SS, TT and FF, and signed off in full (`signoff run signoff/nhc_port.toml`, run port-signoff-5): DRC, LVS, routing, clocks, gate-level simulation, equivalence, crossings, power, IR drop, mutants and hold in every mode and corner pass, setup misses by 16.7 ps at one input path at SS, and the port budgets stay open because the locked limits give the rx and tx buses none. The top is placed, clocked and routed on the partition's views; its results are given below with their runs.
 
 The RTL is frozen at this revision. From here an RTL change needs a reason from a report, a review finding or a failing test, named in its commit and in `runs/`. At the freeze the partition synthesizes to 23,929 logic cells and the top to 26,636, 218,068 in all, so NUM_BANKS stays 16 (the rule in the specification gives 15.95). The outline is:
 
@@ -21,18 +21,18 @@ Figures are at ASAP7 SS (0.63 V, 100 C) with 5% derates and the specification's 
 |---|---|---|---|
 | Ingest rate, record workload | 100% | 100.00% | bench `test=workload` |
 | Unit drain time, scaled to 16 banks | 1,800 to 2,000 ns | 1,936 ns at 16 banks | bench `test=workload` |
-| Partition setup at 1.0 GHz | slack ≥ 0 | +15.9 ps (func, SS) | port-signoff-2 |
-| Partition hold | slack ≥ 0, SS and FF | +1.1 ps func SS; −13.1 ps TT, −21.0 ps FF; shift −318.9 ps at SS | port-signoff-2 |
-| Top setup at 1.0 GHz | slack ≥ 0 | −214.7 ps placed, −322.8 ps after the tree, −424.3 ps after global routing and repair, on the partition's views | top-9, top-cts-4, top-route-2 |
+| Partition setup at 1.0 GHz | slack ≥ 0 | −16.7 ps at one endpoint (func, SS; unit_valid to a clock gate enable) | port-signoff-5 |
+| Partition hold | slack ≥ 0, SS and FF | +3.5 ps, worst of func and shift at SS, TT and FF | port-signoff-5 |
+| Top setup at 1.0 GHz | slack ≥ 0 | −237.3 ps placed, −305.9 ps after the tree, −590.9 ps after global routing and repair, on the partition's views; about 270 ps of it is clock skew between bank 0 and port 7's slice | top-10, top-cts-5, top-route-4 |
 | tx window against tx_fclk | lead ≤ 90 ps, lag ≤ 40 ps | all eight ports pass at SS and FF in the same flat estimate, tightest lead margin 3.9 ps and lag margin 13.1 ps at SS | `runs/signoff_scripts.rst` |
 | tx_fclk insertion from the core_clk pin | ≤ 700 ps | 654 ps in flat timing of the routed partition in the top after its tree, top parasitics estimated | `runs/signoff_scripts.rst` |
-| core_clk skew and insertion across the hierarchy | 100 ps, 600 ps | 90.7 ps and mean 691.1 ps by the tree stage's report; 307.5 ps and 633.2 ps in the flat estimate, which disagree | top-cts-4, `runs/signoff_scripts.rst` |
+| core_clk skew and insertion across the hierarchy | 100 ps, 600 ps | 139.0 ps and mean 695.6 ps by the tree stage's report (top-cts-5); 307.5 ps and 633.2 ps in the earlier flat estimate | top-cts-5, `runs/signoff_scripts.rst` |
 | rx_fclk insertion and skew per port | 350 ps, 80 ps | 227.9 ps and 18.5 ps in the same flat estimate | `runs/signoff_scripts.rst` |
-| SLVT share | ≤ 32% | 2.46% partition, 20.5% top after global routing | port-signoff-2, top-route-2 |
-| Partition utilization | 58% | 57.25% placed, 64.1% routed with taps | port-place-2, port-signoff-2 |
+| SLVT share | ≤ 32% of cells | 2.08% partition (final), 19.6% top after global routing | port-eco-4, top-route-4 |
+| Partition utilization | 58% | 57.25% placed, 69.0% routed with taps, tree, hold buffers and ECO | port-place-2, port-signoff-5 |
 | Channels between partitions | < 12 um | 10.37 um | top floorplan check |
-| IR drop | 1% partition, 2% top | 0.23% partition; top not run | port-signoff-2 |
-| DRC and LVS | clean | partition clean; top not routed | port-signoff-2 |
+| IR drop | 1% partition, 2% top | 0.23% partition; top not run | port-signoff-5 |
+| DRC and LVS | clean | partition clean; top not run | port-signoff-5 |
 | Cells | 25,000 a partition, 18,000 top | 25,962 partition (23,929 logic), 29,032 top (26,636 logic) at synthesis | synthesis |
 | Coverage | 90% of lines and branches | 100% of lines, 99.83% of branches | coverage run, `runs/function.rst` |
 | Mutants | 26 of 30, 14 of 20 in control | top draw 29 of 30 and 17 of 20; partition draw 27 of 30 and 16 of 20 | function runs in `runs/function.rst` |
@@ -62,7 +62,7 @@ Other targets:
 | `make picture-LEVEL STAGE=4_place` | a layout picture of a checkpoint |
 | `make model`, `make model-faults` | the Murphi protocol models, and the wrong rules that must fail them (outside CI) |
 
-Only `SIGNOFF PASS` from the `signoff` command is signed off. The ECO stage holds no session at present and passes the routed database through, because its detailed route did not converge (`runs/port_route.rst`).
+Only `SIGNOFF PASS` from the `signoff` command is signed off. The ECO stage repairs hold on the extracted routing, one session for each corner and mode that `ECO_SESSIONS` lists, and then routes every signal net again, because a detailed route of only the changed nets did not converge (`runs/port_closure.rst`). The partition lists SS func, FF shift and FF func; the top lists none, and its routed database passes through.
 
 `build/` is a plain folder in a fresh checkout. A stage is redone when the content of its inputs or settings changes.
 
