@@ -54,3 +54,46 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/tx_valid_async_reset.patch"
 fails = "bench"
+
+# Each partition synchronizes its own resets, which its own crossings check
+# proves; at the top its pins are the end of the raw reset.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n", "p*_rx_rst_n"]
+to = ["u_port*.core_rst_n", "u_port*.ring_rst_n", "u_port*.rx_rst_n"]
+reason = "raw resets into the partitions, each synchronized inside the partition in every domain that it clears"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+reason = "the top's core and ring resets enter their domains through two-flop synchronizers"
+
+# The partition's view gives the forwarded bus and the chain outputs no arc,
+# so their pins show as unclocked sources; they run straight to the top's pins.
+[[crossing]]
+scheme = "other"
+from = ["u_port*.tx_data"]
+to = ["p*_tx_data"]
+reason = "forwarded bus from the partition's pin registers straight to the top's pins; its window against tx_fclk is judged by flat timing"
+
+[[crossing]]
+scheme = "other"
+from = ["u_port*.scan_out"]
+to = ["scan_out"]
+reason = "scan chain outputs of the partitions wired to the top's pins; they only shift"
+
+# ring node 8's four-phase handshake, as in the partitions' nodes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_handshake.ring_req_q", "u_ring_node.u_handshake.core_ack_q"]
+reason = "request and acknowledge of the four-phase ring handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_handshake.ring_write_q", "u_ring_node.u_handshake.ring_addr_q", "u_ring_node.u_handshake.ring_data_q"]
+reason = "ring request held from the request's rise until its acknowledge, taken on core_clk after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_handshake.core_response_data_q", "u_ring_node.u_handshake.core_response_error_q"]
+reason = "response held until the request falls, taken on ring_clk after the synchronized acknowledge"
