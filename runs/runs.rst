@@ -42,6 +42,7 @@ top-10                       aizpute_nhc  4_place    -237.3    -39,236      +14.
 top-cts-5                    aizpute_nhc  5_cts      -305.9    -82,095      +5.0      —         —     skew 139.0 ps, top registers mean 695.6 ps
 top-route-3                  aizpute_nhc  6_route    —         —            -172.8    0 (GRT)   —     two-corner hold repair stopped after 105 min
 top-route-4                  aizpute_nhc  6_route    -590.9    -143,070     +1.1      0 (GRT)   —     slow-corner repair, 51,995 nets
+top-signoff-1                aizpute_nhc  sign-off   -557.5    —            -186.6    —         0     22 pass; DRC 0, LVS pass, IR 1.43%, 213.5 mW; routed 1,509,772 um, 0 router violations
 ============================ ============ ========== ========= ============ ========= ========= ===== ================================
 
 Records of the runs that decided something:
@@ -52,7 +53,7 @@ Records of the runs that decided something:
 - ``dft_sim.rst``: scan shift of every chain and four-state resets at both levels.
 - ``port_route.rst``: the partition's routing, its first full sign-off and the first ECO attempt.
 - ``port_closure.rst``: the partition's shift-mode clock, two-corner repair and ECO stage, and its later sign-offs.
-- ``top_route.rst``: the top's first clock tree and route on the partition's own views.
+- ``top_route.rst``: the top's clock trees, routes and first full sign-off on the partition's own views.
 - ``function.rst``: protocol models, testbench, mutants and planted faults.
 
 RTL freeze

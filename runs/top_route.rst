@@ -75,3 +75,28 @@ top-route-4 repairs hold at SS only. After repair the top has -590.9 ps of setup
 
 The logic and wire take 1,282 ps, and the launching clock arrives 270 ps after the capturing one. The tree was balanced at the tree stage on M5 wire estimates, and with global-route parasitics the west end of the trunk is late. Before the top can close, the tree needs balancing against routed clock wires, and the return lanes need the M6 tracks that the plan gives the long hauls, where the router now leaves them on M2 to M4.
 
+The detailed route of top-route-4 ran in a session of its own at 8 threads and converged with no violation in 5,613 s, at a peak of 25.9 GB: 1,509,772 um of signal wire and 659,073 vias. The final stage took 130 s and the GDS merge with the partition's GDS 14 s.
+
+Top sign-off (top-signoff-1)
+----------------------------
+
+The first full run on the routed top (``signoff run signoff/aizpute_nhc.toml --record``, ``build/signoff/aizpute_nhc``) took 36 minutes, of which DRC took most. It was run on the partition's views, GDS and sign-off of port-signoff-5. Its first attempt stopped in every Yosys read of the netlist (``Cannot add cell `\core_clk_north' because a signal with the same name was already created``), because the trunk's buffers and their nets shared names; the final stage now renames such nets (commit 2b49336).
+
+=================== ======================================================================================
+Check               Result
+=================== ======================================================================================
+pass                lock, size, equiv (scan_en held at 0), structure, placement, design, bench, coverage, gatesim, rtl, power (213.5 mW), grid, macros, parasitics, corners, mutants (29 of 30, 17 of 20), ir (1.43%), lvs, drc (0 beyond the stock markers), sdc, goals, faults
+crossings           1,262 crossings had no entry; with the entries of commit 3cedeab a later ``--only crossings`` run passes 9 of 9 (``build/signoff_top_cross``)
+routing             8 shorts, one under each partition: VSS on M2 at y = 2.164 um against the partition's obstruction
+slack               setup -557.5 ps at SS (997 endpoints), -279.2 at TT, -127.2 at FF; hold -48.4 ps at SS, -125.1 at TT and -186.6 at FF in func, down to -186.6 ps in shift
+clocks              port skew of the ingest registers 119 to 143 ps against 50; clock slew 137.0 ps at TT on ``bank_row[6]$_DFFE_PP_/CLK`` against 60; skew at the top's registers 277.5 ps, mean arrival 704.0 ps at SS
+electrical          slew at SS on 349 pins, worst 517.9 ps on the return lanes of pair 4 against 320
+constrained         the partitions' tx_fclk pins have no clock and the 1,160 tx_data outputs no constraint, since the partition's view has no arc for them
+exceptions          6 of 30 exceptions match no path, the tx_data multicycles, for the same reason
+levels              the partition's own run says FAIL (its setup miss of 16.7 ps)
+=================== ======================================================================================
+
+The worst setup path is the one of top-route-4 (bank 0 to port 7's slice, -557.5 ps). The FF hold misses sit at the banks' write data, whose fakeram view is the same at every corner, and on scan hops between clock branches, which the top repairs only at SS. The shorts come from the top's M2 rail segment along the partitions' lower edge, which the power grid leaves inside their obstruction.
+
+Not run on the routed top: the detailed route of the changed nets as an ECO, and a second full sign-off run with the crossing entries.
+

@@ -4,7 +4,7 @@ Aizpute-NHC is the eight-drive NVMe host controller and stream buffer on the rec
 
 ![nhc_port routed, cells coloured by unit: receive path blue, queue engine green, decoder cyan, ring node purple, transmit red, clock tree yellow, fill grey](runs/nhc_port_route.png)
 
-The design is **not signed off**. The partition is routed with no router violation, streamed to GDS, written as an abstract and as timing views at SS, TT and FF, and signed off in full (`signoff run signoff/nhc_port.toml`, run port-signoff-5): DRC, LVS, routing, clocks, gate-level simulation, equivalence, crossings, power, IR drop, mutants and hold in every mode and corner pass, setup misses by 16.7 ps at one input path at SS, and the port budgets stay open because the locked limits give the rx and tx buses none. The top is placed, clocked and routed on the partition's views; its results are given below with their runs.
+The design is **not signed off**. The partition is routed with no router violation, streamed to GDS, written as an abstract and as timing views at SS, TT and FF, and signed off in full (`signoff run signoff/nhc_port.toml`, run port-signoff-5): DRC, LVS, routing, clocks, gate-level simulation, equivalence, crossings, power, IR drop, mutants and hold in every mode and corner pass, setup misses by 16.7 ps at one input path at SS, and the port budgets stay open because the locked limits give the rx and tx buses none. The top is placed, clocked and routed on the partition's views with no router violation, streamed to GDS with the partition's GDS, and run through `signoff run signoff/aizpute_nhc.toml` in full (top-signoff-1): DRC, LVS, equivalence, gate-level simulation, power, IR drop and mutants pass, and setup, hold, clocks, slew, routing shorts under the partitions, crossings (for want of entries, added since) and the checks that need tx arcs in the partition's view fail. Flat timing and the per-port report on the routed data of both levels were started after that run; their results are in `runs/signoff_scripts.rst` where they finished.
 
 The RTL is frozen at this revision. From here an RTL change needs a reason from a report, a review finding or a failing test, named in its commit and in `runs/`. At the freeze the partition synthesizes to 23,929 logic cells and the top to 26,636, 218,068 in all, so NUM_BANKS stays 16 (the rule in the specification gives 15.95). The outline is:
 
@@ -15,25 +15,26 @@ The RTL is frozen at this revision. From here an RTL change needs a reason from 
 
 ## Targets and results
 
-Figures are at ASAP7 SS (0.63 V, 100 C) with 5% derates and the specification's uncertainties. Partition figures come from sign-off on extracted parasitics; top figures are estimates from placement, the tree or global routing. The fakeram view is typical only, so top figures that involve a bank are estimates. Run names refer to `runs/runs.rst`.
+Figures are at ASAP7 SS (0.63 V, 100 C) with 5% derates and the specification's uncertainties unless a row names another corner. Figures of the two sign-off runs come from extracted parasitics, and the others are estimates from placement, the tree or global routing. The fakeram view is typical only, so top figures that involve a bank are estimates. Run names refer to `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Ingest rate, record workload | 100% | 100.00% | bench `test=workload` |
 | Unit drain time, scaled to 16 banks | 1,800 to 2,000 ns | 1,936 ns at 16 banks | bench `test=workload` |
 | Partition setup at 1.0 GHz | slack ≥ 0 | −16.7 ps at one endpoint (func, SS; unit_valid to a clock gate enable) | port-signoff-5 |
-| Partition hold | slack ≥ 0, SS and FF | +3.5 ps, worst of func and shift at SS, TT and FF | port-signoff-5 |
-| Top setup at 1.0 GHz | slack ≥ 0 | −237.3 ps placed, −305.9 ps after the tree, −590.9 ps after global routing and repair, on the partition's views; about 270 ps of it is clock skew between bank 0 and port 7's slice | top-10, top-cts-5, top-route-4 |
+| Hold | slack ≥ 0, SS and FF | partition +3.5 ps in every mode and corner; top −48.4 ps at SS and −186.6 ps at FF | port-signoff-5, top-signoff-1 |
+| Top setup at 1.0 GHz | slack ≥ 0 | −557.5 ps at SS (997 endpoints), −127.2 ps at FF; −590.9 ps after global routing, of which about 270 ps is clock skew between bank 0 and port 7's slice | top-signoff-1, top-route-4 |
 | tx window against tx_fclk | lead ≤ 90 ps, lag ≤ 40 ps | all eight ports pass at SS and FF in the same flat estimate, tightest lead margin 3.9 ps and lag margin 13.1 ps at SS | `runs/signoff_scripts.rst` |
 | tx_fclk insertion from the core_clk pin | ≤ 700 ps | 654 ps in flat timing of the routed partition in the top after its tree, top parasitics estimated | `runs/signoff_scripts.rst` |
-| core_clk skew and insertion across the hierarchy | 100 ps, 600 ps | 139.0 ps and mean 695.6 ps by the tree stage's report (top-cts-5); 307.5 ps and 633.2 ps in the earlier flat estimate | top-cts-5, `runs/signoff_scripts.rst` |
+| core_clk skew and insertion | 100 ps, 600 ps | 277.5 ps and mean 704.0 ps at the top's registers at SS; 139.0 ps and 695.6 ps by the tree stage's report | top-signoff-1, top-cts-5 |
 | rx_fclk insertion and skew per port | 350 ps, 80 ps | 227.9 ps and 18.5 ps in the same flat estimate | `runs/signoff_scripts.rst` |
-| SLVT share | ≤ 32% of cells | 2.08% partition (final), 19.6% top after global routing | port-eco-4, top-route-4 |
+| SLVT share | ≤ 32% of cells | 2.08% partition, 19.6% top (final databases) | port-eco-4, top-route-4 |
 | Partition utilization | 58% | 57.25% placed, 69.0% routed with taps, tree, hold buffers and ECO | port-place-2, port-signoff-5 |
 | Channels between partitions | < 12 um | 10.37 um | top floorplan check |
-| IR drop | 1% partition, 2% top | 0.23% partition; top not run | port-signoff-5 |
-| DRC and LVS | clean | partition clean; top not run | port-signoff-5 |
-| Cells | 25,000 a partition, 18,000 top | 25,962 partition (23,929 logic), 29,032 top (26,636 logic) at synthesis | synthesis |
+| IR drop | 1% partition, 2% top | 0.23% partition, 1.43% top | port-signoff-5, top-signoff-1 |
+| Power, record workload at TT | — | 5.47 mW a partition, 213.5 mW for the top with its banks and eight partitions | port-signoff-5, top-signoff-1 |
+| DRC and LVS | clean | clean at both levels (LVS traces metal to the cells' pins, as the kit has no deck) | port-signoff-5, top-signoff-1 |
+| Cells | 25,000 a partition, 18,000 top | 25,962 partition (23,929 logic), 29,061 top (26,652 logic) at synthesis, 218,084 logic cells in all | synthesis, top-signoff-1 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.83% of branches | coverage run, `runs/function.rst` |
 | Mutants | 26 of 30, 14 of 20 in control | top draw 29 of 30 and 17 of 20; partition draw 27 of 30 and 16 of 20 | function runs in `runs/function.rst` |
 
