@@ -163,6 +163,20 @@ reset_disconnected   QN of ``u_core_reset_sync.stage2`` disconnected            
 
 Both scripts also fail when they cannot run: a missing netlist, a netlist without the level's ports (compile error), or one whose chains differ from the stitch report were each seen to end with exit 1.
 
+Routed netlists
+---------------
+
+The same targets were run on the final databases of port-eco-4 and top-route-4 (``make xsim-nhc_port xsim-aizpute_nhc scan-sim-nhc_port``):
+
+=================== ============================================================ ==============================
+Run                 Result                                                       Time
+=================== ============================================================ ==============================
+reset, nhc_port     15 control outputs known in all 800 checked cycles            compiled 5 s, simulated 5 s
+reset, aizpute_nhc  48 control outputs known in all 2,200 checked cycles, with    compiled 42 s, simulated 144 s
+                    the partition's routed netlist in every instance
+scan, nhc_port      4 of 4 chains shift (7,484 flops), 10,488 shift cycles        compiled 5 s, simulated 460 s
+=================== ============================================================ ==============================
+
 Simulator
 ---------
 
@@ -173,7 +187,7 @@ Without the 20 ps flop delay, the partition's chains 1 and 3 also shifted correc
 Not covered
 -----------
 
-- The top has not been routed, so its runs used the placed and tree databases. The scripts take each level's latest database, so the same targets run on the top's ``6_final.odb`` once it exists.
+- The top's scan shift on its routed netlist was started after its first sign-off and had not finished when these records were written; the top's earlier shift runs used the placed and tree databases.
 - The simulation has no delays, so shift timing and hold are left to static timing in the shift mode. A chain that shifts here can still miss hold, as the routed partition does in the shift mode at SS in run port-signoff-1. Capture (``scan_en`` at 0 with ``test_mode`` at 1) was not simulated, and there are no test patterns.
 - The reset runs have no traffic. Resets in mid-traffic and the first access after each reset are the bench's checks on the RTL.
 - The faults were planted in the partition only. At the top, chains 32 and 33 and the chain ports of the eight instances were shifted, but no top fault was run.
