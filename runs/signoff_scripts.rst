@@ -124,6 +124,39 @@ With ``ir_nhc_port.json`` (0.8%) and ``ir_aizpute_nhc.json`` (1.9%) ``ir_split.p
 Not checked yet
 ---------------
 
-- No flat run has used the signoff command's own exports (``build/signoff/LEVEL/layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef``), which are the default inputs. The partition's run has written them under those names, and the top's run has not yet been made.
-- ``ir-split`` first read the ir figures from the report's top-level figures, and failed on the partition's first full signoff run (``figure ir_drop_pct is missing``), whose ir check holds them as ``{"value": ...}``. It now reads the check's own figures: the partition drops 0.227% (1.59 mV on VDD), within its 1.0%. The top has no signoff run yet, so the split has been judged only with the test cases.
-- The top was not routed, so ``vt-share`` and ``floorplan-report`` took its tree database and netlist.
+- These runs did not use the signoff command's own exports (``build/signoff/LEVEL/layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef``), which are the default inputs; flat-routed-1 below does.
+- ``ir-split`` first read the ir figures from the report's top-level figures, and failed on the partition's first full signoff run (``figure ir_drop_pct is missing``), whose ir check holds them as ``{"value": ...}``. It now reads the check's own figures: the partition drops 0.227% (1.59 mV on VDD), within its 1.0%. At the time the top had no signoff run, so the split was judged only with the test cases.
+- The top was not yet routed, so ``vt-share`` and ``floorplan-report`` took its tree database and netlist.
+
+Routed data of both levels (flat-routed-1)
+------------------------------------------
+
+The scripts were run on the netlists and extracted parasitics that the two sign-off runs exported, port-signoff-5 for the partition (its SPEF read once for each of the eight instances) and top-signoff-1 for the top (``FLAT_SOURCE=signoff``, the make default). Each flat session took about 15 minutes at two threads.
+
+=========== ============ ============ ================ ================
+Session     Setup WNS    Setup TNS    Hold WNS         Hold endpoints
+=========== ============ ============ ================ ================
+func, SS    -557.1 ps    -163,239 ps  -160.8 ps        169
+func, FF    -126.6 ps    -3,219 ps    -186.3 ps        2,692
+=========== ============ ============ ================ ================
+
+The worst setup path is the top's own bank 0 to port 7's slice, as in top-signoff-1. The worst func hold at SS is port 0's tx_clk chain input (``scan_in[1]`` to ``u_port0/tx_data[3]$_SDFF_PP0_/SI``, -160.8 ps), and port 1's is -37.2 ps; the others are the top's ingest registers into scan inputs of the slices.
+
+The per-port report (``make port-report``) on the same sessions:
+
+=================== ========== ====================== ====================== ==========
+Check               Limit      SS, ports 0 to 7       FF, ports 0 to 7       Result
+=================== ========== ====================== ====================== ==========
+rx setup slack      >= 0       1,051.9 to 1,052.3 ps  1,010.8 to 1,010.9 ps  pass
+rx hold slack       >= 0       304.4 to 304.7 ps      373.9 to 374.0 ps      pass
+rx_fclk insertion   <= 350 ps  228.4 to 228.5 ps      130.7 ps               pass
+rx_fclk skew        <= 80 ps   19.0 ps                13.9 ps                pass
+tx lag margin       >= 0       16.1 to 16.4 ps        29.1 to 29.5 ps        pass
+tx lead margin      >= 0       2.2 to 2.6 ps          46.0 to 46.3 ps        pass
+tx_fclk insertion   <= 700 ps  1,047.3 to 1,169.8 ps  639.3 to 776.2 ps      fail on every port at SS, on ports 0 to 3 at FF
+=================== ========== ====================== ====================== ==========
+
+The clock report (``make clock-report``) finds core_clk at the registers of all levels from 624.0 to 909.6 ps at SS (skew 285.6 ps) and from 355.7 to 676.6 ps at FF (320.9 ps), against 600 and 100 ps. Inside each partition the spread is 68.5 ps at SS; between the partitions their registers start at 716.5 (port 7) to 839.0 ps (port 2), and the top's own registers span 624.0 to 909.6 ps. The banks' clock pins lie 102.9 ps ahead of the registers' mean at SS and 58.3 ps at FF.
+
+Not run at the time of this record: the shift sessions, and with them the flat-timing table, clock-slew, vt-share, floorplan-report and ir-split on routed data.
+

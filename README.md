@@ -4,7 +4,7 @@ Aizpute-NHC is the eight-drive NVMe host controller and stream buffer on the rec
 
 ![nhc_port routed, cells coloured by unit: receive path blue, queue engine green, decoder cyan, ring node purple, transmit red, clock tree yellow, fill grey](runs/nhc_port_route.png)
 
-The design is **not signed off**. The partition is routed with no router violation, streamed to GDS, written as an abstract and as timing views at SS, TT and FF, and signed off in full (`signoff run signoff/nhc_port.toml`, run port-signoff-5): DRC, LVS, routing, clocks, gate-level simulation, equivalence, crossings, power, IR drop, mutants and hold in every mode and corner pass, setup misses by 16.7 ps at one input path at SS, and the port budgets stay open because the locked limits give the rx and tx buses none. The top is placed, clocked and routed on the partition's views with no router violation, streamed to GDS with the partition's GDS, and run through `signoff run signoff/aizpute_nhc.toml` in full (top-signoff-1): DRC, LVS, equivalence, gate-level simulation, power, IR drop and mutants pass, and setup, hold, clocks, slew, routing shorts under the partitions, crossings (for want of entries, added since) and the checks that need tx arcs in the partition's view fail. Flat timing and the per-port report on the routed data of both levels were started after that run; their results are in `runs/signoff_scripts.rst` where they finished.
+The design is **not signed off**. The partition is routed with no router violation, streamed to GDS, written as an abstract and as timing views at SS, TT and FF, and signed off in full (`signoff run signoff/nhc_port.toml`, run port-signoff-5): DRC, LVS, routing, clocks, gate-level simulation, equivalence, crossings, power, IR drop, mutants and hold in every mode and corner pass, setup misses by 16.7 ps at one input path at SS, and the port budgets stay open because the locked limits give the rx and tx buses none. The top is placed, clocked and routed on the partition's views with no router violation, streamed to GDS with the partition's GDS, and run through `signoff run signoff/aizpute_nhc.toml` in full (top-signoff-1): DRC, LVS, equivalence, gate-level simulation, power, IR drop and mutants pass, and setup, hold, clocks, slew, routing shorts under the partitions, crossings (for want of entries, added since) and the checks that need tx arcs in the partition's view fail. Flat timing of both routed levels in the func mode and the per-port report for all eight ports were run on the two sign-off runs' exports (flat-routed-1): every port's rx window, rx_fclk tree and tx window pass, and tx_fclk insertion and core_clk skew and insertion miss.
 
 The RTL is frozen at this revision. From here an RTL change needs a reason from a report, a review finding or a failing test, named in its commit and in `runs/`. At the freeze the partition synthesizes to 23,929 logic cells and the top to 26,636, 218,068 in all, so NUM_BANKS stays 16 (the rule in the specification gives 15.95). The outline is:
 
@@ -24,10 +24,10 @@ Figures are at ASAP7 SS (0.63 V, 100 C) with 5% derates and the specification's 
 | Partition setup at 1.0 GHz | slack ≥ 0 | −16.7 ps at one endpoint (func, SS; unit_valid to a clock gate enable) | port-signoff-5 |
 | Hold | slack ≥ 0, SS and FF | partition +3.5 ps in every mode and corner; top −48.4 ps at SS and −186.6 ps at FF | port-signoff-5, top-signoff-1 |
 | Top setup at 1.0 GHz | slack ≥ 0 | −557.5 ps at SS (997 endpoints), −127.2 ps at FF; −590.9 ps after global routing, of which about 270 ps is clock skew between bank 0 and port 7's slice | top-signoff-1, top-route-4 |
-| tx window against tx_fclk | lead ≤ 90 ps, lag ≤ 40 ps | all eight ports pass at SS and FF in the same flat estimate, tightest lead margin 3.9 ps and lag margin 13.1 ps at SS | `runs/signoff_scripts.rst` |
-| tx_fclk insertion from the core_clk pin | ≤ 700 ps | 654 ps in flat timing of the routed partition in the top after its tree, top parasitics estimated | `runs/signoff_scripts.rst` |
-| core_clk skew and insertion | 100 ps, 600 ps | 277.5 ps and mean 704.0 ps at the top's registers at SS; 139.0 ps and 695.6 ps by the tree stage's report | top-signoff-1, top-cts-5 |
-| rx_fclk insertion and skew per port | 350 ps, 80 ps | 227.9 ps and 18.5 ps in the same flat estimate | `runs/signoff_scripts.rst` |
+| tx window against tx_fclk | lead ≤ 90 ps, lag ≤ 40 ps | all eight ports pass at SS and FF in flat timing of both routed levels, tightest lead margin 2.2 ps and lag margin 16.1 ps at SS | flat-routed-1, `runs/signoff_scripts.rst` |
+| tx_fclk insertion from the core_clk pin | ≤ 700 ps | 1,047.3 to 1,169.8 ps at SS, 639.3 to 776.2 ps at FF, so every port misses at SS | flat-routed-1 |
+| core_clk skew and insertion | 100 ps, 600 ps | 285.6 ps and 909.6 ps at SS across all levels in flat timing; 277.5 ps and mean 704.0 ps at the top's own registers | flat-routed-1, top-signoff-1 |
+| rx_fclk insertion and skew per port | 350 ps, 80 ps | 228.5 ps and 19.0 ps at SS on every port | flat-routed-1 |
 | SLVT share | ≤ 32% of cells | 2.08% partition, 19.6% top (final databases) | port-eco-4, top-route-4 |
 | Partition utilization | 58% | 57.25% placed, 69.0% routed with taps, tree, hold buffers and ECO | port-place-2, port-signoff-5 |
 | Channels between partitions | < 12 um | 10.37 um | top floorplan check |
