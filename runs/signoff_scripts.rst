@@ -158,5 +158,15 @@ tx_fclk insertion   <= 700 ps  1,047.3 to 1,169.8 ps  639.3 to 776.2 ps      fai
 
 The clock report (``make clock-report``) finds core_clk at the registers of all levels from 624.0 to 909.6 ps at SS (skew 285.6 ps) and from 355.7 to 676.6 ps at FF (320.9 ps), against 600 and 100 ps. Inside each partition the spread is 68.5 ps at SS; between the partitions their registers start at 716.5 (port 7) to 839.0 ps (port 2), and the top's own registers span 624.0 to 909.6 ps. The banks' clock pins lie 102.9 ps ahead of the registers' mean at SS and 58.3 ps at FF.
 
-Not run at the time of this record: the shift sessions, and with them the flat-timing table, clock-slew, vt-share, floorplan-report and ir-split on routed data.
+On the same exports and final databases:
+
+================== ======= ==============================================================
+Script             Verdict Result
+================== ======= ==============================================================
+vt-share           pass    SLVT 2.08% of the partition's 34,308 cells, 19.61% of the top's 46,445 and 4.61% of 320,909 overall, against 32%
+floorplan-report   fail    partition utilization 69.05% against 58% (band 50 to 62%); the seven channels 10.37 um, under 12
+ir-split           pass    partition 0.233% (1.63 mV), top 1.427% (9.99 mV), 1.660% together, against 1.0, 2.0 and 3.0%
+================== ======= ==============================================================
+
+Not run at the time of this record: the shift-mode flat sessions, and with them the whole flat-timing table and clock-slew, which need every session.
 
