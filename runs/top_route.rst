@@ -48,7 +48,7 @@ Not run: detailed routing to the end, GDS, sign-off, flat timing and the per-por
 Second pass after the ring node fix
 -----------------------------------
 
-The top was synthesized again with ring node 8's output register cleared on reset (commit d00bc41), placed (top-10), given its tree (top-cts-5) and routed on the partition's views of port-route-2. The tree delay buffers now get net names of their own, and the scan inputs' multicycles count launching cycles (c7ab551).
+The top was synthesized again with ring node 8's output register cleared on reset (commit d00bc41), placed (top-10) and given its tree (top-cts-5) on the partition's views of port-route-2, globally routed and repaired on those of port-route-3, and finished on those of port-signoff-5. The abstract LEF is the same file in all three and only the timing views differ, so the tree and routed databases were taken as current with ``make -o``. The tree delay buffers now get net names of their own, and the scan inputs' multicycles count launching cycles (c7ab551).
 
 =================================== ======================= =======================
 Figure                              top-cts-4               top-cts-5

@@ -67,6 +67,8 @@ Only `SIGNOFF PASS` from the `signoff` command is signed off. The ECO stage repa
 
 `build/` is a plain folder in a fresh checkout. A stage is redone when the content of its inputs or settings changes.
 
+The top of this revision was placed and clocked on the partition's timing views of port-route-2, globally routed and repaired on those of port-route-3, and finished (final stage, GDS, sign-off) on those of port-signoff-5; the abstract LEF is the same file in all three. The stages were therefore taken as current with `make -o`, and a fresh `make` places and routes the top again on the current views.
+
 ## Documents
 
 The specification, the interface (ports, registers, TLPs and resets), the queue engine rules settled by the protocol models, integration notes and the design review table are in `doc/`. Run records are in `runs/`.
