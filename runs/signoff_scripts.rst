@@ -138,9 +138,10 @@ Session     Setup WNS    Setup TNS    Hold WNS         Hold endpoints
 =========== ============ ============ ================ ================
 func, SS    -557.1 ps    -163,239 ps  -160.8 ps        169
 func, FF    -126.6 ps    -3,219 ps    -186.3 ps        2,692
+shift, SS   +297.6 ps    0            -48.4 ps         1,312
 =========== ============ ============ ================ ================
 
-The worst setup path is the top's own bank 0 to port 7's slice, as in top-signoff-1. The worst func hold at SS is port 0's tx_clk chain input (``scan_in[1]`` to ``u_port0/tx_data[3]$_SDFF_PP0_/SI``, -160.8 ps), and port 1's is -37.2 ps; the others are the top's ingest registers into scan inputs of the slices.
+The worst setup path is the top's own bank 0 to port 7's slice, as in top-signoff-1. In the shift mode at SS the tx_clk chain inputs no longer miss (-289.7 ps in the earlier estimate, before the partition's bypass pin left the delay chain), and the worst hold is the top's ingest registers into the slices' scan inputs (-48.4 ps). The worst func hold at SS is port 0's tx_clk chain input (``scan_in[1]`` to ``u_port0/tx_data[3]$_SDFF_PP0_/SI``, -160.8 ps), and port 1's is -37.2 ps; the others are the top's ingest registers into scan inputs of the slices.
 
 The per-port report (``make port-report``) on the same sessions:
 
@@ -168,5 +169,5 @@ floorplan-report   fail    partition utilization 69.05% against 58% (band 50 to 
 ir-split           pass    partition 0.233% (1.63 mV), top 1.427% (9.99 mV), 1.660% together, against 1.0, 2.0 and 3.0%
 ================== ======= ==============================================================
 
-Not run at the time of this record: the shift-mode flat sessions, and with them the whole flat-timing table and clock-slew, which need every session.
+Not finished at the time of this record: the shift session at FF, and with it the whole flat-timing table and clock-slew, which need every session.
 
