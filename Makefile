@@ -91,11 +91,12 @@ handoff:
 	@$(MAKE) --no-print-directory gds-$(PARTITION) views-$(PARTITION) gds-$(TOP) views-$(TOP)
 	@python3 flow/py/handoff.py $(HANDOFF)
 
-# every level rebuilt to GDS, the signoff command on each, then the project's own checks
-OWN_CHECKS := dft-sim dft-faults signoff-scripts
+# every level rebuilt to GDS, the signoff command on each, then the project's
+# own checks (dft-sim, dft-faults, signoff-scripts), each step as soon as the
+# steps that it needs have passed; logs in build/signoff_all
 .PHONY: signoff
 signoff:
-	@python3 flow/py/signoff_all.py $(OWN_CHECKS)
+	@python3 flow/py/signoff_all.py
 
 # landing checks, the test command of the README
 .PHONY: ci
