@@ -17,6 +17,9 @@ module nhc_ingest
   output logic                  stall_cycle
 );
 
+  localparam int SELECT_COPIES = 8;
+  localparam int COPY_WIDTH = BEAT_WIDTH / SELECT_COPIES;
+
   logic                  ready_q;
   logic                  ready_hold_q;
   logic                  ready_forced_q;
@@ -29,12 +32,13 @@ module nhc_ingest
   logic [1:0]            skid_count_q;
   logic [1:0]            skid_count_next;
   logic                  skid_write_q;
-  logic                  skid_read_q;
   logic                  skid_empty;
   logic                  skid_push;
   logic                  skid_pop;
   logic [1:0]            skid_load;
   logic [1:0]            skid_clk;
+  logic [SELECT_COPIES-1:0] bypass_q;
+  logic [SELECT_COPIES-1:0] read_select_q;
 
   logic                  stall_q;
 
@@ -63,14 +67,10 @@ module nhc_ingest
     if (reset) begin
       skid_count_q <= 2'd0;
       skid_write_q <= 1'b0;
-      skid_read_q <= 1'b0;
     end else begin
       skid_count_q <= skid_count_next;
       if (skid_push) begin
         skid_write_q <= !skid_write_q;
-      end
-      if (skid_pop) begin
-        skid_read_q <= !skid_read_q;
       end
     end
   end
@@ -92,8 +92,28 @@ module nhc_ingest
     end
   end
 
+  // Each group of beat bits has its own copy of the output selects, so that
+  // no select net spans the ingest row. The copies are kept from merging.
+  for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : gen_select
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (reset) begin
+        bypass_q[copy] <= 1'b1;
+        read_select_q[copy] <= 1'b0;
+      end else begin
+        bypass_q[copy] <= skid_count_next == 2'd0;
+        if (skid_pop) begin
+          read_select_q[copy] <= !read_select_q[copy];
+        end
+      end
+    end
+
+    assign beat_data[copy*COPY_WIDTH +: COPY_WIDTH] = bypass_q[copy] ? pin_data_q[copy*COPY_WIDTH +: COPY_WIDTH] :
+                                                      read_select_q[copy] ? gen_skid[1].data_q[copy*COPY_WIDTH +: COPY_WIDTH] :
+                                                      gen_skid[0].data_q[copy*COPY_WIDTH +: COPY_WIDTH];
+  end
+
   assign beat_valid = pin_valid_q || !skid_empty;
-  assign beat_data = skid_empty ? pin_data_q : (skid_read_q ? gen_skid[1].data_q : gen_skid[0].data_q);
 
   // ready stays high while the skid and the pin register can hold every beat in flight
   assign ready_next = (skid_count_next == 2'd0) || ((skid_count_next == 2'd1) && !accept);

@@ -11,7 +11,9 @@ set_routing_layers -signal $::env(PLACE_MIN_LAYER)-$::env(PLACE_MAX_LAYER) \
 
 # The kit estimates clock wires at 51 ohm/um, while the trees run on M5 with
 # about 19, so the trees would be built for a slower wire than they get.
+# Signal wire is estimated as in the placement.
 set_wire_rc -clock -layer M5
+set_wire_rc -signal -layer $::env(PLACE_SIGNAL_RC_LAYER)
 
 # partition insertion
 
@@ -599,6 +601,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
+set_wire_rc -signal -layer $::env(PLACE_SIGNAL_RC_LAYER)
 estimate_parasitics -placement
 
 # core_clk latency at the top's registers, the SRAMs and the partitions, and

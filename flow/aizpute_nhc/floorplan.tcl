@@ -314,6 +314,28 @@ dict for {index inst} $banks {
   register_region bank_$index [list [lindex $pins 0] $bank_bottom [lindex $pins 1] $bank_top] $members
 }
 
+# Each pair's stages of the return lanes go in a strip down the middle of
+# the pair's channel. Placed freely, the stages of the end pairs gathered at
+# their neighbours' (pairs 6 and 7 at x = 820 um in the placement of
+# top-cts-7), since a lane has more stage-to-stage nets than bank inputs,
+# and bank 15's words and flags then crossed 300 um before the first stage.
+# The strip is kept narrow, since the repeaters of the hops over the macro
+# row can only be legalized in the channel on either side of it.
+set lane_strip [dbu FLOORPLAN_LANE_STRIP_UM]
+set lane_stages [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^gen_pair\\?\[(\d+)\\?\]\.gen_lane\\?\[} [$inst getName] -> pair]} {
+    dict lappend lane_stages $pair $inst
+  }
+}
+for {set pair 0} {$pair < $bank_count / 2} {incr pair} {
+  set west [[dict get $banks [expr {2 * $pair}]] getBBox]
+  set east [[dict get $banks [expr {2 * $pair + 1}]] getBBox]
+  set centre [expr {([$west xMax] + [$east xMin]) / 2}]
+  set box [list [expr {$centre - $lane_strip / 2}] $bank_bottom [expr {$centre + $lane_strip / 2}] $bank_top]
+  register_region lane_$pair $box [dict get $lane_stages $pair]
+}
+
 dict for {index inst} $partitions {
   set registers {}
   set pins {}

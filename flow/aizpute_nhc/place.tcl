@@ -3,6 +3,12 @@ source flow/common/scan.tcl
 open_checkpoint 3_pdn.odb
 read_constraints $::env(SDC_FUNC)
 
+# The resistance-aware global route puts the long hauls on M6, where wire
+# has about 12 ohm/um against the kit's signal estimate of 32. With that
+# estimate the slew repair strung three BUFx4f on every 147 um lane hop
+# (about 155 ps a hop, top-cts-8), so the top estimates signal wire as M6.
+set_wire_rc -signal -layer $::env(PLACE_SIGNAL_RC_LAYER)
+
 set_routing_layers -signal $::env(PLACE_MIN_LAYER)-$::env(PLACE_MAX_LAYER) \
   -clock $::env(PLACE_CLOCK_MIN_LAYER)-$::env(PLACE_MAX_LAYER)
 set_global_routing_layer_adjustment $::env(PLACE_MIN_LAYER)-$::env(PLACE_MAX_LAYER) $::env(PLACE_LAYER_ADJUSTMENT)
@@ -37,6 +43,46 @@ unset_case_analysis $test_ports
 # hauls cross up to 950 um of the strip, and a repeater at least every
 # channel pitch keeps their delay linear in length.
 buffer_ports -inputs -outputs
+
+# Lane repeaters. Every stage of a return lane that drives a hop to another
+# channel gets one strong repeater beside it. Driving the 147 um hop itself,
+# an AO221x2 took about 125 ps (top-12), and the slew repair's own
+# repeaters came three to a hop at about 155 ps (top-cts-8).
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set hop_length [expr {round($::env(PLACE_LANE_HOP_UM) * $units)}]
+set repeater [[ord::get_db] findMaster $::env(PLACE_LANE_REPEATER)]
+set repeaters 0
+foreach inst [$block getInsts] {
+  if {![regexp {^gen_pair\\?\[\d+\\?\]\.gen_lane\\?\[} [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    set loads {}
+    set far 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      lappend loads $load
+      if {abs([lindex [[$load getInst] getLocation] 0] - $x) > $hop_length} {
+        set far 1
+      }
+    }
+    if {!$far || [llength [$net getBTerms]]} continue
+    set buffer [odb::dbInst_create $block $repeater lane_repeater_$repeaters]
+    set hop [odb::dbNet_create $block lane_hop_$repeaters]
+    foreach load $loads {
+      $load disconnect
+      $load connect $hop
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $hop
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr repeaters
+  }
+}
+puts "lane repeaters: $repeaters"
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(PLACE_MAX_WIRE_UM)
 set_case_analysis 0 $test_ports
