@@ -55,6 +55,12 @@ top-route-6                  aizpute_nhc  6_1_grt    —         —            
 top-route-7                  aizpute_nhc  6_2_route  -168.2    -43,703      +6.1      0 (GRT)   94    no setup repair at GRT; detailed route stopped at its 17th iteration
 top-cts-7                    aizpute_nhc  5_cts      -326.9    -87,076      +8.3      —         —     row under each partition removed; skew 120.1 ps, mean 691.5 ps
 top-route-8                  aizpute_nhc  6_1_grt    -182.9    -55,093      +5.9      0 (GRT)   —     as top-route-7 on top-cts-7; detailed route not run
+top-cts-8                    aizpute_nhc  5_cts      -319.4    -81,203      -5.5      —         —     lane stages in a strip of each channel; placement -233.6 ps; skew 86.1 ps
+top-route-9                  aizpute_nhc  6_1_grt    -229.3    -65,256      -20.0     0 (GRT)   —     on top-cts-8; three BUFx4f on each lane hop; detailed route not run
+top-11                       aizpute_nhc  4_place    —         —            —         —         —     lane hops held from buffering; setup repair stopped with ODB-0372
+top-12                       aizpute_nhc  4_place    -463.8    -18,076      +16.0     —         —     signal wire estimated as M6, no lane repeaters; stopped in the tree stage
+top-cts-9                    aizpute_nhc  5_cts      -50.8     -5,207       +3.5      —         —     M6 estimate and a BUFx12f beside each lane stage; placement -22.8 ps; skew 118.4 ps
+top-route-10                 aizpute_nhc  6_1_grt    -135.8    -40,976      -4.3      0 (GRT)   —     on top-cts-9, commit e5cf4f4; M6 48.4%
 ============================ ============ ========== ========= ============ ========= ========= ===== ================================
 
 Records of the runs that decided something:
@@ -66,6 +72,7 @@ Records of the runs that decided something:
 - ``port_route.rst``: the partition's routing, its first full sign-off and the first ECO attempt.
 - ``port_closure.rst``: the partition's shift-mode clock, two-corner repair and ECO stage, and its later sign-offs.
 - ``top_route.rst``: the top's clock trees, routes and first full sign-off on the partition's own views.
+- ``top_lanes.rst``: the return lanes' stages and repeaters and the ingest select copies.
 - ``function.rst``: protocol models, testbench, mutants and planted faults.
 
 RTL freeze
