@@ -14,6 +14,7 @@ set_routing_layers -signal $::env(PLACE_MIN_LAYER)-$::env(PLACE_MAX_LAYER) \
 # Signal wire is estimated as in the placement.
 set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer $::env(PLACE_SIGNAL_RC_LAYER)
+set_dont_use $::env(PLACE_DONT_USE)
 
 # partition insertion
 
@@ -602,6 +603,7 @@ read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer $::env(PLACE_SIGNAL_RC_LAYER)
+set_dont_use $::env(PLACE_DONT_USE)
 estimate_parasitics -placement
 
 # core_clk latency at the top's registers, the SRAMs and the partitions, and

@@ -9,6 +9,11 @@ read_constraints $::env(SDC_FUNC)
 # (about 155 ps a hop, top-cts-8), so the top estimates signal wire as M6.
 set_wire_rc -signal -layer $::env(PLACE_SIGNAL_RC_LAYER)
 
+# The repair takes its strong repeaters from the faster flavours. It
+# chose RVT BUFx16f for the request wires, about 70 ps a stage
+# (top-route-10).
+set_dont_use $::env(PLACE_DONT_USE)
+
 set_routing_layers -signal $::env(PLACE_MIN_LAYER)-$::env(PLACE_MAX_LAYER) \
   -clock $::env(PLACE_CLOCK_MIN_LAYER)-$::env(PLACE_MAX_LAYER)
 set_global_routing_layer_adjustment $::env(PLACE_MIN_LAYER)-$::env(PLACE_MAX_LAYER) $::env(PLACE_LAYER_ADJUSTMENT)
@@ -45,13 +50,25 @@ unset_case_analysis $test_ports
 buffer_ports -inputs -outputs
 
 # Lane repeaters. Every stage of a return lane that drives a hop to another
-# channel gets one strong repeater beside it. Driving the 147 um hop itself,
-# an AO221x2 took about 125 ps (top-12), and the slew repair's own
-# repeaters came three to a hop at about 155 ps (top-cts-8).
+# channel takes the strongest cell of its function and gets one strong
+# repeater beside it. Driving the 147 um hop itself, an AO221x2 took about
+# 125 ps (top-12), and the slew repair's own repeaters came three to a hop
+# at about 155 ps (top-cts-8). With the repeater, an AO221x1 still took
+# about 80 ps of each hop (top-route-10).
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set hop_length [expr {round($::env(PLACE_LANE_HOP_UM) * $units)}]
 set repeater [[ord::get_db] findMaster $::env(PLACE_LANE_REPEATER)]
+set strongest [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^([A-Z0-9]+)x(\d+)(_ASAP7_75t_[A-Z]+)$} [$master getName] -> function drive vt]} {
+      if {![dict exists $strongest $function$vt] || $drive > [lindex [dict get $strongest $function$vt] 0]} {
+        dict set strongest $function$vt [list $drive $master]
+      }
+    }
+  }
+}
 set repeaters 0
 foreach inst [$block getInsts] {
   if {![regexp {^gen_pair\\?\[\d+\\?\]\.gen_lane\\?\[} [$inst getName]]} continue
@@ -69,6 +86,10 @@ foreach inst [$block getInsts] {
       }
     }
     if {!$far || [llength [$net getBTerms]]} continue
+    if {[regexp {^([A-Z0-9]+)x\d+(_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> function vt]
+        && [dict exists $strongest $function$vt]} {
+      $inst swapMaster [lindex [dict get $strongest $function$vt] 1]
+    }
     set buffer [odb::dbInst_create $block $repeater lane_repeater_$repeaters]
     set hop [odb::dbNet_create $block lane_hop_$repeaters]
     foreach load $loads {
