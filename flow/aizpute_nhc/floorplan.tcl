@@ -133,17 +133,20 @@ for {set index 1} {$index < $partition_count} {incr index} {
   cut_rows_across $west $partition_bottom [expr {$end + $index * $pitch}] $partition_top
 }
 
-# A partition's lower edge lies on a row boundary, where the top's followpin
-# rail runs along its centre line and overlapped the partition's obstruction
-# by half its width (8 routing shorts, top-signoff-1). The row under each
-# partition is removed, so that no rail is drawn along its edge. Lifting the
-# partitions off the rail instead left the top's M5 straps ending beside the
-# pin stubs, 94 spacing violations that the detailed route could not clear
+# A partition's lower and upper edges lie on row boundaries, where the top's
+# followpin rail runs along the centre line and overlaps the partition's
+# obstruction by half its width (8 routing shorts at the lower edges in
+# top-signoff-1, and 8 at the upper edges once the rows under the partitions
+# were gone, top-signoff-2). The rows on both sides of each partition are
+# removed, so that no rail is drawn along its edges. Lifting the partitions
+# off the rail instead left the top's M5 straps ending beside the pin stubs,
+# 94 spacing violations that the detailed route could not clear
 # (top-route-7).
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 dict for {index inst} $partitions {
   set box [$inst getBBox]
   cut_rows_across [$box xMin] [expr {[$box yMin] - $row_height}] [$box xMax] [$box yMin]
+  cut_rows_across [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $row_height}]
 }
 
 # Register regions. The registers of the read path and of the ingest are
