@@ -60,7 +60,12 @@ top-route-9                  aizpute_nhc  6_1_grt    -229.3    -65,256      -20.
 top-11                       aizpute_nhc  4_place    —         —            —         —         —     lane hops held from buffering; setup repair stopped with ODB-0372
 top-12                       aizpute_nhc  4_place    -463.8    -18,076      +16.0     —         —     signal wire estimated as M6, no lane repeaters; stopped in the tree stage
 top-cts-9                    aizpute_nhc  5_cts      -50.8     -5,207       +3.5      —         —     M6 estimate and a BUFx12f beside each lane stage; placement -22.8 ps; skew 118.4 ps
-top-route-10                 aizpute_nhc  6_1_grt    -135.8    -40,976      -4.3      0 (GRT)   —     on top-cts-9, commit e5cf4f4; M6 48.4%
+top-route-10                 aizpute_nhc  6_2_route  -135.8    -40,976      -4.3      0 (GRT)   0     on top-cts-9, commit e5cf4f4; M6 48.4%; routed 1,639,385 um, 609,488 vias, 0 after 5 iterations
+top-signoff-2                aizpute_nhc  sign-off   -346.5    -93,450      -177.6    —         0     top-route-10; FAIL, 22 pass; DRC 0, LVS pass, IR 1.39%, 213.2 mW; 8 shorts at the partitions' upper edges
+flat-routed-2                both         flat       -346.5    -97,925      -138.9    —         —     top-signoff-2 and port-signoff-8 exports; tx window passes on all 8 ports, tx_fclk 975.9 to 1,053.5 ps
+top-cts-10                   aizpute_nhc  5_cts      -42.5     -1,009       -6.8      —         —     commit f425b56: lane stages at full size, no strong RVT buffers; placement -18.6 ps; skew 139.7 ps
+top-route-11                 aizpute_nhc  6_1_grt    -107.3    -22,066      -12.8     0 (GRT)   —     on top-cts-10; M6 45.2%; detailed route not run
+clean-1                      nhc_port     sign-off   -1.1      —            +2.8      —         0     make signoff from a clean clone (runs/make_signoff.rst): partition to GDS in 131 min, the same netlist, DEF, abstract and views as port-eco-7; OPEN, 25 pass
 ============================ ============ ========== ========= ============ ========= ========= ===== ================================
 
 Records of the runs that decided something:
@@ -72,7 +77,8 @@ Records of the runs that decided something:
 - ``port_route.rst``: the partition's routing, its first full sign-off and the first ECO attempt.
 - ``port_closure.rst``: the partition's shift-mode clock, two-corner repair and ECO stage, and its later sign-offs.
 - ``top_route.rst``: the top's clock trees, routes and first full sign-off on the partition's own views.
-- ``top_lanes.rst``: the return lanes' stages and repeaters and the ingest select copies.
+- ``top_lanes.rst``: the return lanes' stages and repeaters, the ingest select copies, and the top's second full sign-off.
+- ``make_signoff.rst``: the first ``make signoff`` from a clean checkout.
 - ``function.rst``: protocol models, testbench, mutants and planted faults.
 
 RTL freeze

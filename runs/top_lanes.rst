@@ -52,3 +52,41 @@ Remaining paths at global route
 -------------------------------
 
 Two families remain in top-route-10. A request from port 6 to bank 0's E1 register crosses about 820 um through nine RVT BUFx16f at about 70 ps each (-135.8 ps). On the lanes each hop now costs its repeater (about 31 ps) and an AO221x1 stage (about 80 ps into 3 fF), which gives -123.4 ps from bank 15 to port 0. Both are on the cells' drive and flavour rather than on the wire: the repair's strong RVT buffers and the stages left at x1.
+
+Routed top and its sign-off
+---------------------------
+
+top-route-10 was routed in detail at 8 threads: 0 violations after the 5th iteration, 73 minutes and 24.3 GB, 1,639,385 um of wire (759,035 um on M6) and 609,488 vias. It was streamed to GDS with the partition of port-eco-7 and run through the full sign-off (top-signoff-2, 71 minutes at 6 cores, picture in ``aizpute_nhc_route.png``):
+
+=============================== ====================== ======================
+Figure                          top-signoff-1          top-signoff-2
+=============================== ====================== ======================
+setup, func SS                  -557.5 ps, 997 ends    -346.5 ps, 711 ends
+setup, func TT / FF             -279.2 / -127.2 ps     -96.6 / +27.6 ps
+hold, func SS / FF              -48.4 / -186.6 ps      -42.9 / -92.5 ps
+hold, shift SS                  -178.3 ps              -177.6 ps
+slew over 320 ps at SS          349 pins, 517.9 ps     93 pins, 412.7 ps
+port skew, core_clk             119 to 143 ps          11.4 ps SS, 50.8 ps FF
+routing shorts                  8 (lower edges)        8 (upper edges)
+top registers, SS               704.0 ps, 277.5 ps     625.6 ps, 112.7 ps
+IR drop, power                  1.43%, 213.5 mW        1.39%, 213.2 mW
+verdict                         FAIL, 22 pass          FAIL, 22 pass
+=============================== ====================== ======================
+
+Crossings now pass with the entries added after top-signoff-1, and the clock tree's slew and the tree checks pass. The worst setup path is still a lane, about 220 ps worse on the extracted routing than the same lane at global route (-123.4 ps in top-route-10):
+
+.. code-block:: text
+
+   top-signoff-2, func SS
+     0.0270    0.8866 v lane_repeater_3260/Y (BUFx12f_ASAP7_75t_L)     39.0 fF
+     0.1145    1.0011 v gen_pair[6].gen_lane[0].u_lane.cell_67/Y (AO221x1_ASAP7_75t_SL)
+     0.0307    1.0318 v lane_repeater_2805/Y (BUFx12f_ASAP7_75t_L)     39.8 fF
+     0.1114    1.1433 v gen_pair[5].gen_lane[0].u_lane.cell_67/Y (AO221x1_ASAP7_75t_SL)
+     ...
+                                       -0.3465   slack (VIOLATED)
+
+Each repeater drives 39 to 48 fF on the extracted hop against 28 to 32 fF at global route, so the coupling between the lanes' parallel M6 wires, which the global-route estimate leaves out, adds 30 to 50 ps a hop. Bank 15's word register is clocked 125 ps after port 0's slice, through its clock gate and six delay buffers that the tree stage added to balance the branch.
+
+Two checks fail that passed before. The eight routing shorts moved from the partitions' lower edges to their upper edges: the row above each partition also ends on the partition's edge, and its followpin rail overlaps the obstruction in the same way (fixed in the floorplan of 4f5af35, not yet routed). The register comparison with the RTL (rtl) fails in the allocator, where synthesis names the flops of the unpacked array ``free_bank_q`` by rows of two ports and the comparison pairs the wrong bits; the proof against the synthesized netlist (equiv) and the gate-level benches pass. The levels check failed because the partition's sign-off of port-signoff-8 predates the ingest change, which its bench reads; it was run again on the same layout (port-signoff-9).
+
+The scripts of f425b56 give every stage that drives a hop the strongest cell of its function and keep the repair's strong RVT buffers out of the placement and tree stages. Judged at global route (top-cts-10, top-route-11) they reach -107.3 ps (TNS -22,066 ps) against -135.8 ps, with hold at -12.8 ps after the route stage's repair. They were not routed in detail in this round. The extracted hops suggest the next steps: a spacing rule on the lane hops against the coupling, and a later clock at the E4 registers (useful skew), if the E4 to E5 path into the partition below has the slack for it.

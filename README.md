@@ -4,7 +4,9 @@ Aizpute-NHC is the eight-drive NVMe host controller and stream buffer on the rec
 
 ![nhc_port routed, cells coloured by unit: receive path blue, queue engine green, decoder cyan, ring node purple, transmit red, clock tree yellow, fill grey](runs/nhc_port_route.png)
 
-The design is **not signed off**. The partition is routed with no router violation, streamed to GDS, written as an abstract and as timing views at SS, TT and FF, and signed off in full (`signoff run signoff/nhc_port.toml`, run port-signoff-8): the verdict is OPEN, with 24 checks passing, among them DRC, LVS, routing, clocks, gate-level simulation, equivalence, crossings, power, IR drop, mutants and hold in every mode and corner. Setup misses by 1.1 ps at one clock gate enable at SS, after three ECO rounds that each met hold (-16.7, -1.1 and -24.8 ps), and the port budgets stay open because the locked limits give the rx and tx buses none. The top was placed, clocked and routed on the partition's views with no router violation, streamed to GDS and run through `signoff run signoff/aizpute_nhc.toml` in full once (top-signoff-1): DRC, LVS, equivalence, gate-level simulation, power, IR drop and mutants pass, and setup, hold, clocks, slew, routing shorts under the partitions, crossings (for want of entries, added since) and the checks that need tx arcs in the partition's view fail. Its scan chains shift on the routed netlist (34 of 34). Flat timing of both routed levels in both modes at SS and FF and the per-port report for all eight ports were run on the sign-off exports (flat-routed-1): every port's rx window, rx_fclk tree and tx window pass, and tx_fclk insertion and core_clk skew and insertion miss. A third pass of the top, with clock nets from M5 up and resistance-aware layer assignment, reached -168.2 ps at global route against -590.9 ps before (top-route-7), but its detailed route did not converge, and the top built since with the fix (the row under each partition removed) has been taken to global routing only.
+The design is **not signed off**. The partition is routed with no router violation, streamed to GDS, written as an abstract and as timing views at SS, TT and FF, and signed off in full (`signoff run signoff/nhc_port.toml`, run port-signoff-8): the verdict is OPEN, with 24 checks passing, among them DRC, LVS, routing, clocks, gate-level simulation, equivalence, crossings, power, IR drop, mutants and hold in every mode and corner. Setup misses by 1.1 ps at one clock gate enable at SS, after three ECO rounds that each met hold (-16.7, -1.1 and -24.8 ps), and the port budgets stay open because the locked limits give the rx and tx buses none. `make signoff` from a clean checkout rebuilt the partition to exactly the same netlist, DEF, abstract, views and layout and signed it off with the same verdict and figures (clean-1, where the record check also passes); its top steps were stopped, since the top's scripts were changing.
+
+The top was placed, clocked and routed again on the current floorplan with the return lanes' stages held to their pair's channels, one repeater a lane hop and the ingest select copied per 32 bits (commit e5cf4f4), with no router violation, streamed to GDS and run through `signoff run signoff/aizpute_nhc.toml` in full (top-signoff-2). DRC, LVS, equivalence, gate-level simulation, crossings, power, IR drop, coverage and mutants pass. The top's own registers have 625.6 ps of insertion and 112.7 ps of skew at SS, against 600 and 100 ps. Setup misses by 346.5 ps at SS (against 557.5 ps in top-signoff-1), hold misses at every corner, and slew, port skew at FF (50.8 ps against 50), eight routing shorts along the partitions' upper edges, the register comparison with the RTL, the levels check (the partition's sign-off predates the ingest change, since its bench reads the top's RTL) and the checks that need tx arcs in the partition's view fail. Flat timing of both routed levels and the per-port report for all eight ports were run on the sign-off exports (flat-routed-2): every port's rx window, rx_fclk tree and tx window pass, and tx_fclk insertion and core_clk skew and insertion miss. The scripts since then (f425b56, 4f5af35) reach -107.3 ps at global route and remove the rows along both partition edges; they are not yet routed in detail.
 
 The RTL is frozen at this revision. From here an RTL change needs a reason from a report, a review finding or a failing test, named in its commit and in `runs/`. At the freeze the partition synthesizes to 23,929 logic cells and the top to 26,636, 218,068 in all, so NUM_BANKS stays 16 (the rule in the specification gives 15.95). The outline is:
 
