@@ -188,6 +188,8 @@ The top's scan shift (``make scan-sim-aizpute_nhc``) ran later, on the same fina
    pass chain 33 (ring_clk): 172 flops, pattern returned uninverted
    aizpute_nhc: 34 of 34 chains shift
 
+The top of top-signoff-2 (lane stages in their channels, ingest select copies, 5,262 scan flops: 5,090 on core_clk and 172 on ring_clk) was shifted again through its routed netlist with the partition of port-eco-7 in every instance (top-dft-2): 34 of 34 chains shift, chain 32 with 5,090 flops, in 87 minutes of Icarus, and the reset run finds the 48 control outputs known in all 2,200 checked cycles.
+
 The fakeram model warned on 100 lines that its write enable was unknown while its chip enable was 1. The banks' enables come from scan flops, which hold unknown values until the pattern reaches them, and the banks themselves are not in the chains.
 
 Simulator

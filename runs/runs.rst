@@ -66,6 +66,8 @@ flat-routed-2                both         flat       -346.5    -97,925      -138
 top-cts-10                   aizpute_nhc  5_cts      -42.5     -1,009       -6.8      —         —     commit f425b56: lane stages at full size, no strong RVT buffers; placement -18.6 ps; skew 139.7 ps
 top-route-11                 aizpute_nhc  6_1_grt    -107.3    -22,066      -12.8     0 (GRT)   —     on top-cts-10; M6 45.2%; detailed route not run
 clean-1                      nhc_port     sign-off   -1.1      —            +2.8      —         0     make signoff from a clean clone (runs/make_signoff.rst): partition to GDS in 131 min, the same netlist, DEF, abstract and views as port-eco-7; OPEN, 25 pass
+port-signoff-9               nhc_port     sign-off   -1.1      —            +2.8      —         0     port-signoff-8's layout again, after the ingest change that the partition's bench reads; OPEN, 24 pass
+top-dft-2                    aizpute_nhc  scan-sim   —         —            —         —         —     top-signoff-2's netlist: 34 of 34 chains shift; 48 control outputs known after reset
 ============================ ============ ========== ========= ============ ========= ========= ===== ================================
 
 Records of the runs that decided something:

@@ -24,19 +24,19 @@ Figures are at ASAP7 SS (0.63 V, 100 C) with 5% derates and the specification's 
 | Ingest rate, record workload | 100% | 100.00% | bench `test=workload` |
 | Unit drain time, scaled to 16 banks | 1,800 to 2,000 ns | 1,936 ns at 16 banks | bench `test=workload` |
 | Partition setup at 1.0 GHz | slack ≥ 0 | −1.1 ps at one endpoint (func, SS; a clock gate enable), the best of three ECO rounds | port-signoff-8 |
-| Hold | slack ≥ 0, SS and FF | partition +2.8 ps in every mode and corner; top −48.4 ps at SS and −186.6 ps at FF | port-signoff-8, top-signoff-1 |
-| Top setup at 1.0 GHz | slack ≥ 0 | −557.5 ps at SS (997 endpoints), −127.2 ps at FF after routing; at global route −590.9 ps with the plain layer assignment and −168.2 ps with clocks from M5 up and resistance-aware layers (not yet routed in detail) | top-signoff-1, top-route-4, top-route-7 |
-| tx window against tx_fclk | lead ≤ 90 ps, lag ≤ 40 ps | all eight ports pass at SS and FF in flat timing of both routed levels, tightest lead margin 2.2 ps and lag margin 16.1 ps at SS | flat-routed-1, `runs/signoff_scripts.rst` |
-| tx_fclk insertion from the core_clk pin | ≤ 700 ps | 1,047.3 to 1,169.8 ps at SS, 639.3 to 776.2 ps at FF, so every port misses at SS | flat-routed-1 |
-| core_clk skew and insertion | 100 ps, 600 ps | 285.6 ps and 909.6 ps at SS across all levels in flat timing; 277.5 ps and mean 704.0 ps at the top's own registers | flat-routed-1, top-signoff-1 |
-| rx_fclk insertion and skew per port | 350 ps, 80 ps | 228.5 ps and 19.0 ps at SS on every port | flat-routed-1 |
-| SLVT share | ≤ 32% of cells | 2.08% partition, 19.61% top, 4.61% overall (final netlists) | flat-routed-1 (vt-share) |
+| Hold | slack ≥ 0, SS and FF | partition +2.8 ps in every mode and corner; top −42.9 ps at SS and −92.5 ps at FF in func, −177.6 ps in shift | port-signoff-8, top-signoff-2 |
+| Top setup at 1.0 GHz | slack ≥ 0 | −346.5 ps at SS (711 endpoints), +27.6 ps at FF after routing, against −557.5 ps before the lane changes; −107.3 ps at global route with the scripts of f425b56 (not yet routed in detail) | top-signoff-2, top-signoff-1, top-route-11 |
+| tx window against tx_fclk | lead ≤ 90 ps, lag ≤ 40 ps | all eight ports pass at SS and FF in flat timing of both routed levels, tightest lead margin 1.6 ps and lag margin 18.3 ps at SS | flat-routed-2 |
+| tx_fclk insertion from the core_clk pin | ≤ 700 ps | 975.9 to 1,053.5 ps at SS, 590.3 to 630.0 ps at FF, so every port misses at SS | flat-routed-2 |
+| core_clk skew and insertion | 100 ps, 600 ps | 179.2 ps and 789.1 ps at SS across all levels in flat timing; 112.7 ps and 625.6 ps at the top's own registers | flat-routed-2, top-signoff-2 |
+| rx_fclk insertion and skew per port | 350 ps, 80 ps | 229.0 ps and 20.1 ps at SS on every port | flat-routed-2 |
+| SLVT share | ≤ 32% of cells | 2.08% partition, 13.66% top, 3.75% overall (final netlists) | flat-routed-2 (vt-share) |
 | Partition utilization | 58% | 57.25% placed, 69.05% routed with taps, tree, hold buffers and ECO | port-place-2, port-eco-7 (floorplan-report) |
 | Channels between partitions | < 12 um | 10.37 um | top floorplan check |
-| IR drop | 1% partition, 2% top, 3% in all | 0.23% partition, 1.43% top, 1.66% together | port-signoff-8, top-signoff-1, ir-split |
-| Power, record workload at TT | — | 5.47 mW a partition, 213.5 mW for the top with its banks and eight partitions | port-signoff-8, top-signoff-1 |
-| DRC and LVS | clean | clean at both levels (LVS traces metal to the cells' pins, as the kit has no deck) | port-signoff-8, top-signoff-1 |
-| Cells | 25,000 a partition, 18,000 top | 25,962 partition (23,929 logic), 29,061 top (26,652 logic) at synthesis, 218,084 logic cells in all | synthesis, top-signoff-1 |
+| IR drop | 1% partition, 2% top, 3% in all | 0.23% partition, 1.39% top, 1.62% together | port-signoff-8, top-signoff-2, ir-split |
+| Power, record workload at TT | — | 5.47 mW a partition, 213.2 mW for the top with its banks and eight partitions | port-signoff-8, top-signoff-2 |
+| DRC and LVS | clean | clean at both levels (LVS traces metal to the cells' pins, as the kit has no deck); the top's routing check finds 8 shorts along the partitions' upper edges | port-signoff-8, top-signoff-2 |
+| Cells | 25,000 a partition, 18,000 top | 25,962 partition (23,929 logic), 29,330 top (26,915 logic) at synthesis, 218,347 logic cells in all | synthesis, top-signoff-2 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.83% of branches | coverage run, `runs/function.rst` |
 | Mutants | 26 of 30, 14 of 20 in control | top draw 29 of 30 and 17 of 20; partition draw 27 of 30 and 16 of 20 | function runs in `runs/function.rst` |
 
@@ -69,7 +69,7 @@ Only `SIGNOFF PASS` from the `signoff` command is signed off. The ECO stage repa
 
 `build/` is a plain folder in a fresh checkout. A stage is redone when the content of its inputs or settings changes.
 
-The top of top-signoff-1 was placed and clocked on the partition's timing views of port-route-2, globally routed and repaired on those of port-route-3, and finished (final stage, GDS, sign-off) on those of port-signoff-5; the abstract LEF is the same file in all of them. The stages were therefore taken as current with `make -o`. The top in `build/` from this revision's scripts (top-cts-7 and its global route) was placed, clocked and globally routed on the views of port-eco-6, whose hold buffers on one input path differ from those of the partition now in `build/` (port-eco-7, port-signoff-8), and a fresh `make` places and routes the top again on the current views. `make signoff` from a clean checkout has not yet been run end to end.
+The top of top-signoff-2 was built by `make` through its global route in a scratch build folder, moved into `build/` with its stamps taken again, and routed, finished and streamed by `make`, with the upstream stages taken as current (`make -o`) after a comment in the placement script changed. Its tree and routes used the partition's views of port-eco-7, which are those of the partition now in `build/`. The scripts of f425b56 and 4f5af35 change the top's placement, tree and floorplan stages, so a fresh `make` builds the top again from its floorplan. `make signoff` from a clean checkout has rebuilt and signed off the partition (clean-1, `runs/make_signoff.rst`); a run of both levels end to end has not yet been made.
 
 ## Documents
 
