@@ -174,3 +174,18 @@ The shift session at FF ran in a later session on the same exports, and ``make f
 
 ``make clock-slew`` then read all four sessions. No constraint file sets ``set_max_transition -clock_path``, so the script has no project limit to hold the pins to and passes without measuring; the sign-off command's own clock slew check (top-signoff-1: 137.0 ps at TT against 60) still applies.
 
+
+Second routed pair (flat-routed-2)
+----------------------------------
+
+The scripts ran again on the exports of top-signoff-2 and port-signoff-8, the four flat sessions two at a time (about 5 GB each):
+
+.. code-block:: text
+
+   mode   corner  setup WNS ps  TNS ps  endpoints  hold WNS ps  TNS ps  endpoints
+   func   SS      -346.5        -97925  738        -138.9       -1010   121
+   func   FF      27.6          0       0          -92.5        -43705  1446
+   shift  SS      359.6         0       0          -42.4        -6860   1265
+   shift  FF      527.6         0       0          -92.5        -55694  2597
+
+Every port's rx window, rx_fclk insertion (229.0 ps at SS) and skew (20.1 ps) and tx window (lead margin 1.6 to 1.8 ps, lag margin 18.3 to 18.5 ps at SS) pass, and tx_fclk insertion misses on every port at SS (975.9 to 1,053.5 ps). core_clk reaches the registers of all levels from 609.9 to 789.1 ps at SS (skew 179.2 ps), against 624.0 to 909.6 ps in flat-routed-1. SLVT is 13.66% of the top's cells and 3.75% overall, and the IR drops add to 1.624%. The partition's utilization (69.05%) is unchanged. The sessions were started once more after port-signoff-9 had written the partition's exports again, with the same content, and were stopped before they ended, so the tables above are those of the first pass.
