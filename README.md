@@ -8,7 +8,7 @@ The design is **not signed off**. The partition is routed with no router violati
 
 The top was placed, clocked and routed again on the current floorplan with the return lanes' stages held to their pair's channels, one repeater a lane hop and the ingest select copied per 32 bits (commit e5cf4f4), with no router violation, streamed to GDS and run through `signoff run signoff/aizpute_nhc.toml` in full (top-signoff-2). DRC, LVS, equivalence, gate-level simulation, crossings, power, IR drop, coverage and mutants pass. The top's own registers have 625.6 ps of insertion and 112.7 ps of skew at SS, against 600 and 100 ps. Setup misses by 346.5 ps at SS (against 557.5 ps in top-signoff-1), hold misses at every corner, and slew, port skew at FF (50.8 ps against 50), eight routing shorts along the partitions' upper edges, the register comparison with the RTL, the levels check (the partition's sign-off predates the ingest change, since its bench reads the top's RTL) and the checks that need tx arcs in the partition's view fail. Flat timing of both routed levels and the per-port report for all eight ports were run on the sign-off exports (flat-routed-2): every port's rx window, rx_fclk tree and tx window pass, and tx_fclk insertion and core_clk skew and insertion miss. The scripts since then (f425b56, 4f5af35) reach -107.3 ps at global route and remove the rows along both partition edges; they are not yet routed in detail.
 
-The RTL is frozen at this revision. From here an RTL change needs a reason from a report, a review finding or a failing test, named in its commit and in `runs/`. At the freeze the partition synthesizes to 23,929 logic cells and the top to 26,636, 218,068 in all, so NUM_BANKS stays 16 (the rule in the specification gives 15.95). The outline is:
+The RTL is frozen at this revision. From here an RTL change needs a reason from a report, a review finding or a failing test, named in its commit and in `runs/`. Since the freeze one change was made for such a reason: the ingest's output selects are registered in eight copies, one for each 32 bits of the beat, because the slew repair had buffered the single select as a chain of 15 BUFx16f (-171.8 ps, top-route-8, `runs/top_lanes.rst`). At the freeze the partition synthesizes to 23,929 logic cells and the top to 26,636, 218,068 in all, so NUM_BANKS stays 16 (the rule in the specification gives 15.95). The outline is:
 
 | Level | Width | Height | Area | From |
 |---|---|---|---|---|
