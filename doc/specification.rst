@@ -26,7 +26,7 @@ Ingest
    ``ingest_data`` and ``ingest_valid`` are registered at the north pins. ``ingest_ready`` is driven by a register, and a two-entry skid buffer takes the beats that arrive while the registered ready catches up with a stall.
 
 Stripe allocator
-   The lowest-numbered free bank is taken at the first beat of each unit, so ingest can stall only at a unit boundary with no free bank. When the last beat is written, the unit is queued for a drive. The unit at the head of the queue goes to the next drive in round-robin order that is enabled and holds fewer units than its ``drive_limit``. The descriptor carries the bank, the drive's next LBA and the unit's 48-bit sequence number. At most one descriptor is issued every third cycle, so bank, LBA and sequence number travel on one bus shared by the eight partitions, with a valid bit for each port. A drive that reaches its limit is skipped, which bounds the banks that a paused drive can hold and keeps it from stalling the others.
+   The lowest-numbered free bank is taken at the first beat of each unit, so ingest can stall only at a unit boundary with no free bank. When the last beat is written, the unit is queued for a drive. The unit at the head of the queue goes to the next drive in round-robin order that is enabled and holds fewer units than its ``drive_limit``. The descriptor carries the bank, the drive's next LBA and the unit's 48-bit sequence number. At most one descriptor is issued every third cycle, so bank, LBA and sequence number travel on a shared bus, with a valid bit for each port. The bus is launched by one register copy for each half of the strip, at the middle of the pins of its four partitions, and both copies are loaded in the same cycle with the same descriptor, so that no launch register is more than about a quarter of the strip from a partition. A single launch register reached the far end across the whole strip and missed setup at SS (top-signoff-5). A drive that reaches its limit is skipped, which bounds the banks that a paused drive can hold and keeps it from stalling the others.
 
 Write fanout
    The ingest register feeds a west and an east launch register at the centre of the north band. Each drives 256 data bits, the row and the bank enables outward to its half of the banks. One bank is written per cycle, at the row given by the beat index (word[9:2]).
@@ -182,14 +182,14 @@ return lanes                  8 ports x (64 data + valid), near and far      abo
 read requests                 8 ports x 16 to the relays and near banks,     128 to 176
                               and relay enables, rows and selects
 write fanout                  256 data, 8 row, up to 10 bank enables         274
-descriptors                   one shared bus, 5 + 48 + 48, and 8 valid bits  109
+descriptors                   one bus a half, 5 + 48 + 48, and 8 valid bits  109
 bank free, unit enable        8 x 6 + 8                                      56
 owner table to the channels   4 bits a bank, 16 banks                        64
 scan chains                   4 partitions x 4 chains, in and out            32
 total                                                                        about 1,310
 ============================= ============================================== =========
 
-The total is an upper bound, since not every group reaches its maximum at the same cut, and it uses about 82% of 1,600 tracks (about 1,355 wires at 20 banks). The worst cut is near x = 500 um, where the near lanes of the west ports and the far lanes of the east ports run side by side. The return lanes, requests and write fanout grow little with the bank count. Per-port descriptor buses (8 x 102 wires) would not fit, which is why the descriptor bus is shared.
+The total is an upper bound, since not every group reaches its maximum at the same cut, and it uses about 82% of 1,600 tracks (about 1,355 wires at 20 banks). The worst cut is near x = 500 um, where the near lanes of the west ports and the far lanes of the east ports run side by side. The return lanes, requests and write fanout grow little with the bank count. Per-port descriptor buses (8 x 102 wires) would not fit, which is why the four partitions of each half share their half's bus. A copy's input and its output to the partitions of its half run side by side only between the copy and the allocator.
 
 Clock tree
 ----------

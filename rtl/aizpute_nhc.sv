@@ -104,6 +104,10 @@ module aizpute_nhc
   // under is near, and the other half is far.
   localparam int HALF_PORTS = NUM_PORTS / 2;
 
+  // The descriptor bus has one launch copy for each half: u_port0 to
+  // u_port3 read copy 0 and u_port4 to u_port7 copy 1.
+  localparam int DESCRIPTOR_COPIES = 2;
+
   function automatic bit pair_is_west(int pair);
     return pair_column(pair) < HALF_PORTS;
   endfunction
@@ -226,9 +230,9 @@ module aizpute_nhc
   logic [NUM_PORTS-1:0]        rd_data_valid;
   logic [WORD_WIDTH-1:0]       rd_data [NUM_PORTS];
   logic [NUM_PORTS-1:0]        unit_valid;
-  logic [BANK_WIDTH-1:0]       unit_bank;
-  logic [LBA_WIDTH-1:0]        unit_lba;
-  logic [SEQ_WIDTH-1:0]        unit_seq;
+  logic [BANK_WIDTH-1:0]       unit_bank [DESCRIPTOR_COPIES];
+  logic [LBA_WIDTH-1:0]        unit_lba [DESCRIPTOR_COPIES];
+  logic [SEQ_WIDTH-1:0]        unit_seq [DESCRIPTOR_COPIES];
   logic [NUM_PORTS-1:0]        unit_enable;
   logic [NUM_PORTS-1:0]        bank_free_valid;
   logic [BANK_WIDTH-1:0]       bank_free_bank [NUM_PORTS];
@@ -355,7 +359,8 @@ module aizpute_nhc
   );
 
   nhc_allocator #(
-    .BANKS (BANKS)
+    .BANKS             (BANKS),
+    .DESCRIPTOR_COPIES (DESCRIPTOR_COPIES)
   ) u_allocator (
     .core_clk        (core_clk),
     .reset           (allocator_reset),
@@ -736,9 +741,9 @@ module aizpute_nhc
     .rd_data_valid   (rd_data_valid[0]),
     .rd_data         (rd_data[0]),
     .unit_valid      (unit_valid[0]),
-    .unit_bank       (unit_bank),
-    .unit_lba        (unit_lba),
-    .unit_seq        (unit_seq),
+    .unit_bank       (unit_bank[0]),
+    .unit_lba        (unit_lba[0]),
+    .unit_seq        (unit_seq[0]),
     .unit_enable     (unit_enable[0]),
     .bank_free_valid (bank_free_valid[0]),
     .bank_free_bank  (bank_free_bank[0])
@@ -779,9 +784,9 @@ module aizpute_nhc
     .rd_data_valid   (rd_data_valid[1]),
     .rd_data         (rd_data[1]),
     .unit_valid      (unit_valid[1]),
-    .unit_bank       (unit_bank),
-    .unit_lba        (unit_lba),
-    .unit_seq        (unit_seq),
+    .unit_bank       (unit_bank[0]),
+    .unit_lba        (unit_lba[0]),
+    .unit_seq        (unit_seq[0]),
     .unit_enable     (unit_enable[1]),
     .bank_free_valid (bank_free_valid[1]),
     .bank_free_bank  (bank_free_bank[1])
@@ -822,9 +827,9 @@ module aizpute_nhc
     .rd_data_valid   (rd_data_valid[2]),
     .rd_data         (rd_data[2]),
     .unit_valid      (unit_valid[2]),
-    .unit_bank       (unit_bank),
-    .unit_lba        (unit_lba),
-    .unit_seq        (unit_seq),
+    .unit_bank       (unit_bank[0]),
+    .unit_lba        (unit_lba[0]),
+    .unit_seq        (unit_seq[0]),
     .unit_enable     (unit_enable[2]),
     .bank_free_valid (bank_free_valid[2]),
     .bank_free_bank  (bank_free_bank[2])
@@ -865,9 +870,9 @@ module aizpute_nhc
     .rd_data_valid   (rd_data_valid[3]),
     .rd_data         (rd_data[3]),
     .unit_valid      (unit_valid[3]),
-    .unit_bank       (unit_bank),
-    .unit_lba        (unit_lba),
-    .unit_seq        (unit_seq),
+    .unit_bank       (unit_bank[0]),
+    .unit_lba        (unit_lba[0]),
+    .unit_seq        (unit_seq[0]),
     .unit_enable     (unit_enable[3]),
     .bank_free_valid (bank_free_valid[3]),
     .bank_free_bank  (bank_free_bank[3])
@@ -908,9 +913,9 @@ module aizpute_nhc
     .rd_data_valid   (rd_data_valid[4]),
     .rd_data         (rd_data[4]),
     .unit_valid      (unit_valid[4]),
-    .unit_bank       (unit_bank),
-    .unit_lba        (unit_lba),
-    .unit_seq        (unit_seq),
+    .unit_bank       (unit_bank[1]),
+    .unit_lba        (unit_lba[1]),
+    .unit_seq        (unit_seq[1]),
     .unit_enable     (unit_enable[4]),
     .bank_free_valid (bank_free_valid[4]),
     .bank_free_bank  (bank_free_bank[4])
@@ -951,9 +956,9 @@ module aizpute_nhc
     .rd_data_valid   (rd_data_valid[5]),
     .rd_data         (rd_data[5]),
     .unit_valid      (unit_valid[5]),
-    .unit_bank       (unit_bank),
-    .unit_lba        (unit_lba),
-    .unit_seq        (unit_seq),
+    .unit_bank       (unit_bank[1]),
+    .unit_lba        (unit_lba[1]),
+    .unit_seq        (unit_seq[1]),
     .unit_enable     (unit_enable[5]),
     .bank_free_valid (bank_free_valid[5]),
     .bank_free_bank  (bank_free_bank[5])
@@ -994,9 +999,9 @@ module aizpute_nhc
     .rd_data_valid   (rd_data_valid[6]),
     .rd_data         (rd_data[6]),
     .unit_valid      (unit_valid[6]),
-    .unit_bank       (unit_bank),
-    .unit_lba        (unit_lba),
-    .unit_seq        (unit_seq),
+    .unit_bank       (unit_bank[1]),
+    .unit_lba        (unit_lba[1]),
+    .unit_seq        (unit_seq[1]),
     .unit_enable     (unit_enable[6]),
     .bank_free_valid (bank_free_valid[6]),
     .bank_free_bank  (bank_free_bank[6])
@@ -1037,9 +1042,9 @@ module aizpute_nhc
     .rd_data_valid   (rd_data_valid[7]),
     .rd_data         (rd_data[7]),
     .unit_valid      (unit_valid[7]),
-    .unit_bank       (unit_bank),
-    .unit_lba        (unit_lba),
-    .unit_seq        (unit_seq),
+    .unit_bank       (unit_bank[1]),
+    .unit_lba        (unit_lba[1]),
+    .unit_seq        (unit_seq[1]),
     .unit_enable     (unit_enable[7]),
     .bank_free_valid (bank_free_valid[7]),
     .bank_free_bank  (bank_free_bank[7])

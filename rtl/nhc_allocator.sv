@@ -1,7 +1,10 @@
 module nhc_allocator
   import nhc_pkg::*;
 #(
-  parameter int BANKS = NUM_BANKS
+  parameter int BANKS = NUM_BANKS,
+  // one register copy of the descriptor bus for each group of
+  // NUM_PORTS / DESCRIPTOR_COPIES ports along the strip
+  parameter int DESCRIPTOR_COPIES = 2
 ) (
   input  logic                  core_clk,
   input  logic                  reset,
@@ -18,9 +21,9 @@ module nhc_allocator
   input  logic [NUM_PORTS-1:0]  bank_free_valid,
   input  logic [BANK_WIDTH-1:0] bank_free_bank [NUM_PORTS],
   output logic [NUM_PORTS-1:0]  unit_valid,
-  output logic [BANK_WIDTH-1:0] unit_bank,
-  output logic [LBA_WIDTH-1:0]  unit_lba,
-  output logic [SEQ_WIDTH-1:0]  unit_seq,
+  output logic [BANK_WIDTH-1:0] unit_bank [DESCRIPTOR_COPIES],
+  output logic [LBA_WIDTH-1:0]  unit_lba [DESCRIPTOR_COPIES],
+  output logic [SEQ_WIDTH-1:0]  unit_seq [DESCRIPTOR_COPIES],
 
   // bank owner table
   output logic [BANKS-1:0]      owner_valid,
@@ -111,9 +114,7 @@ module nhc_allocator
   logic [COUNT_PARTS-2:0]       seq_full_q;
   logic [COUNT_PARTS-1:0]       seq_carry;
   logic [NUM_PORTS-1:0]         unit_valid_q;
-  logic [BANK_WIDTH-1:0]        unit_bank_q;
   logic [LBA_WIDTH-1:0]         unit_lba_q;
-  logic [SEQ_WIDTH-1:0]         unit_seq_q;
   logic                         advance_q;
   logic                         advance_late_q;
   logic [PORT_WIDTH-1:0]        advance_drive_q;
@@ -457,11 +458,48 @@ module nhc_allocator
 
   always_ff @(posedge core_clk) begin
     if (issue_q) begin
-      unit_bank_q <= issue_bank_q;
       unit_lba_q <= lba_q[issue_drive_q];
-      unit_seq_q <= seq_q;
       advance_drive_q <= issue_drive_q;
     end
+  end
+
+  // The descriptor bus to the partitions is launched by one register copy
+  // for each half of the strip, loaded in the same cycle as the LBA register
+  // above, which only the LBA advance reads. Each copy sits at the middle of
+  // its half's partition pins, so that no haul from a launch register is
+  // longer than about a quarter of the strip. A single launch register at
+  // the allocator reached u_port7 across the whole strip and missed setup at
+  // SS by 146.8 ps (top-signoff-5). The copies are kept apart, since a merge
+  // would bring back the single register. Each copy has its own copy of
+  // issue_q as its load enable, so that synthesis gives it a clock gate of
+  // its own beside it rather than one gate for both halves.
+  for (genvar copy = 0; copy < DESCRIPTOR_COPIES; copy++) begin : gen_descriptor
+    logic                  load_q;
+    logic [BANK_WIDTH-1:0] descriptor_bank_q;
+    logic [LBA_WIDTH-1:0]  descriptor_lba_q;
+    logic [SEQ_WIDTH-1:0]  descriptor_seq_q;
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (reset) begin
+        load_q <= 1'b0;
+      end else begin
+        load_q <= grant;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (load_q) begin
+        descriptor_bank_q <= issue_bank_q;
+        descriptor_lba_q <= lba_q[issue_drive_q];
+        descriptor_seq_q <= seq_q;
+      end
+    end
+
+    assign unit_bank[copy] = descriptor_bank_q;
+    assign unit_lba[copy] = descriptor_lba_q;
+    assign unit_seq[copy] = descriptor_seq_q;
   end
 
   // The LBA advance is added over two cycles and lands before the next grant
@@ -529,9 +567,6 @@ module nhc_allocator
 
   // outputs
   assign unit_valid = unit_valid_q;
-  assign unit_bank = unit_bank_q;
-  assign unit_lba = unit_lba_q;
-  assign unit_seq = unit_seq_q;
   assign owner_valid = owner_valid_q;
   assign owner_port = owner_port_q;
   assign unit_waiting = queue_count_q != '0;

@@ -37,6 +37,8 @@ export FLOORPLAN_REQUEST_RELAY_UM := 30
 export FLOORPLAN_REQUEST_RELAY_HEIGHT_UM := 10
 export FLOORPLAN_RETURN_RELAY_UM := 50
 export FLOORPLAN_RETURN_RELAY_HEIGHT_UM := 7
+export FLOORPLAN_DESCRIPTOR_UM := 24
+export FLOORPLAN_DESCRIPTOR_HEIGHT_UM := 7
 export FLOORPLAN_PIN_ORDER := flow/nhc_port/pin_order.txt
 export FLOORPLAN_TAP_DISTANCE_UM := 25
 
@@ -135,6 +137,8 @@ export CTS_TRUNK_CAP_FF_UM := 0.24
 export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_HANG_REACH_UM := 150
+# registers a leaf of the ingest port registers' own tree drives at most
+export CTS_PORT_LEAF_SINKS := 24
 export CTS_SRAM_BUFFER := BUFx12f_ASAP7_75t_L
 # SRAM clock pins get no lead: the far requests reach the macros at the
 # end of a long haul, and the lead missed hold at FF on write data.

@@ -358,6 +358,41 @@ dict for {index inst} $partitions {
   register_region port_slice_$index [list [lindex $pins 0] $partition_top [lindex $pins end] [expr {$partition_top + $strip}]] $registers
 }
 
+# The descriptor bus is launched by one register copy for each half of the
+# strip. The partitions are grouped by the register that drives their
+# unit_lba[0] pin, and each copy, found as the registers that drive its
+# partitions' unit_* pins (the ports' valid bits with them), goes to the
+# middle of those pins, in the upper part of the crossbar band beside the
+# return relays' rows, so that its longest haul is about a quarter of the
+# strip.
+set descriptor_groups [dict create]
+dict for {index inst} $partitions {
+  set launch [flops_driving [$inst findITerm {unit_lba[0]}]]
+  if {[llength $launch] != 1} {
+    error "floorplan: unit_lba\[0\] of [$inst getName] is not driven by one register"
+  }
+  dict lappend descriptor_groups [[lindex $launch 0] getName] $inst
+}
+set copy 0
+dict for {launch members} $descriptor_groups {
+  set pins {}
+  set registers {}
+  foreach inst $members {
+    foreach iterm [$inst getITerms] {
+      if {[string match unit_* [[$iterm getMTerm] getName]] && [$iterm isInputSignal]} {
+        lappend pins [[$iterm getBBox] xMin]
+        lappend registers {*}[flops_driving $iterm]
+      }
+    }
+  }
+  set pins [lsort -integer $pins]
+  set centre [expr {([lindex $pins 0] + [lindex $pins end]) / 2}]
+  set span [expr {[dbu FLOORPLAN_DESCRIPTOR_UM] / 2}]
+  register_region descriptor_$copy [list [expr {$centre - $span}] [expr {$relay_top - [dbu FLOORPLAN_DESCRIPTOR_HEIGHT_UM]}] \
+    [expr {$centre + $span}] $relay_top] $registers
+  incr copy
+}
+
 # Pin layout. A port that is wired straight to a partition pin on an outer
 # edge is placed level with that pin: every south pin, and the west pins of
 # the first partition and the east pins of the last. The ring reset is the
