@@ -448,6 +448,81 @@ foreach iterm $core_sinks {
   }
 }
 
+# ingest port registers
+
+# The registers that take the ingest inputs or drive its outputs are held
+# to the specification's port skew at every corner. On the north band's
+# tree, which the tree builder balances at SS only, they spread by 64.2 ps
+# at TT and 83.3 ps at FF (top-signoff-5): its leaves hang on wires of
+# unequal length, and wire delay changes less across the corners than cell
+# delay. They get a tree of their own along the band, from a root at the
+# middle of their span, in which each level halves the span, so that every
+# register has the same cells and the same length of wire from the root to
+# its leaf. The branch balance below then matches its root to the others.
+proc port_registers {ports} {
+  set found [dict create]
+  set cells [concat [get_fanout -from [get_ports -filter "direction == input" $ports] -flat -endpoints_only -only_cells] \
+    [get_fanin -to [get_ports -filter "direction == output" $ports] -flat -startpoints_only -only_cells]]
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[is_flop $inst]} {
+      dict set found $inst 1
+    }
+  }
+  return [dict keys $found]
+}
+proc is_flop {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+# Node of a tree along x: a buffer at x that drives two nodes at x - reach
+# and x + reach, or, at the last level, the registers of its interval.
+proc line_node {name input x y reach level levels} {
+  set net [clock_cell $name $::env(CTS_ROOT_BUFFER) $x $y $input]
+  if {$level == $levels} {
+    dict set ::port_leaves $net $x
+    return
+  }
+  set half [expr {$reach / 2}]
+  line_node ${name}_0 $net [expr {$x - $reach}] $y $half [expr {$level + 1}] $levels
+  line_node ${name}_1 $net [expr {$x + $reach}] $y $half [expr {$level + 1}] $levels
+}
+set port_clocks {}
+foreach inst [port_registers {ingest_*}] {
+  set iterm [$inst findITerm CLK]
+  if {[$iterm getNet] eq [dict get $local_nets core_clk_north]} {
+    lappend port_clocks $iterm
+  }
+}
+if {![llength $port_clocks]} {
+  error "cts: no ingest port register on the north band's branch"
+}
+set xs [lmap iterm $port_clocks {lindex [pin_centre $iterm] 0}]
+set ys [lmap iterm $port_clocks {lindex [pin_centre $iterm] 1}]
+set low [tcl::mathfunc::min {*}$xs]
+set high [tcl::mathfunc::max {*}$xs]
+set port_y [expr {round(double([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+set levels [expr {max(0, int(ceil(log(double([llength $port_clocks]) / $::env(CTS_PORT_LEAF_SINKS)) / log(2))))}]
+set span [expr {$high - $low}]
+set port_leaves [dict create]
+set port_root [clock_cell core_clk_ingest $::env(CTS_ROOT_BUFFER) [expr {($low + $high) / 2}] $port_y \
+  [dict get $early_nets core_clk_north]]
+line_node core_clk_ingest_node $port_root [expr {($low + $high) / 2}] $port_y [expr {$span / 4.0}] 0 $levels
+foreach iterm $port_clocks x $xs {
+  set best ""
+  dict for {net leaf_x} $port_leaves {
+    if {$best eq "" || abs($x - $leaf_x) < abs($x - $best_x)} {
+      set best $net
+      set best_x $leaf_x
+    }
+  }
+  $iterm disconnect
+  $iterm connect $best
+}
+dict set local_nets core_clk_ingest $port_root
+set hand_trees [list core_clk_ingest]
+puts [format "ingest port registers: %d on a tree of %d levels, %d leaves over %.1f um" [llength $port_clocks] $levels \
+  [dict size $port_leaves] [expr {double($span) / $units}]]
+
 # ring_clk spine
 
 # ring_clk drops from its west pin to the crossbar band and runs east, with a
@@ -505,7 +580,7 @@ proc gated_nets {net} {
   }
   return $found
 }
-set tree_nets [concat [dict values $local_nets] [list $ring_local] [gated_nets $ring_local]]
+set tree_nets [concat [dict values [dict remove $local_nets {*}$hand_trees]] [list $ring_local] [gated_nets $ring_local]]
 foreach entry $gate_pins {
   set gated [[[[lindex $entry 0] getInst] findITerm GCLK] getNet]
   if {$gated ne "NULL"} {
