@@ -99,12 +99,18 @@ export ROUTE_THREADS := 8
 
 # ECO sessions on the routed database, each at one corner in one mode and
 # timed on the routed layout's extracted parasitics (corner:mode for hold
-# repair, corner:mode:slew for slew repair); none skips the stage. Hold is
-# repaired at SS and FF in both modes, then slew at SS, and the last two
-# sessions mend the hold of the nets that the slew repair rewired.
+# repair, corner:mode:slew for slew repair, corner:mode:setup for setup
+# repair); none skips the stage. Setup is repaired first at SS, because the
+# route stage repairs none and its global route read -79.2 ps on the
+# allocator's reset net, which the placement's slew repair had buffered as a
+# chain of 22 buffers (top-route-27). Hold is then repaired at SS and FF in
+# both modes, then slew at SS, and the last two sessions mend the hold of
+# the nets that the slew repair rewired.
 export ECO_TCL := flow/aizpute_nhc/eco.tcl
 export ECO_ROUTE_TCL := flow/aizpute_nhc/eco_route.tcl
-export ECO_SESSIONS := slow:func fast:func fast:shift slow:shift slow:func:slew fast:func slow:func
+export ECO_SESSIONS := slow:func:setup slow:func fast:func fast:shift slow:shift slow:func:slew fast:func slow:func
+export ECO_SETUP_MARGIN_PS := 5
+export ECO_SETUP_PASSES := 4
 export ECO_HOLD_MARGIN_PS := 5
 export ECO_SLEW_MARGIN_PCT := 10
 # The changed nets can be routed beside the kept wires (changed), but no such
@@ -112,7 +118,7 @@ export ECO_SLEW_MARGIN_PCT := 10
 # every signal wire and the whole top is routed again (all), as every full
 # route of the top has converged.
 export ECO_REROUTE := all
-export ECO_ROUTE_THREADS := 4
+export ECO_ROUTE_THREADS := 8
 export ECO_ROUTE_ATTEMPTS := 3
 
 # GDS: the kit's fakeram has an abstract only
