@@ -99,18 +99,16 @@ export ROUTE_THREADS := 8
 
 # ECO sessions on the routed database, each at one corner in one mode and
 # timed on the routed layout's extracted parasitics (corner:mode for hold
-# repair, corner:mode:slew for slew repair, corner:mode:setup for setup
-# repair); none skips the stage. Setup is repaired first at SS, because the
-# route stage repairs none and its global route read -79.2 ps on the
-# allocator's reset net, which the placement's slew repair had buffered as a
-# chain of 22 buffers (top-route-27). Hold is then repaired at SS and FF in
-# both modes, then slew at SS, and the last two sessions mend the hold of
-# the nets that the slew repair rewired.
+# repair, corner:mode:slew for slew repair); none skips the stage. Hold is
+# repaired at SS and FF in both modes. Slew and setup sessions are not
+# listed: on the reloaded guides of a routed top the resizer's repair_design
+# and repair_timing -setup stopped with RSZ-0074 (a buffer tree built from a
+# route that reaches fewer loads than its net has), and with Steiner trees
+# the setup repair's incremental global route stopped with GRT-0703
+# (top-eco-3).
 export ECO_TCL := flow/aizpute_nhc/eco.tcl
 export ECO_ROUTE_TCL := flow/aizpute_nhc/eco_route.tcl
-export ECO_SESSIONS := slow:func:setup slow:func fast:func fast:shift slow:shift slow:func:slew fast:func slow:func
-export ECO_SETUP_MARGIN_PS := 5
-export ECO_SETUP_PASSES := 4
+export ECO_SESSIONS := slow:func fast:func fast:shift slow:shift
 export ECO_HOLD_MARGIN_PS := 5
 export ECO_SLEW_MARGIN_PCT := 10
 # The changed nets can be routed beside the kept wires (changed), but no such

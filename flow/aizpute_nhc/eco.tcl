@@ -88,10 +88,6 @@ proc session_report {file} {
 session_report $out/reports/6_3_eco.$name.before.txt
 
 switch $::env(ECO_KIND) {
-  setup {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -max_passes $::env(ECO_SETUP_PASSES) \
-      -repair_tns 100 -verbose
-  }
   hold {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
   }
