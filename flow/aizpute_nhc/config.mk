@@ -100,15 +100,15 @@ export ROUTE_THREADS := 8
 # ECO sessions on the routed database, each at one corner in one mode and
 # timed on the routed layout's extracted parasitics (corner:mode for hold
 # repair, corner:mode:slew for slew repair); none skips the stage. Hold is
-# repaired at SS and FF in both modes. Slew and setup sessions are not
-# listed: on the reloaded guides of a routed top the resizer's repair_design
-# and repair_timing -setup stopped with RSZ-0074 (a buffer tree built from a
-# route that reaches fewer loads than its net has), and with Steiner trees
-# the setup repair's incremental global route stopped with GRT-0703
-# (top-eco-3).
+# repaired at SS and FF in both modes, then slew at SS, and the last two
+# sessions mend the hold of the nets that the slew repair rewired. No setup
+# session is listed: on the reloaded guides of a routed top the setup
+# repair stopped with RSZ-0074 (a buffer tree built from a route that
+# reaches fewer loads than its net has), and with Steiner trees its
+# incremental global route stopped with GRT-0703 (top-eco-3).
 export ECO_TCL := flow/aizpute_nhc/eco.tcl
 export ECO_ROUTE_TCL := flow/aizpute_nhc/eco_route.tcl
-export ECO_SESSIONS := slow:func fast:func fast:shift slow:shift
+export ECO_SESSIONS := slow:func fast:func fast:shift slow:shift slow:func:slew fast:func slow:func
 export ECO_HOLD_MARGIN_PS := 5
 export ECO_SLEW_MARGIN_PCT := 10
 # The changed nets can be routed beside the kept wires (changed), but no such

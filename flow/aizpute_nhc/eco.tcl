@@ -35,26 +35,29 @@ if {$::env(ECO_FIRST)} {
   write_spef $spef
 }
 source $::env(KIT_RC_TCL)
-estimate_parasitics -placement
-read_spef $spef
 
 # A net that an earlier session rewired has no wire until the stage's route,
 # and its entry in the routed parasitics is stale, so it takes a placement
 # estimate. Left alone it would be timed with no wire at all, which reads
 # hold and setup on exactly the edited paths too well.
-set estimated 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
-    continue
+proc routed_parasitics {spef} {
+  estimate_parasitics -placement
+  read_spef $spef
+  set estimated 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+    incr estimated
   }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  est::estimate_parasitic_net [sta::find_net [$net getName]]
-  incr estimated
+  est::set_parasitics_src detailed_routing
+  return $estimated
 }
-puts "eco $name: $estimated nets without a wire estimated as placed"
-est::set_parasitics_src detailed_routing
+puts "eco $name: [routed_parasitics $spef] nets without a wire estimated as placed"
 
 # The session's mode as sign-off reads it, against the built trees. The
 # constraints come after the parasitics, because the port budgets take the
@@ -92,7 +95,20 @@ switch $::env(ECO_KIND) {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
   }
   slew {
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -verbose
+    # The repair builds each net's buffer tree from its global route. On the
+    # routed top of top-final-26 it stopped with RSZ-0074 at a three-pin net
+    # whose reloaded route guides reach one of its two loads (top-eco-3).
+    # The session then repeats the repair with every net timed and buffered
+    # on placement estimates, and reads the routed parasitics back for its
+    # report: there the pins over the limit went from 149 to 39 with setup
+    # and hold unchanged.
+    if {[catch {repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -verbose} message]} {
+      puts "eco $name: repair_design stopped ($message); repeated on placement estimates"
+      est::set_parasitics_src placement
+      estimate_parasitics -placement
+      repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -verbose
+      puts "eco $name: [routed_parasitics $spef] nets without a wire estimated as placed"
+    }
   }
   default {
     error "eco $name: unknown session kind $::env(ECO_KIND)"
