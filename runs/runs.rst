@@ -118,6 +118,12 @@ port-route-6                 nhc_port     6_route    +9.8      0            +7.6
 port-signoff-13              nhc_port     sign-off   +12.3     —            +1.3      —         0     port-route-6 with --record: every check passes but the pending setup row, which nothing fails
 port-signoff-14              nhc_port     sign-off   +12.3     —            +1.3      —         0     SIGNOFF PASS, 28 pass; 55.44%, 9,495.4 um2 die, 950 hold buffers, 5.73 mW, IR 0.27%
 port-signoff-15              nhc_port     early      —         —            —         —         —     placement of port-route-6: PARTIAL, 5 pass, sdc 24 of 24
+top-eco-3                    aizpute_nhc  6_eco      -163.2    —            +5.1      —         —     ECO stage through make on top-final-26 (port-eco-7's views): hold SS func -88.4 to +5.1 (960 buffers), FF func -124.2 to -47.4 (7,551 buffers, 58 min), FF shift -45.1 to +5.0; the slew session stopped with RSZ-0074, and repeated on placement estimates took 149 slew pins to 39; no route
+top-27                       aizpute_nhc  4_place    +10.4     0            +10.7     —         —     12afd62 on port-route-6's views: descriptor copies at x 269.3 and 850.7 um
+top-cts-27                   aizpute_nhc  5_cts      +2.1      0            +9.0      —         —     on top-27; ingest port registers on a tree of their own (259, 4 levels, 16 leaves); top registers 409.8 to 506.6 ps; 1,990 hold cells
+top-route-27                 aizpute_nhc  6_1_grt    -79.2     -4,663       +6.2      0 (GRT)   —     on top-cts-27, after repair; 20 extra GRT iterations, 40 min; worst the allocator's reset chain of 22 buffers, then the east descriptor copy's input (-51.4); 1,945,535 um, M6 36.2%
+top-28                       aizpute_nhc  4_place    +3.9      0            +10.6     —         —     12afd62 with a reset copy for each drive's LBA registers (not on main)
+top-cts-28                   aizpute_nhc  5_cts      +3.0      0            +2.2      —         —     on top-28
 ============================ ============ ========== ========= ============ ========= ========= ===== ================================
 
 Records of the runs that decided something:
@@ -134,6 +140,7 @@ Records of the runs that decided something:
 - ``make_signoff.rst``: the first ``make signoff`` from a clean checkout.
 - ``top_eco.rst``: the top's ECO sessions, the route of their changed nets, and the tx_clk chains' scan inputs.
 - ``function.rst``: protocol models, testbench, mutants and planted faults.
+- ``top_closure.rst``: the descriptor bus copies, the ingest port registers' tree, the top on the signed-off partition and its ECO stage through make.
 
 RTL freeze
 ----------

@@ -1,0 +1,88 @@
+Top closure on the signed-off partition
+=======================================
+
+This record follows the top from top-signoff-5 (deaf6b9, the partition of port-eco-7) to its build on the signed-off partition (port-route-6, port-signoff-14). Slack is in ps at SS in func, with the specification's uncertainties and 5% derates, unless a row says otherwise. Placement figures use ideal clocks, the later ones the built trees.
+
+Descriptor bus
+--------------
+
+top-signoff-5 missed setup by 146.8 ps at 84 endpoints (TNS -4.06 ns), every one on the shared descriptor bus: ``unit_lba`` and ``unit_seq`` from one launch register in the allocator, placed at x = 345 um, to u_port7's pins at x = 1,061 um (the partition's ``unit_*`` pins sit 16.75 um from its west edge), with u_port6 next. The path spent 630 ps in five BUFx16f repeaters after its launch register:
+
+.. code-block:: text
+
+   top-signoff-5, func SS, worst path
+      599.8  u_allocator.unit_lba[11]$_DFFE_PP_/CLK (slice 2's tree behind a clock gate)
+    115.4  715.3 ^ QN (SDFHx1_ASAP7_75t_L)
+    ...    five BUFx16f_ASAP7_75t_L along the crossbar band, 117 to 161 ps each
+     55.2 1412.3 v u_port7/unit_lba[11] (nhc_port)
+    1265.5  required (u_port7's core_clk pin at 1236.4 ps and the view's setup arc)
+    -146.8  slack (VIOLATED)
+
+Commit 2bd9566 launches the bus from one register copy for each half of the strip (Specification, Stripe allocation). Both copies are loaded in the same cycle with the same descriptor, so the ports see no difference and the bench and the Interface are unchanged. Each copy has its own copy of ``issue_q`` as load enable, because synthesis had given the first version one clock gate for both copies and the internal LBA register (203 registers), which the tree stage could not hang within reach of the east copy. The floorplan groups the partitions by the register that drives their ``unit_lba[0]`` and places each copy, with its four ports' valid bits, in a 24 x 7 um region at the middle of their ``unit_*`` pins in the upper crossbar band. The copies were placed at x = 269.3 and 850.7 um (100 registers each, and 4 valid bits). ``nhc_pkg`` is unchanged, so the partition's stamps stay current.
+
+Bench 24 of 24, mutants 29 of 30 and 19 of 20 with the same two survivors as before (13, the bank slices' reset, numbered 12 before the new lines, and 103), coverage 100% of 1,465 lines and 99.84% of 622 branches.
+
+Ingest port registers
+---------------------
+
+The sign-off holds the registers on the top's port paths within 50 ps of their mean clock arrival at every corner. top-signoff-5 measured 37.9 ps at SS, 64.2 ps at TT and 83.3 ps at FF among the 261 ingest port registers: ``u_ingest.pin_data_q[96]`` was early at every corner, and more so at the fast ones. On that layout the north band's tree, which the tree builder balances at SS, fed ``pin_data_q[96]`` from a leaf 1 um from its parent (``clkbuf_leaf_7_core_clk_north`` at x = 559.2 um) and other ingest registers from leaves up to 89 um away (``clkbuf_leaf_1`` at x = 469.3 um). Wire delay changes less between the corners than cell delay, so the short branch leads further at FF.
+
+Commit 12afd62 gives these registers a tree of their own (``flow/aizpute_nhc/cts.tcl``): the registers reached by fan-out from the ingest inputs and by fan-in to its output, 259 of them on the north branch, hang on a binary tree built along x from the middle of their span, each level halving the span, 4 levels and 16 leaves over 266.9 um. Every register then has the same cells and the same length of wire between the tree's root and its leaf. The tree builder leaves it alone, and the branch balance matched its root to the other branches with 6 delay buffers. The sign-off figure is in the sign-off section below.
+
+Build on the signed-off partition
+---------------------------------
+
+The top was built by make from synthesis at 12afd62 on the views of port-route-6 (``build/nhc_port``, SIGNOFF PASS in port-signoff-14).
+
+============================ ============== ============== ================================================
+Figure                       top-27         top-cts-27     top-route-27
+                             (placement)    (tree)         (global route, after its repair)
+============================ ============== ============== ================================================
+setup WNS                    +10.4          +2.1           -79.2 (136 endpoints)
+setup TNS                    0              0              -4,662.6
+hold WNS                     +10.7          +9.0           +6.2
+overflow                     —              —              0, after 20 extra iterations (40 min)
+============================ ============== ============== ================================================
+
+The global route's wire is 1,945,535 um with M6 at 36.2% (top-route-26: 35.4%). An own session on ``6_1_grt.odb`` (global-route parasitics, func SS) gives the worst path of each class:
+
+=================================== ========= ===================================================================
+Class                               Slack     Worst path
+=================================== ========= ===================================================================
+allocator reset                     -79.2     allocator_reset_held to drive_lba[117] (an LBA register's reset)
+into the descriptor copies          -51.4     issue_drive_q[0] to gen_descriptor[1].descriptor_lba_q[31]
+ingest                              -16.8     skid_count_q[1] to bank_write[13]
+E4 to E5, return relays             +39.1     return relay 7 to u_port7's rd_data[14]
+E3 to E4, flags                     +76.9     bank 0's flag to port 3's slice
+write fanout                        +110.2    east_data[14] to bank 15's wd_in[14]
+E1 to E2, relays to the banks       +127.0    relay 4's bank enable to bank 0's ce_in
+E3 to E4, near and far lanes        +131.4    bank 0's word to port 3's slice
+descriptor copies to the partitions +145.8    copy 0's load enable to unit_valid[6]
+=================================== ========= ===================================================================
+
+The descriptor bus itself now has 145.8 ps to spare. The allocator's own registers stayed at x = 340 um, west of the strip's centre, so the east copy's input crosses about 510 um from the allocator's LBA multiplexer. The reset path is a chain: ``allocator_reset_held`` drives a NOR2 (the reset held off by ``test_mode``) and 22 slew-repair buffers in series, each with 7 to 15 loads (``load_slew43969`` to ``load_slew43944``, 813 ps), to the sync resets of the allocator's 384 LBA registers and its free-pool registers, and the LBA registers' clock is 95.6 ps earlier than the reset copy's. The route stage repairs no setup, so this layout went to detailed routing with these misses, to run the ECO stage and the sign-off through make on it.
+
+ECO stage through make
+----------------------
+
+The stage was first run through make on a copy of top-final-26's routed database (the layout of top-signoff-5, with the views of port-eco-7), with the sessions of that time: hold at SS and FF in both modes, slew at SS, then hold at FF and SS again (top-eco-3, ``make -f flow/common/flow.mk LEVEL=aizpute_nhc BUILD=... -o .../6_2_route.odb eco``). Slack is at each session's corner and mode, read on the extracted routing with the rewired nets estimated as placed.
+
+======================= ================ ================ ========== =========
+Session                 hold before      hold after       cells      run time
+======================= ================ ================ ========== =========
+1 SS func               -88.4 (662)      +5.1 (0)         960        548 s
+2 FF func               -124.2 (3,149)   -47.4 (5)        7,551      3,506 s
+3 FF shift              -45.1 (4)        +5.0 (0)         38         150 s
+4 SS shift              +19.6 (0)        +19.6 (0)        0          162 s
+5 SS func, slew         stopped, RSZ-0074                            237 s
+======================= ================ ================ ========== =========
+
+The first session read setup and hold exactly as top-signoff-5 did (-146.8 and -88.4 ps). The FF session leaves 5 endpoints, the worst at ``u_allocator.free_bank_q[39]/SI`` (-47.4 ps), and it is the stage's longest by far. After the FF and shift sessions setup at SS read -163.2 ps against -146.8 ps, since a session at FF does not see setup at SS.
+
+The slew session's ``repair_design`` stopped with RSZ-0074 ("Failed to build tree from global routes for pin '_29219_/Y' and net '_06620_' ...: found route to 1 pins, expected 2"). That net was the same as in the route stage's database: three pins within 0.6 um and six guides, M1 to M3. The resizer builds a repaired net's buffer tree from its global route while the parasitics come from the routing. Three variants were run by hand on session 4's database with the stage's script and settings:
+
+- Slew, repeated after the error with every net timed and buffered on placement estimates, then the routed parasitics read back for the report: 66 buffers; pins over 320 ps at SS from 149 (worst 520.2 ps) to 39 (worst 422.9 ps, on rewired nets estimated as placed), setup -163.2 ps and hold +5.1 ps unchanged (334 s). The stage's slew session now does this (bed0cd4).
+- Setup (``repair_timing -setup``, 5 ps margin, 4 passes): stopped with RSZ-0074 at ``u_allocator.unit_lba[3]``'s net after 60 moves, at -98.6 ps.
+- Setup with the parasitics source set to the placement, so that the trees are Steiner trees while the untouched nets keep their extracted parasitics (the repair's first reading was -163.2 ps, as the session's own report): stopped in the incremental global route with GRT-0703 ("No segment was found in the routing that connects to the pin position") after 23 moves, at -125.0 ps.
+
+The stage therefore lists no setup session. Its route of the whole top runs at 8 threads, as it is the only detailed route of the top when it runs.
