@@ -86,3 +86,14 @@ The slew session's ``repair_design`` stopped with RSZ-0074 ("Failed to build tre
 - Setup with the parasitics source set to the placement, so that the trees are Steiner trees while the untouched nets keep their extracted parasitics (the repair's first reading was -163.2 ps, as the session's own report): stopped in the incremental global route with GRT-0703 ("No segment was found in the routing that connects to the pin position") after 23 moves, at -125.0 ps.
 
 The stage therefore lists no setup session. Its route of the whole top runs at 8 threads, as it is the only detailed route of the top when it runs.
+
+Trials after top-route-27
+-------------------------
+
+Two causes of top-route-27's misses were tried in scratch builds from synthesis, on the same partition views and not on main, and judged at placement and global route.
+
+- top-28: each drive's 48 LBA registers take a reset copy of their own, loaded at the same edge as ``allocator_reset_held`` (bench 24 of 24). Placement +3.9 ps, tree +3.0 ps (hold +2.2 ps), global route before its repair -65.2 ps with TNS -1,386.7 ps, against -82.4 ps and -5,000.4 ps for top-route-27 at the same point. The reset paths left the worst list, and the worst path is the east descriptor copy's input from the LBA multiplexer.
+- top-29: top-28 with the allocator's registers and the registers that feed the descriptor copies (798 in all, found back through the copies' input logic) in a 120 um wide region at the strip's centre, between the port slices and the return relays' rows. Placement -12.4 ps, on the LBA multiplexer's drive select (``issue_drive_q[2]``), which the placement's slew repair buffered as a chain of 8 buffers (306 ps) ahead of the multiplexer. Tree +0.8 ps (hold +4.9 ps). Global route before its repair -62.1 ps, TNS -1,731.4 ps, hold -1.3 ps, now on the west copy's input (``gen_descriptor[0].descriptor_lba_q[8]``), about 330 um from the centre.
+- The same with a fanout bound of 16 in the placement's repair, so that the repair builds trees instead of chains: it used BUFx2 fanout buffers with 142 to 147 ps of slew, and placement read -54.6 ps (TNS -454.8 ps) on the LBA advance into the LBA registers. It was dropped.
+
+With the reset split and the allocator at the centre, the copies' inputs still miss by about 60 ps at global route, and extracted parasitics added about 90 to 120 ps to the long hauls of earlier tops. The input of each copy carries the drive select's fanout, the 8-to-1 multiplexer of 48 bits and a haul of a quarter of the strip in one cycle. A next step that keeps every haul a plain register-to-register path is to select the drive's LBA into a register at the allocator in the issue cycle and load the copies from it one cycle later, with the valid bits one cycle later too; that moves cycle ``d`` of the Interface's allocator timing by one cycle against the register writes, so its table and the bench's cases would move with it.
