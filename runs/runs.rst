@@ -125,7 +125,7 @@ top-route-27                 aizpute_nhc  6_1_grt    -79.2     -4,663       +6.2
 top-28                       aizpute_nhc  4_place    +3.9      0            +10.6     —         —     12afd62 with a reset copy for each drive's LBA registers (not on main)
 top-cts-28                   aizpute_nhc  5_cts      +3.0      0            +2.2      —         —     on top-28
 top-route-28                 aizpute_nhc  6_1_grt    -65.2     -1,387       -9.3      0 (GRT)   —     on top-cts-28, before repair; worst the east descriptor copy's input; detailed route stopped
-top-29                       aizpute_nhc  4_place    -12.4     -39          +10.6     —         —     top-28 with the allocator's registers in a region at the strip's centre (not on main)
+top-29                       aizpute_nhc  4_place    -12.4     -39          +12.1     —         —     top-28 with the allocator's registers in a region at the strip's centre (not on main)
 top-cts-29                   aizpute_nhc  5_cts      +0.8      0            +4.9      —         —     on top-29
 top-route-29                 aizpute_nhc  6_1_grt    -62.1     -1,731       -1.3      0 (GRT)   —     on top-cts-29, before repair; worst the west descriptor copy's input; detailed route stopped
 ============================ ============ ========== ========= ============ ========= ========= ===== ================================
