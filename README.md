@@ -4,11 +4,17 @@ Aizpute-NHC is the eight-drive NVMe host controller and stream buffer on the rec
 
 ![aizpute_nhc routed (top-final-26): the eight partitions along the south edge, the sixteen banks in pairs above them with the crossbar cells in their channels, the request relays in the middle gap and the return relays at the centre of the crossbar band, and the ingest and allocator in the north band; fill is left out](runs/aizpute_nhc_route.png)
 
-The design is **not signed off** as a whole: the partition gives `SIGNOFF PASS` on its own, and the top does not. The figures below come from the runs that they name, at commits deaf6b9 (top) and d63e32d (partition), and the latest full layout of the top (top-signoff-5) uses the partition of port-eco-7.
+The design is **not signed off** as a whole: the partition gives `SIGNOFF PASS` on its own, and the top does not. The partition's figures come from port-signoff-14 (commit d63e32d). The top was rebuilt by `make` from synthesis through its ECO stage on that signed-off partition at commit bed0cd4 (top-27 to top-eco-4, `runs/top_closure.rst`); the table below still gives the top's sign-off figures of top-signoff-5 (commit deaf6b9, the partition of port-eco-7) where no newer sign-off exists, and says so in each row.
 
-The read path is now split at the strip's centre (`runs/top_read_path.rst`). A request for a bank in the port's own half goes to the bank's channel, and a request for a bank in the other half goes through the port's request relay at the centre, whose word returns on a far lane into the port's return relay, so that no haul of the read path crosses more than about half the strip and every read still takes five cycles. The split was reviewed before its RTL was written (`doc/design_review.rst`, V1 to V9). Routed and signed off (top-signoff-5) the top misses setup at SS by 146.8 ps at 84 endpoints (TNS -4.06 ns), against 335.8 ps at 546 endpoints on the whole-strip lanes (top-signoff-3), and every edge of the read path is met. The worst paths are now the allocator's shared descriptor bus to u_port7, which still crosses the whole strip. That run's verdict is FAIL with 24 checks passing: DRC, LVS, equivalence, the register comparison, gate-level simulation, crossings, routing, power, IR drop, coverage, mutants and the planted faults pass, while hold (no ECO ran on this top), slew, port skew among the ingest pin registers, the transmit arcs of the partition's view, the record and the levels check stay open.
+The read path is split at the strip's centre (`runs/top_read_path.rst`). A request for a bank in the port's own half goes to the bank's channel, and a request for a bank in the other half goes through the port's request relay at the centre, whose word returns on a far lane into the port's return relay, so that no haul of the read path crosses more than about half the strip and every read still takes five cycles. The split was reviewed before its RTL was written (`doc/design_review.rst`, V1 to V9). In top-signoff-5 every edge of the read path is met and the top misses setup at SS by 146.8 ps on the allocator's shared descriptor bus to u_port7, which crossed the whole strip from one launch register.
 
-The partition signs off: the reworked partition passes every check of `signoff run signoff/nhc_port.toml` (SIGNOFF PASS, 28 checks, port-signoff-14, `runs/port_closure.rst`), among them DRC, LVS, routing, setup and hold in every mode and corner, port skew, gate-level simulation, equivalence, crossings, IR drop, mutants and the rx and tx bus budgets, and its scan shift and four-state reset simulations pass. Its scan chains are stitched in clock tree order once the trees exist, which took the routed partition from 7,014 hold buffers to 950 and from 69.05% to 55.44% of its core, on a 137.376 x 69.12 um outline that keeps its width. It has not yet been placed under a top, so the top's last layout still uses port-eco-7, and the design as a whole is not signed off.
+The descriptor bus is now launched by one register copy for each half of the strip, at the middle of its four partitions' pins (commit 2bd9566). At global route the bus itself has 145.8 ps to spare (top-route-27), but the misses moved to the copies' inputs: the east copy's input runs about 510 um from the allocator's LBA multiplexer, and on the extracted routing before the ECO it misses by 168.9 ps (186.3 ps after the hold repairs at FF, which do not see setup at SS). The allocator's reset net, buffered by the placement's slew repair as a chain of 22 buffers, missed by 79.2 ps at global route. Two trials off main (`runs/top_closure.rst`) split that reset per drive (-65.2 ps at global route) and put the allocator at the strip's centre (-62.1 ps, then on the west copy's input); the next step is a register between the multiplexer and the copies, which moves the allocator's Interface timing by a cycle.
+
+The ingest port registers now hang on a tree of their own along the north band, in which every register has the same cells and wire from the root (commit 12afd62), against the port skew of 64.2 ps at TT and 83.3 ps at FF in top-signoff-5.
+
+The ECO stage ran through make for the first time (top-eco-3 on top-final-26's layout, top-eco-4 on the new top): its hold sessions took func hold from -62.7 to +5.1 ps at SS and from -123.3 to +5.0 ps at FF (7,211 hold buffers), and the slew session took the pins over 320 ps at SS from 132 to 31. No setup session is listed, because the resizer's setup repair stopped on the routed top's guides (RSZ-0074, GRT-0703).
+
+The partition signs off: the reworked partition passes every check of `signoff run signoff/nhc_port.toml` (SIGNOFF PASS, 28 checks, port-signoff-14, `runs/port_closure.rst`), among them DRC, LVS, routing, setup and hold in every mode and corner, port skew, gate-level simulation, equivalence, crossings, IR drop, mutants and the rx and tx bus budgets, and its scan shift and four-state reset simulations pass. Its scan chains are stitched in clock tree order once the trees exist, which took the routed partition from 7,014 hold buffers to 950 and from 69.05% to 55.44% of its core, on a 137.376 x 69.12 um outline that keeps its width.
 
 The core_clk trunk now runs on wide M6 and M7 wire with SLVT inverters (`runs/top_cts.rst`): 214 to 221 ps from the pin to the taps against about 406 ps, and in flat timing core_clk reaches the registers of all levels by 628.4 ps at SS (skew 146.5 ps) and tx_fclk 850.3 to 875.9 ps, against 786.1 ps and 938.2 to 1,050.5 ps before (flat-routed-5). The top has an ECO stage for hold at SS and FF in both modes and for slew (`runs/top_eco.rst`), which is in the flow but has not yet been run through make.
 
@@ -18,7 +24,8 @@ The RTL is frozen except for changes with a reason from a report or a review fin
 |---|---|---|---|---|
 | nhc_port | 137.376 um | 60.48 um | 8,308.5 um2 | port-eco-7, the partition of top-signoff-5 |
 | nhc_port, reworked | 137.376 um | 69.12 um | 9,495.4 um2 | port-route-6 at 55.44% routed, under the specification's 58% (port-signoff-14) |
-| aizpute_nhc | 1,192.32 um | 190.08 um | 226,636 um2 | eight partitions with 10.37 um channels and the bands of the floorplan |
+| aizpute_nhc | 1,192.32 um | 190.08 um | 226,636 um2 | top-signoff-5, on port-eco-7's partition |
+| aizpute_nhc, on the reworked partition | 1,192.32 um | 198.72 um | 236,937.8 um2 | top-27 floorplan (goal 239,600 um2): eight partitions with 10.37 um channels and the bands of the floorplan |
 
 ## Targets and results
 
@@ -29,13 +36,13 @@ Figures are at ASAP7 SS (0.63 V, 100 C) with 5% derates and the specification's 
 | Ingest rate, record workload | 100% | 100.00% | bench `test=workload` |
 | Unit drain time, scaled to 16 banks | 1,800 to 2,000 ns | 1,936 ns at 16 banks | bench `test=workload` |
 | Partition setup at 1.0 GHz | slack ≥ 0 | +12.3 ps at SS (+20.6 ps at the worst register, a clock gate enable), +22.0 ps at TT and +25.7 ps at FF (reworked partition) | port-signoff-14 |
-| Top setup at 1.0 GHz | slack ≥ 0 | −146.8 ps at SS (84 endpoints, the descriptor bus to u_port7), +38.1 ps at TT, +137.6 ps at FF; −204.8 ps in flat timing; before −335.8 ps on the whole-strip lanes | top-signoff-5, flat-routed-5, top-signoff-3 |
-| Hold | slack ≥ 0, SS and FF | partition +7.6 ps at SS and +1.3 ps at FF in both modes (reworked); top −88.4 ps at SS and −162.3 ps at FF in func, −177.6 ps in shift (no ECO) | port-signoff-14, top-signoff-5 |
+| Top setup at 1.0 GHz | slack ≥ 0 | −146.8 ps at SS (84 endpoints, the descriptor bus to u_port7), +38.1 ps at TT, +137.6 ps at FF; −204.8 ps in flat timing (top-signoff-5, on port-eco-7's partition). On the signed-off partition with the descriptor copies: −79.2 ps at global route (the allocator's reset chain), −168.9 ps on the extracted routing (the east copy's input) and −186.3 ps after the ECO's hold sessions | top-signoff-5, flat-routed-5, top-route-27, top-eco-4 |
+| Hold | slack ≥ 0, SS and FF | partition +7.6 ps at SS and +1.3 ps at FF in both modes (reworked); top −88.4 ps at SS and −162.3 ps at FF in func, −177.6 ps in shift with no ECO (top-signoff-5); the ECO stage's sessions on the new top: func −62.7 to +5.1 ps at SS and −123.3 to +5.0 ps at FF, shift −6.5 to +5.1 ps at FF, on the extracted routing before its route | port-signoff-14, top-signoff-5, top-eco-4 |
 | tx window against tx_fclk | lead ≤ 90 ps, lag ≤ 40 ps | all eight ports pass at SS and FF, tightest lead margin 1.6 ps and lag margin 18.3 ps at SS; the reworked partition alone passes with lag +12.3 ps and lead +7.6 ps at SS | flat-routed-5, port-signoff-14 |
 | tx_fclk insertion from the core_clk pin | ≤ 700 ps | 850.3 to 875.9 ps at SS, 556.3 to 574.5 ps at FF on port-eco-7's partition, so every port misses at SS; the reworked partition's side is 483.1 ps at SS at its tree stage against 425 ps, with the divider path at 131.0 ps against 150 | flat-routed-5, port-cts-8 |
 | core_clk skew and insertion | 100 ps, 600 ps | 146.5 ps and 628.4 ps at SS across all levels; 160.1 ps of skew at the top's own registers | flat-routed-5, top-signoff-5 |
 | rx_fclk insertion and skew per port | 350 ps, 80 ps | 229.0 ps and 20.1 ps at SS on every port | flat-routed-5 |
-| Port skew at the port registers | 50 ps | 37.9 ps at SS, 64.2 ps at TT and 83.3 ps at FF among the ingest pin registers | top-signoff-5 |
+| Port skew at the port registers | 50 ps | 37.9 ps at SS, 64.2 ps at TT and 83.3 ps at FF among the ingest pin registers (top-signoff-5); the new top gives them a tree of their own, not yet signed off | top-signoff-5, top-cts-27 |
 | SLVT share | ≤ 32% of cells | 2.08% partition, 16.00% top, 4.19% overall | flat-routed-5 (vt-share) |
 | Partition utilization | 58% | 49.89% placed, 55.44% routed with taps, tree and 950 hold buffers (reworked); 69.05% on port-eco-7 | port-place-3, port-route-6, port-eco-7 (floorplan-report) |
 | Channels between partitions | < 12 um | 10.37 um | top floorplan check |
@@ -71,11 +78,11 @@ Other targets:
 | `make picture-LEVEL STAGE=4_place` | a layout picture of a checkpoint |
 | `make model`, `make model-faults` | the Murphi protocol models, and the wrong rules that must fail them (outside CI) |
 
-Only `SIGNOFF PASS` from the `signoff` command is signed off. The ECO stage repairs hold on the extracted routing, one session for each corner and mode that `ECO_SESSIONS` lists, and then routes every signal net again, because no detailed route of only the changed nets has converged at either level (`runs/port_closure.rst`, `runs/top_eco.rst`). The top's sessions repair hold at SS and FF in both modes and slew at SS; this stage has been run session by session on a routed top, but not yet through make. The top's route stage uses resistance-aware layer assignment and repairs slew and hold but not setup, since setup repair after that route stops in the router (GRT-0183).
+Only `SIGNOFF PASS` from the `signoff` command is signed off. The ECO stage repairs hold on the extracted routing, one session for each corner and mode that `ECO_SESSIONS` lists, and then routes every signal net again, because no detailed route of only the changed nets has converged at either level (`runs/port_closure.rst`, `runs/top_eco.rst`). The top's sessions repair hold at SS and FF in both modes and slew at SS, and have run through make (top-eco-3, top-eco-4). Where the slew repair stops on a route guide (RSZ-0074) it repeats on placement estimates; setup is not repaired in the stage, since both ways of running the setup repair on the routed top stopped (`runs/top_closure.rst`). The top's route stage uses resistance-aware layer assignment and repairs slew and hold but not setup, since setup repair after that route stops in the router (GRT-0183).
 
 `build/` is a plain folder in a fresh checkout. A stage is redone when the content of its inputs or settings changes.
 
-The top of top-signoff-5 was built by `make` through its tree, its global route and detailed route were run by hand with the route stage's own scripts and settings, and its final database and GDS were made by `make -f flow/common/flow.mk LEVEL=aizpute_nhc -o build/aizpute_nhc/6_2_route.odb gds`. Its tree ran with the trunk script of 56a5b85, which differs from the committed one only in comments and an unused argument. Its layout passed through an ECO stage with no session, which the top now lists. `make signoff` from a clean checkout has built both levels end to end once (clean-2, `runs/make_signoff.rst`), on the scripts before the split read path.
+The top of top-eco-4 was built by `make` from synthesis through its ECO stage (`make place-aizpute_nhc`, `make cts-aizpute_nhc`, `make route-aizpute_nhc`, `make eco-aizpute_nhc`). The top of top-signoff-5 was built by `make` through its tree, its global route and detailed route were run by hand with the route stage's own scripts and settings, and its final database and GDS were made by `make -f flow/common/flow.mk LEVEL=aizpute_nhc -o build/aizpute_nhc/6_2_route.odb gds`. Its tree ran with the trunk script of 56a5b85, which differs from the committed one only in comments and an unused argument. Its layout passed through an ECO stage with no session, which the top now lists. `make signoff` from a clean checkout has built both levels end to end once (clean-2, `runs/make_signoff.rst`), on the scripts before the split read path.
 
 ## Documents
 
