@@ -87,6 +87,22 @@ The slew session's ``repair_design`` stopped with RSZ-0074 ("Failed to build tre
 
 The stage therefore lists no setup session. Its route of the whole top runs at 8 threads, as it is the only detailed route of the top when it runs.
 
+The stage then ran on the new top's routed database (top-route-27 routed in detail with 0 violations in 43 minutes at 8 threads, 12.1 GB; top-eco-4), with the slew session repeating its repair on placement estimates where the guides stop it:
+
+======================= ================ ================ ========== ========= =============
+Session                 hold before      hold after       cells      run time  setup at SS
+======================= ================ ================ ========== ========= =============
+1 SS func               -62.7 (494)      +5.1 (0)         741        619 s     -168.9
+2 FF func               -123.3 (2,933)   +5.0 (0)         7,211      3,501 s
+3 FF shift              -6.5 (3)         +5.1 (0)         18         203 s
+4 SS shift              +23.5 (0)        +23.5 (0)        0          200 s
+5 SS func, slew         +5.2             +5.2             81         360 s     -186.3
+6 FF func               -13.6 (26)       +5.0 (0)         137        382 s
+7 SS func               +5.2 (0)         +5.2 (0)         0          315 s     -214.8
+======================= ================ ================ ========== ========= =============
+
+The slew session's ``repair_design`` stopped with RSZ-0074 here too and was repeated on placement estimates: the pins over 320 ps at SS went from 132 (worst 517.7 ps at ``wire45764/A``) to 31 (worst 490.1 ps). Setup at SS went from -168.9 ps before the stage to -186.3 ps after the FF sessions, which do not see setup at SS, and the last session read -214.8 ps (528 endpoints) with the slew session's rewired nets estimated as placed rather than from their incremental global route. The worst setup path is the east descriptor copy's input (``gen_descriptor[1].descriptor_lba_q[25]``).
+
 Trials after top-route-27
 -------------------------
 
