@@ -2,7 +2,7 @@
 
 Aizpute-NHC is the eight-drive NVMe host controller and stream buffer on the record side of a recorder chip. It takes a 256-bit record stream at one beat per cycle of a 1.0 GHz core clock (32 GB/s), collects it in 8 KiB units in a pool of sixteen fakeram7_256x256 banks, and writes each unit to one of eight NVMe drives behind eight PCIe root-port controllers. For each drive the block builds the write commands, rings the doorbells, serves the drive's reads of submission entries and data over a 16-bank by 8-port read crossbar, and retires the completions. It is built in ASAP7 as one top level (`aizpute_nhc`) and eight copies of one hardened partition (`nhc_port`).
 
-![aizpute_nhc routed (top-final-26): the eight partitions along the south edge, the sixteen banks in pairs above them with the crossbar cells in their channels, the request relays in the middle gap and the return relays at the centre of the crossbar band, and the ingest and allocator in the north band; fill is left out](runs/aizpute_nhc_route.png)
+![aizpute_nhc routed after its ECO stage (top-final-27): the eight partitions along the south edge, the sixteen banks in pairs above them with the crossbar cells in their channels, the request relays in the middle gap, the return relays and the descriptor copies in the crossbar band, the allocator's logic spread west of the centre in that band, and the ingest in the north band; fill is left out](runs/aizpute_nhc_route.png)
 
 The design is **not signed off** as a whole: the partition gives `SIGNOFF PASS` on its own, and the top does not. The partition's figures come from port-signoff-14 (commit d63e32d). The top was rebuilt by `make` from synthesis through its ECO stage on that signed-off partition at commit bed0cd4 (top-27 to top-eco-4, `runs/top_closure.rst`); the table below still gives the top's sign-off figures of top-signoff-5 (commit deaf6b9, the partition of port-eco-7) where no newer sign-off exists, and says so in each row.
 
