@@ -12,7 +12,7 @@ The descriptor bus is now launched by one register copy for each half of the str
 
 The ingest port registers now hang on a tree of their own along the north band, in which every register has the same cells and wire from the root (commit 12afd62), against the port skew of 64.2 ps at TT and 83.3 ps at FF in top-signoff-5.
 
-The ECO stage ran through make for the first time (top-eco-3 on top-final-26's layout, top-eco-4 on the new top): its hold sessions took func hold from -62.7 to +5.1 ps at SS and from -123.3 to +5.0 ps at FF (7,211 hold buffers), and the slew session took the pins over 320 ps at SS from 132 to 31. No setup session is listed, because the resizer's setup repair stopped on the routed top's guides (RSZ-0074, GRT-0703).
+The ECO stage ran through make for the first time (top-eco-3 on top-final-26's layout, top-eco-4 on the new top): its hold sessions took func hold from -62.7 to +5.1 ps at SS and from -123.3 to +5.0 ps at FF (7,211 hold buffers), and the slew session took the pins over 320 ps at SS from 132 to 31. In the sign-off of the result (top-signoff-6) func hold is met at SS and TT and misses by 22.2 ps at FF, and 26 pins exceed the slew limit at SS, against 157 in top-signoff-5. No setup session is listed, because the resizer's setup repair stopped on the routed top's guides (RSZ-0074, GRT-0703).
 
 The partition signs off: the reworked partition passes every check of `signoff run signoff/nhc_port.toml` (SIGNOFF PASS, 28 checks, port-signoff-14, `runs/port_closure.rst`), among them DRC, LVS, routing, setup and hold in every mode and corner, port skew, gate-level simulation, equivalence, crossings, IR drop, mutants and the rx and tx bus budgets, and its scan shift and four-state reset simulations pass. Its scan chains are stitched in clock tree order once the trees exist, which took the routed partition from 7,014 hold buffers to 950 and from 69.05% to 55.44% of its core, on a 137.376 x 69.12 um outline that keeps its width.
 
@@ -36,8 +36,8 @@ Figures are at ASAP7 SS (0.63 V, 100 C) with 5% derates and the specification's 
 | Ingest rate, record workload | 100% | 100.00% | bench `test=workload` |
 | Unit drain time, scaled to 16 banks | 1,800 to 2,000 ns | 1,936 ns at 16 banks | bench `test=workload` |
 | Partition setup at 1.0 GHz | slack ≥ 0 | +12.3 ps at SS (+20.6 ps at the worst register, a clock gate enable), +22.0 ps at TT and +25.7 ps at FF (reworked partition) | port-signoff-14 |
-| Top setup at 1.0 GHz | slack ≥ 0 | −146.8 ps at SS (84 endpoints, the descriptor bus to u_port7), +38.1 ps at TT, +137.6 ps at FF; −204.8 ps in flat timing (top-signoff-5, on port-eco-7's partition). On the signed-off partition with the descriptor copies: −79.2 ps at global route (the allocator's reset chain), −168.9 ps on the extracted routing (the east copy's input) and −186.3 ps after the ECO's hold sessions | top-signoff-5, flat-routed-5, top-route-27, top-eco-4 |
-| Hold | slack ≥ 0, SS and FF | partition +7.6 ps at SS and +1.3 ps at FF in both modes (reworked); top −88.4 ps at SS and −162.3 ps at FF in func, −177.6 ps in shift with no ECO (top-signoff-5); the ECO stage's sessions on the new top: func −62.7 to +5.1 ps at SS and −123.3 to +5.0 ps at FF, shift −6.5 to +5.1 ps at FF, on the extracted routing before its route | port-signoff-14, top-signoff-5, top-eco-4 |
+| Top setup at 1.0 GHz | slack ≥ 0 | −233.3 ps at SS (641 endpoints, TNS −27.27 ns) on the east descriptor copy's input from the LBA multiplexer, on the signed-off partition after the ECO stage; before −146.8 ps (84 endpoints) on the whole-strip descriptor bus, +38.1 ps at TT and +137.6 ps at FF (top-signoff-5, port-eco-7's partition), −204.8 ps in flat timing | top-signoff-6, top-signoff-5, flat-routed-5 |
+| Hold | slack ≥ 0, SS and FF | partition +7.6 ps at SS and +1.3 ps at FF in both modes (reworked); top func met at SS and TT and −22.2 ps at FF (159 endpoints, bank 5's write data) after the ECO stage, against −88.4 and −162.3 ps without it (top-signoff-5); top shift −178.1 ps at the partitions' rx_data pins, which the view hides the rx_fclk insertion of (flat timing −11.2 to −15.0 ps) | port-signoff-14, top-signoff-6, top-signoff-5, handoff-1 |
 | tx window against tx_fclk | lead ≤ 90 ps, lag ≤ 40 ps | all eight ports pass at SS and FF, tightest lead margin 1.6 ps and lag margin 18.3 ps at SS; the reworked partition alone passes with lag +12.3 ps and lead +7.6 ps at SS | flat-routed-5, port-signoff-14 |
 | tx_fclk insertion from the core_clk pin | ≤ 700 ps | 850.3 to 875.9 ps at SS, 556.3 to 574.5 ps at FF on port-eco-7's partition, so every port misses at SS; the reworked partition's side is 483.1 ps at SS at its tree stage against 425 ps, with the divider path at 131.0 ps against 150 | flat-routed-5, port-cts-8 |
 | core_clk skew and insertion | 100 ps, 600 ps | 146.5 ps and 628.4 ps at SS across all levels; 160.1 ps of skew at the top's own registers | flat-routed-5, top-signoff-5 |
