@@ -42,7 +42,7 @@ Figures are at ASAP7 SS (0.63 V, 100 C) with 5% derates and the specification's 
 | tx_fclk insertion from the core_clk pin | ≤ 700 ps | 850.3 to 875.9 ps at SS, 556.3 to 574.5 ps at FF on port-eco-7's partition, so every port misses at SS; the reworked partition's side is 483.1 ps at SS at its tree stage against 425 ps, with the divider path at 131.0 ps against 150 | flat-routed-5, port-cts-8 |
 | core_clk skew and insertion | 100 ps, 600 ps | 146.5 ps and 628.4 ps at SS across all levels; 160.1 ps of skew at the top's own registers | flat-routed-5, top-signoff-5 |
 | rx_fclk insertion and skew per port | 350 ps, 80 ps | 229.0 ps and 20.1 ps at SS on every port | flat-routed-5 |
-| Port skew at the port registers | 50 ps | 37.9 ps at SS, 64.2 ps at TT and 83.3 ps at FF among the ingest pin registers (top-signoff-5); the new top gives them a tree of their own, not yet signed off | top-signoff-5, top-cts-27 |
+| Port skew at the port registers | 50 ps | 65.8 ps at TT and 80.7 ps at FF: the ingest registers' own tree holds 259 of them together, but `pin_valid_q` alone on its end leaf arrives early; before 64.2 and 83.3 ps (top-signoff-5) | top-signoff-6 |
 | SLVT share | ≤ 32% of cells | 2.08% partition, 16.00% top, 4.19% overall | flat-routed-5 (vt-share) |
 | Partition utilization | 58% | 49.89% placed, 55.44% routed with taps, tree and 950 hold buffers (reworked); 69.05% on port-eco-7 | port-place-3, port-route-6, port-eco-7 (floorplan-report) |
 | Channels between partitions | < 12 um | 10.37 um | top floorplan check |
