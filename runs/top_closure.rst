@@ -103,6 +103,24 @@ Session                 hold before      hold after       cells      run time  s
 
 The slew session's ``repair_design`` stopped with RSZ-0074 here too and was repeated on placement estimates: the pins over 320 ps at SS went from 132 (worst 517.7 ps at ``wire45764/A``) to 31 (worst 490.1 ps). Setup at SS went from -168.9 ps before the stage to -186.3 ps after the FF sessions, which do not see setup at SS, and the last session read -214.8 ps (528 endpoints) with the slew session's rewired nets estimated as placed rather than from their incremental global route. The worst setup path is the east descriptor copy's input (``gen_descriptor[1].descriptor_lba_q[25]``).
 
+Sign-off of the new top
+-----------------------
+
+``signoff run signoff/aizpute_nhc.toml -j 6 --record`` on top-final-27 (top-signoff-6, commit bed0cd4's flow with main's later records):
+
+================================ ===================================== =====================================
+Item                             top-signoff-6                         top-signoff-5
+================================ ===================================== =====================================
+setup, func SS                   -233.3 ps, 641 endpoints, -27.27 ns   -146.8 ps, 84 endpoints, -4.06 ns
+hold, func                       met at SS and TT; FF -22.2 ps (159)   -88.4 SS, -129.6 TT, -162.3 FF
+hold, shift                      -178.1 SS, -140.4 TT, -118.7 FF       -177.6 SS, -138.1 TT
+slew over 320 ps                 26 SS, 16 TT, 33 FF                   157 SS, 32 TT, 27 FF
+port skew, ingest registers      TT 65.8 ps, FF 80.7 ps                TT 64.2 ps, FF 83.3 ps
+clock pin slew at TT             76.3 ps (2 pins)                      54.2 ps
+================================ ===================================== =====================================
+
+The worst setup path runs from the LBA multiplexer's drive select (``u_allocator.issue_drive_q[0]``) to the east copy (``gen_descriptor[1].descriptor_lba_q[27]``). Func hold at FF misses at the west write data into bank 5's ``wd_in``, after the FF session had read +5.0 ps on the routing before the stage's full route. The shift hold is the partitions' rx_data pins as before (``runs/handoff.rst``). The port skew comes from ``u_ingest.pin_valid_q``, the only register on the westmost leaf of the ingest registers' tree, which arrives 65.8 ps before the mean at TT: the leaves are placed at equal spacing along the span, and their loads differ. Structure, equivalence, design, placement, coverage, crossings, bench, RTL, gate-level simulation, power, grid, LVS, macros, parasitics, corners, IR, SDC, routing and mutants pass.
+
 Trials after top-route-27
 -------------------------
 
