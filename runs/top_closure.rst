@@ -119,7 +119,7 @@ port skew, ingest registers      TT 65.8 ps, FF 80.7 ps                TT 64.2 p
 clock pin slew at TT             76.3 ps (2 pins)                      54.2 ps
 ================================ ===================================== =====================================
 
-The worst setup path runs from the LBA multiplexer's drive select (``u_allocator.issue_drive_q[0]``) to the east copy (``gen_descriptor[1].descriptor_lba_q[27]``). Func hold at FF misses at the west write data into bank 5's ``wd_in``, after the FF session had read +5.0 ps on the routing before the stage's full route. The shift hold is the partitions' rx_data pins as before (``runs/handoff.rst``). The port skew comes from ``u_ingest.pin_valid_q``, the only register on the westmost leaf of the ingest registers' tree, which arrives 65.8 ps before the mean at TT: the leaves are placed at equal spacing along the span, and their loads differ. Structure, equivalence, design, placement, coverage, crossings, bench, RTL, gate-level simulation, power, grid, LVS, macros, parasitics, corners, IR, SDC, routing and mutants pass.
+The worst setup path runs from the LBA multiplexer's drive select (``u_allocator.issue_drive_q[0]``) to the east copy (``gen_descriptor[1].descriptor_lba_q[27]``). Func hold at FF misses at the west write data into bank 5's ``wd_in``, after the FF session had read +5.0 ps on the routing before the stage's full route. The shift hold is the partitions' rx_data pins as before (``runs/handoff.rst``). The port skew comes from ``u_ingest.pin_valid_q``, the only register on the westmost leaf of the ingest registers' tree, which arrives 65.8 ps before the mean at TT: the leaves are placed at equal spacing along the span, and their loads differ. Structure, equivalence, design, placement, coverage, crossings, bench, RTL, gate-level simulation, power (219.9 mW), grid, LVS, macros, parasitics, corners, IR (0.73%), SDC, routing, mutants, DRC (5,160 s), goals and the planted faults pass: 24 checks. The verdict is FAIL. The clocks check failed on the clock pin slew at TT, which had no pending row when the run began. The record check failed because its pending row had nothing left under it, and the run wrote ``runs/signoff.csv`` (``--record``). The levels check is open: the partition's run of port-signoff-14 is on RTL files that changed since, so a sign-off of the partition on the present RTL was started after it. Exceptions and constrained are the transmit view rows as before.
 
 Trials after top-route-27
 -------------------------

@@ -12,7 +12,7 @@ The descriptor bus is now launched by one register copy for each half of the str
 
 The ingest port registers now hang on a tree of their own along the north band, in which every register has the same cells and wire from the root (commit 12afd62), against the port skew of 64.2 ps at TT and 83.3 ps at FF in top-signoff-5.
 
-The ECO stage ran through make for the first time (top-eco-3 on top-final-26's layout, top-eco-4 on the new top): its hold sessions took func hold from -62.7 to +5.1 ps at SS and from -123.3 to +5.0 ps at FF (7,211 hold buffers), and the slew session took the pins over 320 ps at SS from 132 to 31. In the sign-off of the result (top-signoff-6) func hold is met at SS and TT and misses by 22.2 ps at FF, and 26 pins exceed the slew limit at SS, against 157 in top-signoff-5. No setup session is listed, because the resizer's setup repair stopped on the routed top's guides (RSZ-0074, GRT-0703).
+The ECO stage ran through make for the first time (top-eco-3 on top-final-26's layout, top-eco-4 on the new top): its hold sessions took func hold from -62.7 to +5.1 ps at SS and from -123.3 to +5.0 ps at FF (7,211 hold buffers), and the slew session took the pins over 320 ps at SS from 132 to 31. In the sign-off of the result (top-signoff-6, FAIL with 24 checks passing, among them DRC, LVS, equivalence, gate-level simulation, routing, IR 0.73% and power 219.9 mW) func hold is met at SS and TT and misses by 22.2 ps at FF, and 26 pins exceed the slew limit at SS, against 157 in top-signoff-5. No setup session is listed, because the resizer's setup repair stopped on the routed top's guides (RSZ-0074, GRT-0703).
 
 The partition signs off: the reworked partition passes every check of `signoff run signoff/nhc_port.toml` (SIGNOFF PASS, 28 checks, port-signoff-14, `runs/port_closure.rst`), among them DRC, LVS, routing, setup and hold in every mode and corner, port skew, gate-level simulation, equivalence, crossings, IR drop, mutants and the rx and tx bus budgets, and its scan shift and four-state reset simulations pass. Its scan chains are stitched in clock tree order once the trees exist, which took the routed partition from 7,014 hold buffers to 950 and from 69.05% to 55.44% of its core, on a 137.376 x 69.12 um outline that keeps its width.
 
