@@ -131,3 +131,8 @@ Two causes of top-route-27's misses were tried in scratch builds from synthesis,
 - The same with a fanout bound of 16 in the placement's repair, so that the repair builds trees instead of chains: it used BUFx2 fanout buffers with 142 to 147 ps of slew, and placement read -54.6 ps (TNS -454.8 ps) on the LBA advance into the LBA registers. It was dropped.
 
 With the reset split and the allocator at the centre, the copies' inputs still miss by about 60 ps at global route, and extracted parasitics added about 90 to 120 ps to the long hauls of earlier tops. The input of each copy carries the drive select's fanout, the 8-to-1 multiplexer of 48 bits and a haul of a quarter of the strip in one cycle. A next step that keeps every haul a plain register-to-register path is to select the drive's LBA into a register at the allocator in the issue cycle and load the copies from it one cycle later, with the valid bits one cycle later too; that moves cycle ``d`` of the Interface's allocator timing by one cycle against the register writes, so its table and the bench's cases would move with it.
+
+Partition on the present RTL
+----------------------------
+
+The top's levels check found port-signoff-14's PASS on RTL files that changed since, so ``signoff run signoff/nhc_port.toml -j 4`` ran again on the present RTL (port-signoff-16, the same layout of port-route-6). It passed 27 checks, DRC, LVS, timing and the rest among them, and failed gate-level simulation in all 22 runs. Each run stops at 1,000 ps with the second random initial state, on the top's ``read_latency`` assertion at port 0: the partition's gate-level runs put its netlist into the top's RTL bench, and the assertion holds off only while one of the read path's reset registers reads 1, while those registers start at a random value before the first reset reaches them. The assertion came with the split read path, after port-signoff-14's RTL. It has to wait for a first reset; that change was not made in this session.
