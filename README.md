@@ -4,7 +4,7 @@ Aizpute-NHC is the eight-drive NVMe host controller and stream buffer on the rec
 
 ![aizpute_nhc routed after its ECO stage (top-final-27): the eight partitions along the south edge, the sixteen banks in pairs above them with the crossbar cells in their channels, the request relays in the middle gap, the return relays and the descriptor copies in the crossbar band, the allocator's logic spread west of the centre in that band, and the ingest in the north band; fill is left out](runs/aizpute_nhc_route.png)
 
-The design is **not signed off** as a whole: the partition gives `SIGNOFF PASS` on its own, and the top does not. The partition's figures come from port-signoff-14 (commit d63e32d). The top was rebuilt by `make` from synthesis through its ECO stage on that signed-off partition at commit bed0cd4 (top-27 to top-eco-4, `runs/top_closure.rst`); the table below still gives the top's sign-off figures of top-signoff-5 (commit deaf6b9, the partition of port-eco-7) where no newer sign-off exists, and says so in each row.
+The design is **not signed off**: neither level gives `SIGNOFF PASS` on the present RTL. The partition passed every check on the RTL before the split read path (port-signoff-14), and on the present RTL, with the same layout, it fails only its gate-level simulation, on the top's read-latency assertion before the first reset (port-signoff-16). The partition's figures come from port-signoff-14 (commit d63e32d). The top was rebuilt by `make` from synthesis through its ECO stage on that signed-off partition at commit bed0cd4 (top-27 to top-eco-4, `runs/top_closure.rst`); the table below still gives the top's sign-off figures of top-signoff-5 (commit deaf6b9, the partition of port-eco-7) where no newer sign-off exists, and says so in each row.
 
 The read path is split at the strip's centre (`runs/top_read_path.rst`). A request for a bank in the port's own half goes to the bank's channel, and a request for a bank in the other half goes through the port's request relay at the centre, whose word returns on a far lane into the port's return relay, so that no haul of the read path crosses more than about half the strip and every read still takes five cycles. The split was reviewed before its RTL was written (`doc/design_review.rst`, V1 to V9). In top-signoff-5 every edge of the read path is met and the top misses setup at SS by 146.8 ps on the allocator's shared descriptor bus to u_port7, which crossed the whole strip from one launch register.
 
@@ -14,7 +14,7 @@ The ingest port registers now hang on a tree of their own along the north band, 
 
 The ECO stage ran through make for the first time (top-eco-3 on top-final-26's layout, top-eco-4 on the new top): its hold sessions took func hold from -62.7 to +5.1 ps at SS and from -123.3 to +5.0 ps at FF (7,211 hold buffers), and the slew session took the pins over 320 ps at SS from 132 to 31. In the sign-off of the result (top-signoff-6, FAIL with 24 checks passing, among them DRC, LVS, equivalence, gate-level simulation, routing, IR 0.73% and power 219.9 mW) func hold is met at SS and TT and misses by 22.2 ps at FF, and 26 pins exceed the slew limit at SS, against 157 in top-signoff-5. No setup session is listed, because the resizer's setup repair stopped on the routed top's guides (RSZ-0074, GRT-0703).
 
-The partition signs off: the reworked partition passes every check of `signoff run signoff/nhc_port.toml` (SIGNOFF PASS, 28 checks, port-signoff-14, `runs/port_closure.rst`), among them DRC, LVS, routing, setup and hold in every mode and corner, port skew, gate-level simulation, equivalence, crossings, IR drop, mutants and the rx and tx bus budgets, and its scan shift and four-state reset simulations pass. Its scan chains are stitched in clock tree order once the trees exist, which took the routed partition from 7,014 hold buffers to 950 and from 69.05% to 55.44% of its core, on a 137.376 x 69.12 um outline that keeps its width.
+The reworked partition passed every check of `signoff run signoff/nhc_port.toml` on the RTL before the split read path (SIGNOFF PASS, 28 checks, port-signoff-14, `runs/port_closure.rst`), among them DRC, LVS, routing, setup and hold in every mode and corner, port skew, gate-level simulation, equivalence, crossings, IR drop, mutants and the rx and tx bus budgets, and its scan shift and four-state reset simulations pass. Its scan chains are stitched in clock tree order once the trees exist, which took the routed partition from 7,014 hold buffers to 950 and from 69.05% to 55.44% of its core, on a 137.376 x 69.12 um outline that keeps its width.
 
 The core_clk trunk now runs on wide M6 and M7 wire with SLVT inverters (`runs/top_cts.rst`): 214 to 221 ps from the pin to the taps against about 406 ps, and in flat timing core_clk reaches the registers of all levels by 628.4 ps at SS (skew 146.5 ps) and tx_fclk 850.3 to 875.9 ps, against 786.1 ps and 938.2 to 1,050.5 ps before (flat-routed-5). The top has an ECO stage for hold at SS and FF in both modes and for slew (`runs/top_eco.rst`), which is in the flow but has not yet been run through make.
 
