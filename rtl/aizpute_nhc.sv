@@ -695,9 +695,18 @@ module aizpute_nhc
 
   assign read_path_reset = (|slice_reset) || (|port_slice_reset) || (|relay_reset);
 
+  // The read path's registers start at any value, their reset registers
+  // too, so the checks wait until a reset has reached the read path. The
+  // flag drives nothing but the checks and is removed by synthesis.
+  logic read_check_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (read_path_reset) read_check_armed <= 1'b1;
+  end
+
   for (genvar port = 0; port < NUM_PORTS; port++) begin : gen_read_check
     always @(posedge core_clk) begin
-      if (!read_path_reset && !$past(read_path_reset, 1) && !$past(read_path_reset, 2) &&
+      if (read_check_armed && !read_path_reset && !$past(read_path_reset, 1) && !$past(read_path_reset, 2) &&
           !$past(read_path_reset, 3) && !$past(read_path_reset, 4) && !$past(read_path_reset, 5)) begin
         read_latency : assert (rd_data_valid[port] == $past(rd_req_valid[port], 4));
         read_idle : assert (rd_data_valid[port] || rd_data[port] == '0);
