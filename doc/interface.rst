@@ -97,9 +97,9 @@ Stripe allocation
 
 At the first beat of a unit the lowest-numbered free bank is taken. When the last beat of the unit is written, the unit is queued for a drive. The queued unit at the head goes to the next drive in round-robin order, after the drive that took the previous unit, that has ``unit_enable`` at 1 and holds fewer units than its limit (node 8 register ``drive_limit``). A drive holds a unit from its descriptor until the partition frees the bank. The round-robin pointer starts so that unit 0 goes to drive 0. With every drive enabled and none at its limit, unit ``k`` goes to drive ``k mod 8``. A unit waits in its bank while no drive can take it, and ingest goes on while banks are free, so a paused drive never stops another drive. A paused drive holds at most ``drive_limit`` banks. At 16 banks and the default limit of 4 one paused drive leaves enough banks for the rest. Two paused drives need limits of 3 or less.
 
-The descriptor carries the bank, the drive's next LBA and the sequence number. The drive's next LBA starts at the drive's ``lba_base`` and grows by ``unit_blocks`` at each descriptor. At most one descriptor is issued every third cycle over all ports, so the top drives a shared descriptor bus (``unit_bank``, ``unit_lba``, ``unit_seq``), and a partition reads it only in a cycle in which its own ``unit_valid`` is 1. The bus has one launch register copy for each half of the strip (``u_port0`` to ``u_port3``, and ``u_port4`` to ``u_port7``). Both copies are loaded in the same cycle with the same descriptor, so from the first descriptor on every partition sees the same bus, and the timing below holds for every port. The top records the drive as the bank's owner when it sends the descriptor and clears the owner when the partition frees the bank. A bank free from a port that does not own the bank is ignored. A partition must take a descriptor that arrives up to 4 cycles after it drops ``unit_enable``.
+The descriptor carries the bank, the drive's next LBA and the sequence number. The drive's next LBA starts at the drive's ``lba_base`` and grows by ``unit_blocks`` at each descriptor. At most one descriptor is issued every third cycle over all ports, so the top drives a shared descriptor bus (``unit_bank``, ``unit_lba``, ``unit_seq``), and a partition reads it only in a cycle in which its own ``unit_valid`` is 1. The bus has one launch register copy for each half of the strip (``u_port0`` to ``u_port3``, and ``u_port4`` to ``u_port7``). Both copies are loaded in the same cycle with the same descriptor, one cycle after the allocator has registered it, so from the first descriptor on every partition sees the same bus, and the timing below holds for every port. The top records the drive as the bank's owner one cycle before the descriptor reaches the partition and clears the owner when the partition frees the bank. A bank free from a port that does not own the bank is ignored. A partition must take a descriptor that arrives up to 5 cycles after it drops ``unit_enable``.
 
-The allocator's timing is given below in core_clk cycles. Cycle ``d`` is the cycle in which a descriptor's ``unit_valid`` is 1 at the partition's pins, cycle ``f`` the cycle in which a ``bank_free_valid`` is 1 there, and cycle ``w`` the cycle in which node 8 makes a register write in the core domain. A register written in cycle ``w`` holds its new value from cycle ``w + 1``. The owner table (``owner``) names the drive from cycle ``d`` and drops it from cycle ``f + 3``, when the bank also returns to the pool. Where two requests meet on one bank, drive count or register, the outcomes are:
+The allocator's timing is given below in core_clk cycles. Cycle ``d`` is the cycle in which a descriptor's ``unit_valid`` is 1 at the partition's pins, cycle ``f`` the cycle in which a ``bank_free_valid`` is 1 there, and cycle ``w`` the cycle in which node 8 makes a register write in the core domain. A register written in cycle ``w`` holds its new value from cycle ``w + 1``. The owner table (``owner``) names the drive from cycle ``d - 1`` and drops it from cycle ``f + 3``, when the bank also returns to the pool. Where two requests meet on one bank, drive count or register, the outcomes are:
 
 ======================================================== ============================================================================
 Case                                                     Outcome
@@ -113,18 +113,18 @@ unit start while no bank is free                         Ingest stalls at the un
 two frees of one bank                                    Only the owner's free counts. A second free of the bank in the cycle after
                                                          the first, or any later free while the bank has no owner, is ignored.
 descriptor and bank free of one drive                    When the allocator counts both in one cycle, the drive's unit count
-                                                         (``drive_units``) stays as it was. It counts a descriptor in cycle ``d - 1``
+                                                         (``drive_units``) stays as it was. It counts a descriptor in cycle ``d - 2``
                                                          and a free in cycle ``f + 2``.
-``lba_base`` written in cycle ``d - 2`` or earlier       The descriptor carries the written value, and the next LBA is the written
+``lba_base`` written in cycle ``d - 3`` or earlier       The descriptor carries the written value, and the next LBA is the written
                                                          value plus ``unit_blocks``.
-``lba_base`` written in cycle ``d - 1`` or ``d``         The descriptor carries the LBA from before the write. The increment is lost
+``lba_base`` written in cycle ``d - 2`` or ``d - 1``     The descriptor carries the LBA from before the write. The increment is lost
                                                          in both halves, so the next LBA is the written half with the other half as
                                                          it stood before the descriptor.
-``lba_base`` written in cycle ``d + 1`` or later         The descriptor carries the LBA from before the write. The next LBA is the
+``lba_base`` written in cycle ``d`` or later             The descriptor carries the LBA from before the write. The next LBA is the
                                                          written half with the other half incremented.
-``unit_blocks`` written in cycle ``d`` or later          The descriptor of cycle ``d`` advances its drive's LBA by the old value, and
+``unit_blocks`` written in cycle ``d - 1`` or later      The descriptor of cycle ``d`` advances its drive's LBA by the old value, and
                                                          later descriptors by the new one.
-``drive_limit`` written                                  The new limit applies to every descriptor with ``d`` at ``w + 4`` or later,
+``drive_limit`` written                                  The new limit applies to every descriptor with ``d`` at ``w + 5`` or later,
                                                          so at most one descriptor is issued under the old limit after the write.
 ======================================================== ============================================================================
 

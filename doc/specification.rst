@@ -26,7 +26,7 @@ Ingest
    ``ingest_data`` and ``ingest_valid`` are registered at the north pins. ``ingest_ready`` is driven by a register, and a two-entry skid buffer takes the beats that arrive while the registered ready catches up with a stall.
 
 Stripe allocator
-   The lowest-numbered free bank is taken at the first beat of each unit, so ingest can stall only at a unit boundary with no free bank. When the last beat is written, the unit is queued for a drive. The unit at the head of the queue goes to the next drive in round-robin order that is enabled and holds fewer units than its ``drive_limit``. The descriptor carries the bank, the drive's next LBA and the unit's 48-bit sequence number. At most one descriptor is issued every third cycle, so bank, LBA and sequence number travel on a shared bus, with a valid bit for each port. The bus is launched by one register copy for each half of the strip, at the middle of the pins of its four partitions, and both copies are loaded in the same cycle with the same descriptor, so that no launch register is more than about a quarter of the strip from a partition. A single launch register reached the far end across the whole strip and missed setup at SS (top-signoff-5). A drive that reaches its limit is skipped, which bounds the banks that a paused drive can hold and keeps it from stalling the others.
+   The lowest-numbered free bank is taken at the first beat of each unit, so ingest can stall only at a unit boundary with no free bank. When the last beat is written, the unit is queued for a drive. The unit at the head of the queue goes to the next drive in round-robin order that is enabled and holds fewer units than its ``drive_limit``. The descriptor carries the bank, the drive's next LBA and the unit's 48-bit sequence number. At most one descriptor is issued every third cycle, so bank, LBA and sequence number travel on a shared bus, with a valid bit for each port. The bus is launched by one register copy for each half of the strip, at the middle of the pins of its four partitions, and both copies are loaded in the same cycle with the same descriptor, one cycle after the allocator has registered it, so that no launch register is more than about a quarter of the strip from a partition and no copy's input passes the drive's LBA multiplexer. A single launch register reached the far end across the whole strip and missed setup at SS (top-signoff-5), and copies loaded through the multiplexer in the issue cycle missed it at their inputs (top-signoff-6). A drive that reaches its limit is skipped, which bounds the banks that a paused drive can hold and keeps it from stalling the others.
 
 Write fanout
    The ingest register feeds a west and an east launch register at the centre of the north band. Each drives 256 data bits, the row and the bank enables outward to its half of the banks. One bank is written per cycle, at the row given by the beat index (word[9:2]).

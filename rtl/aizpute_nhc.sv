@@ -305,6 +305,23 @@ module aizpute_nhc
   assign allocator_reset = allocator_reset_held && !test_mode;
   assign registers_reset = registers_reset_held && !test_mode;
 
+  // The allocator's LBA registers (48 for each drive) take a reset copy for
+  // each drive, loaded at the same edge as allocator_reset_held. On the
+  // allocator's one copy the reset net reached the LBA registers through a
+  // chain of 22 buffers and missed setup by 79.2 ps at global route
+  // (top-route-27).
+  logic [NUM_PORTS-1:0] lba_reset;
+
+  for (genvar drive = 0; drive < NUM_PORTS; drive++) begin : gen_lba_reset
+    logic held;
+
+    (* keep *) always_ff @(posedge core_clk) begin
+      held <= core_reset_sync;
+    end
+
+    assign lba_reset[drive] = held && !test_mode;
+  end
+
   for (genvar bank = 0; bank < BANKS; bank++) begin : gen_slice_reset
     logic held;
 
@@ -364,6 +381,7 @@ module aizpute_nhc
   ) u_allocator (
     .core_clk        (core_clk),
     .reset           (allocator_reset),
+    .lba_reset       (lba_reset),
     .port_reset      (port_slice_reset),
     .beat_valid      (beat_valid),
     .beat_take       (beat_take),

@@ -8,6 +8,8 @@ module nhc_allocator
 ) (
   input  logic                  core_clk,
   input  logic                  reset,
+  // the same reset for each drive's LBA register
+  input  logic [NUM_PORTS-1:0]  lba_reset,
   input  logic [NUM_PORTS-1:0]  port_reset,
 
   // ingest head
@@ -115,6 +117,8 @@ module nhc_allocator
   logic [COUNT_PARTS-1:0]       seq_carry;
   logic [NUM_PORTS-1:0]         unit_valid_q;
   logic [LBA_WIDTH-1:0]         unit_lba_q;
+  logic [BANK_WIDTH-1:0]        unit_bank_q;
+  logic [SEQ_WIDTH-1:0]         unit_seq_q;
   logic                         advance_q;
   logic                         advance_late_q;
   logic [PORT_WIDTH-1:0]        advance_drive_q;
@@ -450,7 +454,7 @@ module nhc_allocator
       advance_q <= 1'b0;
       advance_late_q <= 1'b0;
     end else begin
-      unit_valid_q <= issue_onehot_q & {NUM_PORTS{issue_q}};
+      unit_valid_q <= issue_onehot_q & {NUM_PORTS{issue_late_q}};
       advance_q <= issue_q && !(lba_write && (lba_write_drive == issue_drive_q));
       advance_late_q <= advance_q && !(lba_write && (lba_write_drive == advance_drive_q));
     end
@@ -459,20 +463,26 @@ module nhc_allocator
   always_ff @(posedge core_clk) begin
     if (issue_q) begin
       unit_lba_q <= lba_q[issue_drive_q];
+      unit_bank_q <= issue_bank_q;
+      unit_seq_q <= seq_q;
       advance_drive_q <= issue_drive_q;
     end
   end
 
   // The descriptor bus to the partitions is launched by one register copy
-  // for each half of the strip, loaded in the same cycle as the LBA register
-  // above, which only the LBA advance reads. Each copy sits at the middle of
-  // its half's partition pins, so that no haul from a launch register is
-  // longer than about a quarter of the strip. A single launch register at
-  // the allocator reached u_port7 across the whole strip and missed setup at
-  // SS by 146.8 ps (top-signoff-5). The copies are kept apart, since a merge
-  // would bring back the single register. Each copy has its own copy of
-  // issue_q as its load enable, so that synthesis gives it a clock gate of
-  // its own beside it rather than one gate for both halves.
+  // for each half of the strip. Each copy sits at the middle of its half's
+  // partition pins, so that no haul from a launch register is longer than
+  // about a quarter of the strip. A single launch register at the allocator
+  // reached u_port7 across the whole strip and missed setup at SS by
+  // 146.8 ps (top-signoff-5). The copies load the descriptor registers above
+  // one cycle after the issue, with unit_valid one cycle later to match:
+  // loaded straight from the drive's LBA through the 8-to-1 multiplexer in
+  // the issue cycle, the copies' inputs missed setup at SS by 233.3 ps
+  // (top-signoff-6), since the select, the multiplexer and the haul to a
+  // copy shared one cycle. The copies are kept apart, since a merge would
+  // bring back the single register. Each copy has its own copy of issue_q
+  // as its load enable, so that synthesis gives it a clock gate of its own
+  // beside it rather than one gate for both halves.
   for (genvar copy = 0; copy < DESCRIPTOR_COPIES; copy++) begin : gen_descriptor
     logic                  load_q;
     logic [BANK_WIDTH-1:0] descriptor_bank_q;
@@ -484,16 +494,16 @@ module nhc_allocator
       if (reset) begin
         load_q <= 1'b0;
       end else begin
-        load_q <= grant;
+        load_q <= issue_q;
       end
     end
 
     (* keep *)
     always_ff @(posedge core_clk) begin
       if (load_q) begin
-        descriptor_bank_q <= issue_bank_q;
-        descriptor_lba_q <= lba_q[issue_drive_q];
-        descriptor_seq_q <= seq_q;
+        descriptor_bank_q <= unit_bank_q;
+        descriptor_lba_q <= unit_lba_q;
+        descriptor_seq_q <= unit_seq_q;
       end
     end
 
@@ -531,7 +541,7 @@ module nhc_allocator
     assign advanced = advance_late_q && (advance_drive_q == PORT_WIDTH'(drive));
 
     always_ff @(posedge core_clk) begin
-      if (reset) begin
+      if (lba_reset[drive]) begin
         lba_q[drive] <= '0;
       end else begin
         if (written && lba_write_high) begin

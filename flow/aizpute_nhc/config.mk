@@ -39,6 +39,9 @@ export FLOORPLAN_RETURN_RELAY_UM := 50
 export FLOORPLAN_RETURN_RELAY_HEIGHT_UM := 7
 export FLOORPLAN_DESCRIPTOR_UM := 24
 export FLOORPLAN_DESCRIPTOR_HEIGHT_UM := 7
+export FLOORPLAN_ALLOCATOR_UM := 120
+# logic levels searched back from the descriptor copies for their source registers
+export FLOORPLAN_ALLOCATOR_DEPTH := 8
 export FLOORPLAN_PIN_ORDER := flow/nhc_port/pin_order.txt
 export FLOORPLAN_TAP_DISTANCE_UM := 25
 

@@ -455,10 +455,15 @@ foreach iterm $core_sinks {
 # tree, which the tree builder balances at SS only, they spread by 64.2 ps
 # at TT and 83.3 ps at FF (top-signoff-5): its leaves hang on wires of
 # unequal length, and wire delay changes less across the corners than cell
-# delay. They get a tree of their own along the band, from a root at the
-# middle of their span, in which each level halves the span, so that every
-# register has the same cells and the same length of wire from the root to
-# its leaf. The branch balance below then matches its root to the others.
+# delay. They get a tree of their own, in which every register has the
+# same number of buffers from the root. A tree whose leaves were spaced
+# equally along the registers' span left u_ingest.pin_valid_q alone on the
+# westmost leaf, 65.8 ps ahead of the mean at TT and 80.7 ps at FF, and
+# ready_forced_q and ready_hold_q on slice 3's tree (top-signoff-6): a
+# leaf's load counts for more than its wire. So each node splits its
+# registers in two halves of equal count, west and east, and sits at their
+# centre, and every register of the group is taken from whichever branch
+# it was on. The branch balance below then matches its root to the others.
 proc port_registers {ports} {
   set found [dict create]
   set cells [concat [get_fanout -from [get_ports -filter "direction == input" $ports] -flat -endpoints_only -only_cells] \
@@ -474,54 +479,51 @@ proc port_registers {ports} {
 proc is_flop {inst} {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
-# Node of a tree along x: a buffer at x that drives two nodes at x - reach
-# and x + reach, or, at the last level, the registers of its interval.
-proc line_node {name input x y reach level levels} {
+# Node of the tree: a buffer at the centre of its registers' clock pins,
+# which drives two nodes of half the registers each, split at the median x,
+# or, at the last level, the registers themselves.
+proc split_node {name input sinks level levels} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set x [expr {round(double([tcl::mathop::+ {*}$xs]) / [llength $xs])}]
+  set y [expr {round(double([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
   set net [clock_cell $name $::env(CTS_ROOT_BUFFER) $x $y $input]
-  if {$level == $levels} {
-    dict set ::port_leaves $net $x
-    return
+  if {$level == $levels || [llength $sinks] < 2} {
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend ::port_leaves [list $net [llength $sinks]]
+    return $net
   }
-  set half [expr {$reach / 2}]
-  line_node ${name}_0 $net [expr {$x - $reach}] $y $half [expr {$level + 1}] $levels
-  line_node ${name}_1 $net [expr {$x + $reach}] $y $half [expr {$level + 1}] $levels
+  set sorted [lsort -integer -index 1 $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  split_node ${name}_0 $net [lrange $sorted 0 [expr {$half - 1}]] [expr {$level + 1}] $levels
+  split_node ${name}_1 $net [lrange $sorted $half end] [expr {$level + 1}] $levels
+  return $net
 }
-set port_clocks {}
+set branch_nets [dict values $local_nets]
+set port_sinks {}
 foreach inst [port_registers {ingest_*}] {
   set iterm [$inst findITerm CLK]
-  if {[$iterm getNet] eq [dict get $local_nets core_clk_north]} {
-    lappend port_clocks $iterm
+  if {[lsearch -exact $branch_nets [$iterm getNet]] >= 0} {
+    lappend port_sinks [list $iterm {*}[pin_centre $iterm]]
+  } else {
+    puts "cts: ingest port register [$inst getName] is not on a branch's local net, left where it is"
   }
 }
-if {![llength $port_clocks]} {
-  error "cts: no ingest port register on the north band's branch"
+if {![llength $port_sinks]} {
+  error "cts: no ingest port register on a branch"
 }
-set xs [lmap iterm $port_clocks {lindex [pin_centre $iterm] 0}]
-set ys [lmap iterm $port_clocks {lindex [pin_centre $iterm] 1}]
-set low [tcl::mathfunc::min {*}$xs]
-set high [tcl::mathfunc::max {*}$xs]
-set port_y [expr {round(double([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
-set levels [expr {max(0, int(ceil(log(double([llength $port_clocks]) / $::env(CTS_PORT_LEAF_SINKS)) / log(2))))}]
-set span [expr {$high - $low}]
-set port_leaves [dict create]
-set port_root [clock_cell core_clk_ingest $::env(CTS_ROOT_BUFFER) [expr {($low + $high) / 2}] $port_y \
-  [dict get $early_nets core_clk_north]]
-line_node core_clk_ingest_node $port_root [expr {($low + $high) / 2}] $port_y [expr {$span / 4.0}] 0 $levels
-foreach iterm $port_clocks x $xs {
-  set best ""
-  dict for {net leaf_x} $port_leaves {
-    if {$best eq "" || abs($x - $leaf_x) < abs($x - $best_x)} {
-      set best $net
-      set best_x $leaf_x
-    }
-  }
-  $iterm disconnect
-  $iterm connect $best
-}
+set levels [expr {max(0, int(ceil(log(double([llength $port_sinks]) / $::env(CTS_PORT_LEAF_SINKS)) / log(2))))}]
+set port_leaves {}
+set port_root [split_node core_clk_ingest [dict get $early_nets core_clk_north] $port_sinks 0 $levels]
 dict set local_nets core_clk_ingest $port_root
 set hand_trees [list core_clk_ingest]
-puts [format "ingest port registers: %d on a tree of %d levels, %d leaves over %.1f um" [llength $port_clocks] $levels \
-  [dict size $port_leaves] [expr {double($span) / $units}]]
+set leaf_loads [lmap leaf $port_leaves {lindex $leaf 1}]
+puts [format "ingest port registers: %d on a tree of %d levels, %d leaves of %d to %d registers" [llength $port_sinks] $levels \
+  [llength $port_leaves] [tcl::mathfunc::min {*}$leaf_loads] [tcl::mathfunc::max {*}$leaf_loads]]
 
 # ring_clk spine
 

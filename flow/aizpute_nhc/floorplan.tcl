@@ -393,6 +393,53 @@ dict for {launch members} $descriptor_groups {
   incr copy
 }
 
+# The allocator's registers, with the registers that feed the descriptor
+# copies (the drives' LBA registers, the sequence count and the issue
+# registers, found through the copies' input logic), go to the strip's
+# centre in the crossbar band between the port slices and the return
+# relays' rows. Placed freely they gathered at x = 340 um beside the ring
+# registers, and the east copy's input, about 510 um from the LBA
+# multiplexer, missed setup by 168.9 ps on the extracted routing
+# (top-route-27).
+proc fanin_flops {insts depth} {
+  set found [dict create]
+  set pending {}
+  foreach inst $insts {
+    lappend pending [list $inst 0]
+  }
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry inst level
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm isClocked] || [$iterm getNet] eq "NULL"} continue
+      foreach driver [[$iterm getNet] getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set source [$driver getInst]
+        if {[[$source getMaster] isBlock] || [dict exists $seen $source]} continue
+        dict set seen $source 1
+        if {[is_flop $source]} {
+          dict set found $source 1
+        } elseif {$level + 1 < $depth} {
+          lappend pending [list $source [expr {$level + 1}]]
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+set descriptor_flops {}
+foreach inst [$block getInsts] {
+  set group [$inst getGroup]
+  if {$group ne "NULL" && [string match descriptor_* [$group getName]]} {
+    lappend descriptor_flops $inst
+  }
+}
+set allocator [concat [insts_named {^u_allocator\.}] [fanin_flops $descriptor_flops $::env(FLOORPLAN_ALLOCATOR_DEPTH)]]
+set span [expr {[dbu FLOORPLAN_ALLOCATOR_UM] / 2}]
+register_region allocator [list [expr {$die_width / 2 - $span}] [expr {$partition_top + $strip}] \
+  [expr {$die_width / 2 + $span}] [expr {$relay_top - [dbu FLOORPLAN_RETURN_RELAY_HEIGHT_UM]}]] $allocator
+
 # Pin layout. A port that is wired straight to a partition pin on an outer
 # edge is placed level with that pin: every south pin, and the west pins of
 # the first partition and the east pins of the last. The ring reset is the
