@@ -113,6 +113,9 @@ export ECO_TCL := flow/aizpute_nhc/eco.tcl
 export ECO_ROUTE_TCL := flow/aizpute_nhc/eco_route.tcl
 export ECO_SESSIONS := slow:func fast:func fast:shift slow:shift slow:func:slew fast:func slow:func
 export ECO_HOLD_MARGIN_PS := 5
+# the specification's 10 ps and 25 ps for what the stage's full route takes
+# from the macros' write inputs at FF
+export ECO_MACRO_HOLD_UNCERTAINTY_PS := 35
 export ECO_SLEW_MARGIN_PCT := 10
 # The changed nets can be routed beside the kept wires (changed), but no such
 # route of the top has yet finished (top-eco-2), so the last session takes up

@@ -92,6 +92,15 @@ session_report $out/reports/6_3_eco.$name.before.txt
 
 switch $::env(ECO_KIND) {
   hold {
+    # At FF the macros' write inputs lost 27 ps of hold between this
+    # session and the full route that ends the stage (bank 5's wd_in, +5.0
+    # to -22.2 ps, top-eco-4 and top-signoff-6), so their clock pins carry
+    # a larger hold uncertainty in the fast sessions only.
+    if {$corner eq "fast" && [info exists ::env(ECO_MACRO_HOLD_UNCERTAINTY_PS)]} {
+      set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "is_clock"]
+      set_clock_uncertainty -hold $::env(ECO_MACRO_HOLD_UNCERTAINTY_PS) $macro_clocks
+      puts "eco $name: hold uncertainty $::env(ECO_MACRO_HOLD_UNCERTAINTY_PS) ps at [llength $macro_clocks] macro clock pins"
+    }
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
   }
   slew {
