@@ -157,7 +157,7 @@ requests of one port in consecutive cycles     each request returns its own word
                                                each bank is in
 ============================================== ================================================================================
 
-The bank's channel keeps a copy of the owner table two cycles behind it, and a near request is judged by that copy in its E0 cycle, a far request by the same copy one cycle later in the bank, which comes to the same owner. A port's request is therefore served when its E0 cycle lies between cycle ``d + 2`` of the bank's descriptor and cycle ``f + 4`` of its bank free, with ``d`` and ``f`` as under Stripe allocation. A read dropped at the bank gives the partition no word, and the completion generator then fills that word's place in its completion with the last word that the port received (Windows, below).
+The bank's channel keeps a copy of the owner table two cycles behind it, and a near request is judged by that copy in its E0 cycle, a far request by the same copy one cycle later in the bank, which comes to the same owner. A port's request is therefore served when its E0 cycle lies between cycle ``d + 1`` of the bank's descriptor and cycle ``f + 4`` of its bank free, with ``d`` and ``f`` as under Stripe allocation. A read dropped at the bank gives the partition no word, and the completion generator then fills that word's place in its completion with the last word that the port received (Windows, below).
 
 The port bus
 ------------
