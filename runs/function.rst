@@ -178,6 +178,13 @@ The command now notes "the runs took 55 s in all; over 40 s makes gatesim and mu
 
 ``--only coverage`` over the twelve runs reached 100% of lines (1,414 of 1,414) and 99.83% of branches (605 of 606). The branch not taken is still the transmit queue running empty inside a completion (``nhc_tx_assembler``, the else of ``if (count != '0)``).
 
+Allocation timing
+-----------------
+
+A checker in the bench judges the Stripe allocation timing of the Interface in every core_clk cycle of every run. It reads each partition's descriptor, ``unit_enable`` and bank-free pins and node 8's registers (the LBA write, ``unit_blocks``, ``drive_limit``, ``drive_units`` and the owner table), and the pause run writes ``lba_base``, ``unit_blocks`` and ``drive_limit`` aimed at cycles d - 4 to d + 1 of its descriptors. Node 8 has no module in a netlist, so its rows are judged in RTL runs only.
+
+``--only bench`` passed 24 of 24 on the present RTL, with 81 s of runs in all against 72 s before on a loaded machine. The same bench on the RTL of the cycle before the descriptor copies (descriptors one cycle earlier) failed 10 of 12 runs. Every run with traffic fired the owner row and the drive_units row at d - 1, and the pause run also fired lba_base (writes at d - 2, d - 1 and d), unit_blocks (a write at d - 1) and drive_limit (a write at d - 4 that let the paused drive take the descriptor).
+
 Partition mutants
 -----------------
 

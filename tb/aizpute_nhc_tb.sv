@@ -144,6 +144,38 @@ module aizpute_nhc_tb;
     .ring_out_data  (ring_out_data)
   );
 
+  // allocation timing at the partitions' pins and at node 8's registers
+  nhc_allocation_checker u_allocation (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n)
+  );
+
+  bind nhc_port nhc_port_probe u_allocation_probe (
+    .core_clk        (core_clk),
+    .port_id         (port_id),
+    .unit_valid      (unit_valid),
+    .unit_bank       (unit_bank),
+    .unit_lba        (unit_lba),
+    .unit_seq        (unit_seq),
+    .unit_enable     (unit_enable),
+    .bank_free_valid (bank_free_valid),
+    .bank_free_bank  (bank_free_bank)
+  );
+
+  // A netlist has no node 8 module, so this probe is bound only in RTL runs.
+  bind nhc_top_registers nhc_register_probe #(.BANKS(BANKS)) u_allocation_probe (
+    .core_clk        (core_clk),
+    .lba_write       (lba_write),
+    .lba_write_drive (lba_write_drive),
+    .lba_write_high  (lba_write_high),
+    .lba_write_data  (lba_write_data),
+    .unit_blocks     (unit_blocks),
+    .drive_limit     (drive_limit),
+    .drive_units     (drive_units),
+    .owner_valid     (owner_valid),
+    .owner_port      (owner_port)
+  );
+
   // clocks
 
   function automatic int seed_value();

@@ -153,6 +153,7 @@ package nhc_bench_pkg;
     longint releases_checked;
     realtime first_accept;
     realtime last_accept;
+    int hold_cycles;
 
     function new();
       valid_pct = 0;
@@ -169,6 +170,7 @@ package nhc_bench_pkg;
       releases_checked = 0;
       first_accept = 0.0;
       last_accept = 0.0;
+      hold_cycles = 0;
     endfunction
   endclass
 
@@ -342,6 +344,63 @@ package nhc_bench_pkg;
   endclass
 
   ring_port ring = new();
+
+  // allocator view, written by the probes at the falling edge of core_clk, so each value is the one held in that cycle
+  typedef struct packed {
+    logic        unit_valid;
+    logic [4:0]  unit_bank;
+    logic [47:0] unit_lba;
+    logic [47:0] unit_seq;
+    logic        unit_enable;
+    logic        free_valid;
+    logic [4:0]  free_bank;
+  } port_pins_t;
+
+  port_pins_t port_pins [NUM_PORTS];
+  bit [NUM_PORTS-1:0] port_pins_bound = '0;
+
+  bit          node8_bound = 0;
+  logic        node8_lba_write;
+  logic [2:0]  node8_lba_drive;
+  logic        node8_lba_high;
+  logic [31:0] node8_lba_data;
+  logic [15:0] node8_unit_blocks;
+  logic [4:0]  node8_drive_limit [NUM_PORTS];
+  logic [4:0]  node8_drive_units [NUM_PORTS];
+  logic        node8_owner_valid [WINDOW_BANKS];
+  logic [2:0]  node8_owner_port [WINDOW_BANKS];
+
+  // what the allocation checker has seen, for tests that aim a write at a descriptor
+  longint core_cycle = 0;
+  longint last_descriptor_cycle = -1;
+  int last_descriptor_drive = -1;
+  longint last_lba_write_cycle = -1;
+  longint last_limit_change_cycle = -1;
+  longint last_step_change_cycle = -1;
+  longint descriptor_cycles [$];
+
+  // rows of the allocation timing, as judged by the checker
+  localparam int ALLOCATION_ROWS = 10;
+  string allocation_row [ALLOCATION_ROWS] = '{"descriptor spacing", "shared descriptor bus", "sequence number",
+                                              "owner from d - 1 to f + 3", "drive_units at d - 2 and f + 2", "lba_base against d",
+                                              "unit_blocks against d", "drive_limit from d = w + 5", "descriptor after unit_enable drops",
+                                              "ignored bank free"};
+  int allocation_fired [ALLOCATION_ROWS] = '{default: 0};
+  int allocation_judged [ALLOCATION_ROWS] = '{default: 0};
+  int allocation_late = 0;
+
+  function automatic void allocation_summary();
+    string text;
+    string missing;
+    text = "";
+    for (int row = 0; row < ALLOCATION_ROWS; row++) begin
+      if (row > 0) text = {text, ", "};
+      text = {text, $sformatf("%s %0d of %0d", allocation_row[row], allocation_fired[row], allocation_judged[row])};
+    end
+    missing = "";
+    if (!node8_bound) missing = "; node 8 is not in this netlist, so its rows were not judged";
+    $display("allocation rows fired: %s; %0d descriptors reached a port with unit_enable at 0%s", text, allocation_late, missing);
+  endfunction
 
   // bench state shared by every component
   bit [63:0] data_seed = 64'd1;
@@ -1111,6 +1170,7 @@ package nhc_bench_pkg;
 
   function automatic void finish_bench();
     collect_complaints();
+    allocation_summary();
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;

@@ -389,6 +389,11 @@ package nhc_ref_model;
     int unit_blocks;
     bit [47:0] next_lba [NUM_PORTS];
     int limit [NUM_PORTS];
+    int limit_before [NUM_PORTS];
+    realtime limit_from [NUM_PORTS];
+    realtime limit_to [NUM_PORTS];
+    bit lba_from_pins;
+    bit [47:0] pin_lba [longint];
     interval_list maybe_off [NUM_PORTS];
     interval_list surely_off [NUM_PORTS];
     unit_t units [$];
@@ -413,9 +418,13 @@ package nhc_ref_model;
       epoch_start = at;
       unit_blocks = 16;
       foreach (bank_unit[i]) bank_unit[i] = -1;
+      pin_lba.delete();
       for (int port = 0; port < NUM_PORTS; port++) begin
         next_lba[port] = '0;
         limit[port] = 4;
+        limit_before[port] = 4;
+        limit_from[port] = at;
+        limit_to[port] = at;
         maybe_off[port].clear();
         surely_off[port].clear();
         maybe_off[port].open(at);
@@ -425,6 +434,15 @@ package nhc_ref_model;
 
     function void complain(string text);
       complaints.push_back(text);
+    endfunction
+
+    // a limit written while units are decided: the allocation checker judges the decisions inside the write's window
+    function bit limit_unsure(int port, realtime from_time, realtime to_time);
+      return to_time >= limit_from[port] && from_time <= limit_to[port];
+    endfunction
+
+    function int limit_at(int port, realtime at);
+      return at < limit_from[port] ? limit_before[port] : limit[port];
     endfunction
 
     // ingest side
@@ -553,13 +571,19 @@ package nhc_ref_model;
       to_time = units[k].t_bound;
       drive = units[k].drive;
       for (int x = (previous_drive + 1) % NUM_PORTS; x != drive; x = (x + 1) % NUM_PORTS) begin
-        if (!maybe_off[x].overlaps(from_time, to_time) && held_at_most(x, k, from_time) < limit[x])
+        if (!maybe_off[x].overlaps(from_time, to_time) && !limit_unsure(x, from_time, to_time) &&
+            held_at_most(x, k, from_time) < limit_at(x, from_time))
           complain($sformatf("unit %0d went to drive %0d although drive %0d could take it (after drive %0d)", k, drive, x, previous_drive));
       end
       if (surely_off[drive].covers(from_time, to_time))
         complain($sformatf("unit %0d went to drive %0d while that drive was disabled", k, drive));
-      else if (held_at_least(drive, k, to_time) >= limit[drive])
-        complain($sformatf("unit %0d went to drive %0d, which held its limit of %0d units", k, drive, limit[drive]));
+      else if (!limit_unsure(drive, from_time, to_time) && held_at_least(drive, k, to_time) >= limit_at(drive, to_time))
+        complain($sformatf("unit %0d went to drive %0d, which held its limit of %0d units", k, drive, limit_at(drive, to_time)));
+      // with lba_base and unit_blocks written during traffic, the LBA is the one that the checker saw at the pins
+      if (lba_from_pins) begin
+        if (pin_lba.exists(k)) next_lba[drive] = pin_lba[k];
+        else complain($sformatf("unit %0d has no descriptor LBA from the pins", k));
+      end
       if (units[k].slba != 64'(next_lba[drive]))
         complain($sformatf("unit %0d at drive %0d has SLBA %0h, expected %0h", k, drive, units[k].slba, next_lba[drive]));
       next_lba[drive] = next_lba[drive] + 48'(unit_blocks);

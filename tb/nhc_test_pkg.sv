@@ -137,8 +137,94 @@ package nhc_test_pkg;
     endtask
 
     task set_limit(int d, int value);
+      pool.limit_before[d] = pool.limit[d];
+      pool.limit_from[d] = $realtime;
       ring.write(TOP_NODE, TOP_DRIVE_LIMIT + d, 32'(value));
       pool.limit[d] = effective_limit(value);
+      pool.limit_to[d] = ring.last_done + 20.0;
+    endtask
+
+    // node 8 writes aimed at a coming descriptor
+
+    int write_latency;
+
+    // The write's core cycle is a fixed number of cycles after the ring_clk edge at which it is sent, so it is aimed by the
+    // ring_clk edge and by holding ingest back a few cycles, which moves the coming descriptors by as many cycles. Descriptors
+    // follow every 256 cycles while ingest runs at one beat per cycle.
+    task aimed_write(int address, bit [31:0] data, int offset, int want, output longint written, output longint landed);
+      longint edge_cycle;
+      longint target;
+      int lead;
+      int edges;
+      int predicted;
+      int held [NUM_PORTS];
+      ring_edge();
+      edge_cycle = core_cycle;
+      target = last_descriptor_cycle;
+      predicted = last_descriptor_drive;
+      for (int d = 0; d < NUM_PORTS; d++) held[d] = int'(node8_drive_units[d]);
+      do begin
+        target += 256;
+        do predicted = (predicted + 1) % NUM_PORTS; while (drive[predicted].paused($realtime) && held[predicted] >= int'(node8_drive_limit[predicted]));
+        if (drive[predicted].paused($realtime)) held[predicted]++;
+      end while (target < edge_cycle + write_latency + 40 || (want == -2 && drive[predicted].paused($realtime)) || (want >= 0 && predicted != want));
+      if (want == -2) address += 2 * predicted;
+      lead = int'(target + offset - edge_cycle - write_latency);
+      edges = (lead + 9) / 10;
+      ingest.hold_cycles = 10 * edges - lead;
+      repeat (edges) ring_edge();
+      ring.write(TOP_NODE, address, data);
+      at_time(nudge($realtime + 300.0));
+      written = address == TOP_UNIT_BLOCKS ? last_step_change_cycle : address >= TOP_DRIVE_LIMIT && address < TOP_DRIVE_LIMIT + 8 ?
+                last_limit_change_cycle : last_lba_write_cycle;
+      landed = target + ingest_shift(target);
+    endtask
+
+    function longint ingest_shift(longint target);
+      foreach (descriptor_cycles[i]) if (descriptor_cycles[i] >= target && descriptor_cycles[i] < target + 10) return descriptor_cycles[i] - target;
+      return 0;
+    endfunction
+
+    // lba_base and unit_blocks written in each cycle around a descriptor, and a limit raised for a drive held at its limit
+    task writes_beside_descriptors();
+      int offsets [6] = '{-4, -3, -2, -1, 0, 1};
+      int step_offsets [3] = '{-2, -1, 0};
+      int steps [3] = '{24, 16, 40};
+      longint written;
+      longint nearest;
+      longint edge_cycle;
+      string text;
+      pool.lba_from_pins = 1;
+      ring_edge();
+      edge_cycle = core_cycle;
+      ring.write(TOP_NODE, TOP_LBA_BASE + 2 * 5, 32'h0001_0000);
+      write_latency = int'(last_lba_write_cycle - edge_cycle);
+      text = "";
+      foreach (offsets[i]) begin
+        aimed_write(TOP_LBA_BASE, random.next(), offsets[i], -2, written, nearest);
+        text = {text, $sformatf(" low %0d", written - nearest)};
+      end
+      for (int i = 0; i < 2; i++) begin
+        aimed_write(TOP_LBA_BASE + 1, 32'(random.range(0, 65535)), 2 * i - 2, -2, written, nearest);
+        text = {text, $sformatf(" high %0d", written - nearest)};
+      end
+      foreach (step_offsets[i]) begin
+        aimed_write(TOP_UNIT_BLOCKS, 32'(steps[i]), step_offsets[i], -1, written, nearest);
+        text = {text, $sformatf(" unit_blocks %0d", written - nearest)};
+      end
+      note($sformatf("node 8 writes landed at d%s", text));
+    endtask
+
+    // drive d, paused at its limit, is next in turn for the descriptor of cycle w + 4, which must still pass it over
+    task limit_beside_descriptor(int d);
+      longint written;
+      longint landed;
+      pool.limit_before[d] = pool.limit[d];
+      pool.limit_from[d] = $realtime;
+      aimed_write(TOP_DRIVE_LIMIT + d, 32'(pool.limit[d] + 1), -4, (d + 1) % NUM_PORTS, written, landed);
+      pool.limit[d] = pool.limit[d] + 1;
+      pool.limit_to[d] = $realtime;
+      note($sformatf("drive_limit(%0d) written at d - %0d", d, landed - written));
     endtask
 
     task set_lba(int d, bit [47:0] value);
@@ -593,6 +679,8 @@ package nhc_test_pkg;
       ingest.measuring = 1;
       ingest.target_units = units;
       ingest.valid_pct = 100;
+      settle(600.0);
+      writes_beside_descriptors();
       at_time(start + 11000.0);
       ring.expect_value(TOP_NODE, TOP_DRIVE_UNITS + 2, 32'd4, "drive_units(2) of the paused drive");
       owned = 0;
@@ -601,6 +689,7 @@ package nhc_test_pkg;
         for (int b = 0; b < 8 && 8 * word + b < num_banks; b++) if (value[4 * b +: 4] == 4'b1010) owned++;
       end
       if (owned != 4) fail($sformatf("the owner table gives the paused drive %0d banks, expected 4", owned));
+      limit_beside_descriptor(2);
       wait_accepted(units, units * 400.0 + 20000.0);
       ingest.measuring = 0;
       if (ingest.last_accept < drive[2].pause_until) fail("ingest ended before the pause did");
