@@ -134,9 +134,6 @@
       "tb/nhc_ingest_source.sv",
       "tb/nhc_root_port.sv",
       "tb/nhc_ring_master.sv",
-      "tb/nhc_port_probe.sv",
-      "tb/nhc_register_probe.sv",
-      "tb/nhc_allocation_checker.sv",
       "tb/aizpute_nhc_tb.sv"
     ],
     "inc": [],

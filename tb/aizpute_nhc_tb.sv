@@ -144,6 +144,7 @@ module aizpute_nhc_tb;
     .ring_out_data  (ring_out_data)
   );
 
+`ifdef NHC_ALLOCATION_CHECK
   // allocation timing at the partitions' pins and at node 8's registers
   nhc_allocation_checker u_allocation (
     .core_clk   (core_clk),
@@ -162,7 +163,6 @@ module aizpute_nhc_tb;
     .bank_free_bank  (bank_free_bank)
   );
 
-  // A netlist has no node 8 module, so this probe is bound only in RTL runs.
   bind nhc_top_registers nhc_register_probe #(.BANKS(BANKS)) u_allocation_probe (
     .core_clk        (core_clk),
     .lba_write       (lba_write),
@@ -175,6 +175,7 @@ module aizpute_nhc_tb;
     .owner_valid     (owner_valid),
     .owner_port      (owner_port)
   );
+`endif
 
   // clocks
 

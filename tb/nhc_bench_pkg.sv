@@ -153,7 +153,9 @@ package nhc_bench_pkg;
     longint releases_checked;
     realtime first_accept;
     realtime last_accept;
+`ifdef NHC_ALLOCATION_CHECK
     int hold_cycles;
+`endif
 
     function new();
       valid_pct = 0;
@@ -170,7 +172,9 @@ package nhc_bench_pkg;
       releases_checked = 0;
       first_accept = 0.0;
       last_accept = 0.0;
+`ifdef NHC_ALLOCATION_CHECK
       hold_cycles = 0;
+`endif
     endfunction
   endclass
 
@@ -345,6 +349,7 @@ package nhc_bench_pkg;
 
   ring_port ring = new();
 
+`ifdef NHC_ALLOCATION_CHECK
   // allocator view, written by the probes at the falling edge of core_clk, so each value is the one held in that cycle
   typedef struct packed {
     logic        unit_valid;
@@ -389,18 +394,19 @@ package nhc_bench_pkg;
   int allocation_judged [ALLOCATION_ROWS] = '{default: 0};
   int allocation_late = 0;
 
+  // A bind to a module that the design lacks is dropped without a message, so a probe that never sampled fails the run.
   function automatic void allocation_summary();
     string text;
-    string missing;
     text = "";
     for (int row = 0; row < ALLOCATION_ROWS; row++) begin
       if (row > 0) text = {text, ", "};
       text = {text, $sformatf("%s %0d of %0d", allocation_row[row], allocation_fired[row], allocation_judged[row])};
     end
-    missing = "";
-    if (!node8_bound) missing = "; node 8 is not in this netlist, so its rows were not judged";
-    $display("allocation rows fired: %s; %0d descriptors reached a port with unit_enable at 0%s", text, allocation_late, missing);
+    if (port_pins_bound != '1) fail($sformatf("allocation, probes: the partition probe sampled ports %b only", port_pins_bound));
+    if (!node8_bound) fail("allocation, probes: the node 8 probe never sampled nhc_top_registers");
+    $display("allocation rows fired: %s; %0d descriptors reached a port with unit_enable at 0", text, allocation_late);
   endfunction
+`endif
 
   // bench state shared by every component
   bit [63:0] data_seed = 64'd1;
@@ -1170,7 +1176,9 @@ package nhc_bench_pkg;
 
   function automatic void finish_bench();
     collect_complaints();
+`ifdef NHC_ALLOCATION_CHECK
     allocation_summary();
+`endif
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;

@@ -90,8 +90,14 @@ module nhc_ingest_source (
     end
 
     // next offer: valid may rise and fall in any cycle, data follows the beat count
-    offer = ingest.hold_cycles == 0 && ingest.valid_pct > 0 && ingest.beats < ingest.target_units * UNIT_BEATS && (ingest.valid_pct >= 100 || dice.chance(ingest.valid_pct));
-    if (ingest.hold_cycles > 0) ingest.hold_cycles--;
+    offer = ingest.valid_pct > 0 && ingest.beats < ingest.target_units * UNIT_BEATS && (ingest.valid_pct >= 100 || dice.chance(ingest.valid_pct));
+`ifdef NHC_ALLOCATION_CHECK
+    // held back for a node 8 write aimed at a descriptor
+    if (ingest.hold_cycles > 0) begin
+      offer = 0;
+      ingest.hold_cycles--;
+    end
+`endif
     ingest_valid <= offer;
     if (offer) ingest_data <= unit_beat(data_seed, epoch, ingest.beats / UNIT_BEATS, int'(ingest.beats % UNIT_BEATS));
     else if (ingest.valid_pct > 0 && ingest.valid_pct < 100) ingest_data <= {dice.next(), dice.next(), dice.next(), dice.next(),

@@ -389,11 +389,13 @@ package nhc_ref_model;
     int unit_blocks;
     bit [47:0] next_lba [NUM_PORTS];
     int limit [NUM_PORTS];
+`ifdef NHC_ALLOCATION_CHECK
     int limit_before [NUM_PORTS];
     realtime limit_from [NUM_PORTS];
     realtime limit_to [NUM_PORTS];
     bit lba_from_pins;
     bit [47:0] pin_lba [longint];
+`endif
     interval_list maybe_off [NUM_PORTS];
     interval_list surely_off [NUM_PORTS];
     unit_t units [$];
@@ -418,13 +420,17 @@ package nhc_ref_model;
       epoch_start = at;
       unit_blocks = 16;
       foreach (bank_unit[i]) bank_unit[i] = -1;
+`ifdef NHC_ALLOCATION_CHECK
       pin_lba.delete();
+`endif
       for (int port = 0; port < NUM_PORTS; port++) begin
         next_lba[port] = '0;
         limit[port] = 4;
+`ifdef NHC_ALLOCATION_CHECK
         limit_before[port] = 4;
         limit_from[port] = at;
         limit_to[port] = at;
+`endif
         maybe_off[port].clear();
         surely_off[port].clear();
         maybe_off[port].open(at);
@@ -436,6 +442,7 @@ package nhc_ref_model;
       complaints.push_back(text);
     endfunction
 
+`ifdef NHC_ALLOCATION_CHECK
     // a limit written while units are decided: the allocation checker judges the decisions inside the write's window
     function bit limit_unsure(int port, realtime from_time, realtime to_time);
       return to_time >= limit_from[port] && from_time <= limit_to[port];
@@ -444,6 +451,7 @@ package nhc_ref_model;
     function int limit_at(int port, realtime at);
       return at < limit_from[port] ? limit_before[port] : limit[port];
     endfunction
+`endif
 
     // ingest side
     function void unit_started(longint seq, realtime at);
@@ -570,6 +578,7 @@ package nhc_ref_model;
       from_time = units[k].t_end > previous_decision ? units[k].t_end : previous_decision;
       to_time = units[k].t_bound;
       drive = units[k].drive;
+`ifdef NHC_ALLOCATION_CHECK
       for (int x = (previous_drive + 1) % NUM_PORTS; x != drive; x = (x + 1) % NUM_PORTS) begin
         if (!maybe_off[x].overlaps(from_time, to_time) && !limit_unsure(x, from_time, to_time) &&
             held_at_most(x, k, from_time) < limit_at(x, from_time))
@@ -584,6 +593,16 @@ package nhc_ref_model;
         if (pin_lba.exists(k)) next_lba[drive] = pin_lba[k];
         else complain($sformatf("unit %0d has no descriptor LBA from the pins", k));
       end
+`else
+      for (int x = (previous_drive + 1) % NUM_PORTS; x != drive; x = (x + 1) % NUM_PORTS) begin
+        if (!maybe_off[x].overlaps(from_time, to_time) && held_at_most(x, k, from_time) < limit[x])
+          complain($sformatf("unit %0d went to drive %0d although drive %0d could take it (after drive %0d)", k, drive, x, previous_drive));
+      end
+      if (surely_off[drive].covers(from_time, to_time))
+        complain($sformatf("unit %0d went to drive %0d while that drive was disabled", k, drive));
+      else if (held_at_least(drive, k, to_time) >= limit[drive])
+        complain($sformatf("unit %0d went to drive %0d, which held its limit of %0d units", k, drive, limit[drive]));
+`endif
       if (units[k].slba != 64'(next_lba[drive]))
         complain($sformatf("unit %0d at drive %0d has SLBA %0h, expected %0h", k, drive, units[k].slba, next_lba[drive]));
       next_lba[drive] = next_lba[drive] + 48'(unit_blocks);

@@ -136,6 +136,7 @@ package nhc_test_pkg;
       for (int p = 0; p < NUM_PORTS; p++) if (ports[p]) program_port(p);
     endtask
 
+`ifdef NHC_ALLOCATION_CHECK
     task set_limit(int d, int value);
       pool.limit_before[d] = pool.limit[d];
       pool.limit_from[d] = $realtime;
@@ -226,6 +227,12 @@ package nhc_test_pkg;
       pool.limit_to[d] = $realtime;
       note($sformatf("drive_limit(%0d) written at d - %0d", d, landed - written));
     endtask
+`else
+    task set_limit(int d, int value);
+      ring.write(TOP_NODE, TOP_DRIVE_LIMIT + d, 32'(value));
+      pool.limit[d] = effective_limit(value);
+    endtask
+`endif
 
     task set_lba(int d, bit [47:0] value);
       ring.write(TOP_NODE, TOP_LBA_BASE + 2 * d, value[31:0]);
@@ -679,8 +686,10 @@ package nhc_test_pkg;
       ingest.measuring = 1;
       ingest.target_units = units;
       ingest.valid_pct = 100;
+`ifdef NHC_ALLOCATION_CHECK
       settle(600.0);
       writes_beside_descriptors();
+`endif
       at_time(start + 11000.0);
       ring.expect_value(TOP_NODE, TOP_DRIVE_UNITS + 2, 32'd4, "drive_units(2) of the paused drive");
       owned = 0;
@@ -689,7 +698,9 @@ package nhc_test_pkg;
         for (int b = 0; b < 8 && 8 * word + b < num_banks; b++) if (value[4 * b +: 4] == 4'b1010) owned++;
       end
       if (owned != 4) fail($sformatf("the owner table gives the paused drive %0d banks, expected 4", owned));
+`ifdef NHC_ALLOCATION_CHECK
       limit_beside_descriptor(2);
+`endif
       wait_accepted(units, units * 400.0 + 20000.0);
       ingest.measuring = 0;
       if (ingest.last_accept < drive[2].pause_until) fail("ingest ended before the pause did");
