@@ -84,6 +84,13 @@ model-faults:
 	$(call model_run,fault_retire_in_enable_cycle,nhc_retire_pipeline,1,$(call MODEL_FAULT,5),port and drive agree on the CQ head and phase)
 	$(call model_run,fault_one_bit_generation_pipeline,nhc_retire_pipeline,1,$(call MODEL_SET,GENERATIONS,2),bank freed before the drive wrote its unit)
 
+# Stripe allocation timing of the RTL, judged by a checker and probes that the
+# sign-off bench leaves out because they reach inside the design; logs in
+# build/allocation_check
+.PHONY: allocation-check
+allocation-check:
+	@python3 flow/py/allocation_check.py --work build/allocation_check --threads 4
+
 # hand-off views of both levels for chip integration, from the routed
 # databases in build/ (flow/handoff.mk)
 .PHONY: handoff
