@@ -181,9 +181,49 @@ The command now notes "the runs took 55 s in all; over 40 s makes gatesim and mu
 Allocation timing
 -----------------
 
-A checker in the bench judges the Stripe allocation timing of the Interface in every core_clk cycle of every run. It reads each partition's descriptor, ``unit_enable`` and bank-free pins and node 8's registers (the LBA write, ``unit_blocks``, ``drive_limit``, ``drive_units`` and the owner table), and the pause run writes ``lba_base``, ``unit_blocks`` and ``drive_limit`` aimed at cycles d - 4 to d + 1 of its descriptors. Node 8 has no module in a netlist, so its rows are judged in RTL runs only.
+The Stripe allocation timing of the Interface is judged in every core_clk cycle by a checker that reads each partition's descriptor, ``unit_enable`` and bank-free pins and node 8's registers (the LBA write, ``unit_blocks``, ``drive_limit``, ``drive_units`` and the owner table). Probes bound into ``nhc_port`` and ``nhc_top_registers`` sample these signals at the falling edge of core_clk. In the pause run the testbench also writes ``lba_base``, ``unit_blocks`` and ``drive_limit`` aimed at cycles d - 4 to d + 1 of its descriptors, timed from the descriptor cycles that the probes report and from ring_clk edges. The rows are these:
 
-``--only bench`` passed 24 of 24 on the present RTL, with 81 s of runs in all against 72 s before on a loaded machine. The same bench on the RTL of the cycle before the descriptor copies (descriptors one cycle earlier) failed 10 of 12 runs. Every run with traffic fired the owner row and the drive_units row at d - 1, and the pause run also fired lba_base (writes at d - 2, d - 1 and d), unit_blocks (a write at d - 1) and drive_limit (a write at d - 4 that let the paused drive take the descriptor).
+=================================== ==========================================================================================
+Row                                 Judged
+=================================== ==========================================================================================
+descriptor spacing                  at most one descriptor in a cycle, and at least three cycles between descriptors
+shared descriptor bus               every port sees the bank, LBA and sequence number of port 0 from the first descriptor on
+sequence number                     the k-th descriptor after a core reset carries k
+owner from d - 1 to f + 3           the owner table against the descriptors and frees, and no descriptor of an owned bank
+drive_units at d - 2 and f + 2      each drive's count in every cycle
+lba_base against d                  the LBA of every descriptor, with the three cases of a write before, around and after d
+unit_blocks against d               the LBA step when ``unit_blocks`` moved in d - 1 or later
+drive_limit from d = w + 5          each drive that takes or is passed over for a descriptor, against the limit of d - 4
+descriptor after unit_enable drops  no descriptor later than 5 cycles after ``unit_enable`` fell
+ignored bank free                   a free of a bank without an owner, counted here and judged by the two rows above
+=================================== ==========================================================================================
+
+The checker is an own check, ``make allocation-check``, and is not part of the sign-off bench. The sign-off bench may not reach inside the dut, and the probes do. A top netlist also has no ``nhc_top_registers`` module, so in the gate-level runs that bind would be dropped without a message. The probes, the checker and the aimed writes are compiled only with ``NHC_ALLOCATION_CHECK``, which only this target defines, and without it the testbench preprocesses to exactly the text that it had before the checker. design.json lists no probe file. The target builds the testbench in Verilator from the RTL with the define, the cell functions of ``tests/cases/asap7_rtl_cells.sv`` and a run-time copy of the kit's bank model with its write corrected, and runs the ten runs of design.json that deliver descriptors, four at a time (ring and counters send no ingest traffic). A run fails on any checker message or other testbench error, on a last line other than ``BENCH PASS``, on an exit status other than 0, when it judges no descriptor, and after 300 s. A probe that never sampled also fails the run. On a scratch copy with the node 8 bind aimed at a module name that the design lacks, every run failed with "the node 8 probe never sampled nhc_top_registers". Logs are in ``build/allocation_check``, and CI runs the target.
+
+On the present RTL the target passed in 67 s, 51 s of it the build, with no row fired over 307 descriptors. On a scratch copy of the tree with the RTL of 68e2664, the cycle before the descriptor copies (descriptors one cycle earlier), it failed all ten runs in 75 s::
+
+  +test=workload: FAIL, 40 descriptors, rows fired: owner from d - 1 to f + 3 40 of 857120, drive_units at d - 2 and f + 2 40 of 214280
+      10 checker messages, the first: BENCH ERROR at 10896.750 ns: allocation, owner from d - 1 to f + 3: bank 0 in cycle 10895: owner table empty, expected drive 0
+  +test=pause: FAIL, 64 descriptors, rows fired: owner from d - 1 to f + 3 64 of 1107360, drive_units at d - 2 and f + 2 64 of 276840, lba_base against d 18 of 64, unit_blocks against d 1 of 2, drive_limit from d = w + 5 1 of 68
+  allocation-check: FAIL, 10 of 10 runs (75 s)
+
+Every run fired the owner row and the drive_units row once for each descriptor. The pause run also fired lba_base (writes at d - 2, d - 1 and d), unit_blocks (a write at d - 1) and drive_limit (a write at d - 4 that let the paused drive take the descriptor), and the testbench's own checks then saw ingest_ready fall although banks were free.
+
+``--only bench`` passed 24 of 24 on the present RTL with the checker left out, and its runs took 68 s in all, against 81 s with the checker inside and 72 s before it.
+
+================================== ================== ==================== =====================
+Figure                             Checker in bench   Bench without it     allocation-check
+================================== ================== ==================== =====================
+bench items, present RTL           24 of 24           24 of 24             10 of 10 runs pass
+wall time of the bench runs        81 s               68 s                 16 s, 4 at a time
+RTL of 68e2664                     10 of 12 fail      not judged           10 of 10 fail
+================================== ================== ==================== =====================
+
+Not checked yet:
+
+- The spacing, shared bus, sequence number, ignored free and late descriptor rows have not been seen to fail, because no faulty RTL has broken them.
+- No run gives a descriptor at a port with ``unit_enable`` at 0, or a free of a bank from a port that does not own it. The ignored free row was met 0 times in every run.
+- The rows for a unit start on a freed bank (``f + 4``) and the bank's return to the pool are not seen at these pins and registers, so they are not judged.
 
 Partition mutants
 -----------------

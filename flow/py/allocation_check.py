@@ -1,11 +1,8 @@
 #!/usr/bin/env python3
-"""Stripe allocation timing of the Interface, judged in every core_clk cycle of the RTL.
+"""Stripe allocation timing of the Interface, judged by the allocation checker in the RTL runs that deliver descriptors.
 
-The top's testbench is built in Verilator with NHC_ALLOCATION_CHECK, which
-binds probes to the partitions' allocator pins and to node 8's registers and
-adds the allocation checker and the pause run's node 8 writes aimed at its
-descriptors. A run fails on any message of the checker, on any other bench
-error, when it delivers no descriptor, or when it does not finish.
+The checker's probes bind inside the design, so they are built only here,
+with NHC_ALLOCATION_CHECK, and never in the sign-off bench.
 """
 
 import argparse

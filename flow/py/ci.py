@@ -11,6 +11,8 @@ CHECKS = [
     ("coverage at the top",
      ["signoff", "run", "signoff/aizpute_nhc.toml", "--only", "coverage",
       "--out", "build/ci/coverage"]),
+    ("stripe allocation timing on the RTL",
+     ["make", "--no-print-directory", "allocation-check"]),
     ("partition through placement",
      ["make", "--no-print-directory", "ci-place-nhc_port"]),
     ("partition floorplan and scan targets",

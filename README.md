@@ -63,7 +63,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/aizpute_nhc.toml --only lock,design,bench,mutants`, the same command with `--only coverage`, the partition flow through placement with its constraint checks, the floorplan and scan check of the placed partition, and `signoff run --early` on the placed partition and on the synthesized top. It takes about 18 minutes.
+It runs `signoff run signoff/aizpute_nhc.toml --only lock,design,bench,mutants`, the same command with `--only coverage`, the allocation timing check (`make allocation-check`), the partition flow through placement with its constraint checks, the floorplan and scan check of the placed partition, and `signoff run --early` on the placed partition and on the synthesized top. It takes about 19 minutes, of which the allocation timing check takes a little over one.
 
 Other targets:
 
@@ -75,6 +75,7 @@ Other targets:
 | `make handoff` | from the routed databases in `build/` (`6_final.odb` and `6_final.gds` of both levels): GDS, LEF, netlists, SPEF of each corner, Liberty views of each mode and corner, constraints, pin lists and the pin order in `build/handoff/`, each read back, with the per-port report and the views against flat timing (`doc/integration.rst`, `runs/handoff.rst`) |
 | `make signoff` | every level rebuilt to GDS, `signoff run` on each, then the project's own checks: scan shift and four-state reset simulations (`make dft-sim`, `make dft-faults`) and flat timing with the per-port report (`make signoff-scripts`); it takes hours and runs outside CI |
 | `make check-floorplan-nhc_port` | the floorplan and scan check of the placed partition |
+| `make allocation-check` | the testbench with the allocation checker and its probes, built in Verilator from the RTL, in the ten runs that deliver descriptors (`runs/function.rst`) |
 | `make picture-LEVEL STAGE=4_place` | a layout picture of a checkpoint |
 | `make model`, `make model-faults` | the Murphi protocol models, and the wrong rules that must fail them (outside CI) |
 
