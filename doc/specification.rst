@@ -342,3 +342,5 @@ Run                         Covers
 ``+test=errors``            foreign bank, stale and mismatched completions, wrong phase, error status, retries, discard
 ``+test=counters``          ``count_parity`` of every port past its low 16 bits, then cleared by a core reset
 =========================== ==========================================================================================
+
+The Stripe allocation timing of the Interface is judged in every core_clk cycle by an allocation checker, which reads the partitions' allocator pins and node 8's registers through probes bound into the design. The probes reach inside the design, so the sign-off testbench leaves them out. ``make allocation-check`` builds the testbench with them (``NHC_ALLOCATION_CHECK``) from the RTL and runs every run above that delivers descriptors, and CI runs it. In that build the pause run also writes ``lba_base``, ``unit_blocks`` and ``drive_limit`` in the cycles from ``d - 4`` to ``d + 1`` of its descriptors.
