@@ -126,6 +126,11 @@ top-eco-4                    aizpute_nhc  6_eco      -214.8    —            +5
 top-final-27                 aizpute_nhc  6_final    —         —            —         —         0     top-eco-4 routed again in full at 8 threads (0 violations, 50 min, 13.2 GB); core 235,308.6 um2 in a 1,192.32 x 198.72 um die
 top-signoff-6                aizpute_nhc  sign-off   -233.3    -27,270      -178.1    —         —     top-final-27 at bed0cd4 on port-route-6's partition; worst the east descriptor copy's input; func hold met at SS and TT, -22.2 at FF; slew 26 pins at SS; port skew 65.8 ps TT, 80.7 ps FF
 port-signoff-16              nhc_port     sign-off   —         —            —         —         0     port-route-6 on the present RTL: FAIL, 27 pass; gatesim 0 of 22, the top's read_latency assertion at 1,000 ps before the first reset
+port-signoff-17              nhc_port     sign-off   +12.3     0            +1.3      —         0     port-route-6 with the read checks waiting for a reset: gatesim 22 of 22; FAIL only on its emptied pending row
+port-signoff-18              nhc_port     sign-off   +12.3     0            +1.3      —         0     the same, pending row removed: SIGNOFF PASS, 27 checks, 5.73 mW
+top-30                       aizpute_nhc  4_place    +30.0     0            +10.3     —         —     descriptor stage (11b931a), LBA reset copies, allocator at the centre
+top-cts-30                   aizpute_nhc  5_cts      +0.4      0            +8.0      —         —     ingest port tree by count: 16 leaves of 16 to 17 registers
+top-route-30                 aizpute_nhc  6_1_grt    -28.9     -35.1        -8.4      0 (GRT)   —     before the stage's repair; worst at node 8's LBA read-back
 top-28                       aizpute_nhc  4_place    +3.9      0            +10.6     —         —     12afd62 with a reset copy for each drive's LBA registers (not on main)
 top-cts-28                   aizpute_nhc  5_cts      +3.0      0            +2.2      —         —     on top-28
 top-route-28                 aizpute_nhc  6_1_grt    -65.2     -1,387       -9.3      0 (GRT)   —     on top-cts-28, before repair; worst the east descriptor copy's input; detailed route stopped

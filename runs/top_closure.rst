@@ -136,3 +136,23 @@ Partition on the present RTL
 ----------------------------
 
 The top's levels check found port-signoff-14's PASS on RTL files that changed since, so ``signoff run signoff/nhc_port.toml -j 4`` ran again on the present RTL (port-signoff-16, the same layout of port-route-6). It passed 27 checks, DRC, LVS, timing and the rest among them, and failed gate-level simulation in all 22 runs. Each run stops at 1,000 ps with the second random initial state, on the top's ``read_latency`` assertion at port 0: the partition's gate-level runs put its netlist into the top's RTL bench, and the assertion holds off only while one of the read path's reset registers reads 1, while those registers start at a random value before the first reset reaches them. The assertion came with the split read path, after port-signoff-14's RTL. It has to wait for a first reset; that change was not made in this session.
+
+The assertion now waits until a reset has reached the read path (8638115). port-signoff-17 on the same layout then passed all 22 gate-level runs and failed only because the pending row for them had nothing left under it. With that row removed, port-signoff-18 gave SIGNOFF PASS with 27 checks on the present RTL (setup +12.3 ps, hold +1.3 ps, 5.73 mW, die 9,495.4 um2).
+
+Descriptor stage
+----------------
+
+Commit 11b931a takes the step that the trials pointed to. The allocator registers the descriptor in the issue cycle (``unit_lba_q``, which the LBA advance already used, and new ``unit_bank_q`` and ``unit_seq_q``), and the two copies load from those registers one cycle later, with ``unit_valid`` one cycle later to match. No copy's input passes the LBA multiplexer any more. Every row of the Interface's allocator timing moves by one cycle against the register writes, the owner table names the drive from cycle ``d - 1``, and a partition must take a descriptor up to 5 cycles after it drops ``unit_enable`` (the queue engine takes every descriptor whatever its enable, so the partition is unchanged). The same commit brings in the per-drive LBA reset copies of top-28 and the allocator's centre region of top-29, and builds the ingest port registers' tree by count: each node splits its registers into two halves of equal count at the median x and sits at their centre, so that the 259 registers hang on 16 leaves of 16 or 17 registers each.
+
+The testbench passed 24 of 24 both before and after the move, which showed that it did not judge the allocator's cycle-exact timing. ``make allocation-check`` now does (``runs/function.rst``, Allocation timing): it fails all 10 of its runs on the RTL from before the move and passes on the present one.
+
+============================ ============== ============== ================================================
+Figure                       top-30         top-cts-30     top-route-30
+============================ ============== ============== ================================================
+setup WNS                    +30.0          +0.4           -28.9 (2 endpoints), before the stage's repair
+setup TNS                    0              0              -35.1
+hold WNS                     +10.3          +8.0           -8.4, before the stage's repair
+overflow                     —              —              0, after 19 extra iterations (42.8 min)
+============================ ============== ============== ================================================
+
+Against top-route-27 (-79.2 ps, TNS -4,662.6 ps at global route), the copies' inputs and the reset chain are gone from the worst list. The worst path is now the node 8 read-back of a drive's LBA (``lba_write_drive[1]`` to ``register_response_data[9]``, through the drive select of the read multiplexer), whose launch register's clock is about 90 ps later than the capture register's after the tree, and the next is bank 13's ``enable_q`` (-6.2 ps). The global route's wire is 1,974,635 um, with M6 at 37.2%.
