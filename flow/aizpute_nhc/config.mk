@@ -102,16 +102,22 @@ export ROUTE_THREADS := 8
 
 # ECO sessions on the routed database, each at one corner in one mode and
 # timed on the routed layout's extracted parasitics (corner:mode for hold
-# repair, corner:mode:slew for slew repair); none skips the stage. Hold is
-# repaired at SS and FF in both modes, then slew at SS, and the last two
-# sessions mend the hold of the nets that the slew repair rewired. No setup
-# session is listed: on the reloaded guides of a routed top the setup
-# repair stopped with RSZ-0074 (a buffer tree built from a route that
+# repair, corner:mode:slew for slew repair, corner:mode:setup for setup
+# repair by sizing); none skips the stage. Setup is repaired first, hold at
+# SS and FF in both modes, then slew at SS, setup again for what the FF
+# sessions took from SS, and the last two sessions mend the hold of the
+# nets that the slew and setup repairs changed. The setup sessions only size
+# and swap cells: on the reloaded guides of a routed top a repair that
+# buffers stopped with RSZ-0074 (a buffer tree built from a route that
 # reaches fewer loads than its net has), and with Steiner trees its
-# incremental global route stopped with GRT-0703 (top-eco-3).
+# incremental global route stopped with GRT-0703 (top-eco-3). Sizing alone
+# took top-eco-3's session 4 from -163.2 to -78.9 ps in 309 s, 134 cells,
+# before RSZ-0074 stopped it too, at a resized driver.
 export ECO_TCL := flow/aizpute_nhc/eco.tcl
 export ECO_ROUTE_TCL := flow/aizpute_nhc/eco_route.tcl
-export ECO_SESSIONS := slow:func fast:func fast:shift slow:shift slow:func:slew fast:func slow:func
+export ECO_SESSIONS := slow:func:setup slow:func fast:func fast:shift slow:shift slow:func:slew slow:func:setup fast:func slow:func
+export ECO_SETUP_MARGIN_PS := 10
+export ECO_SETUP_PASSES := 4
 export ECO_HOLD_MARGIN_PS := 5
 # the specification's 10 ps and 25 ps for what the stage's full route takes
 # from the macros' write inputs at FF

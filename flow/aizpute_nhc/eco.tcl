@@ -119,6 +119,17 @@ switch $::env(ECO_KIND) {
       puts "eco $name: [routed_parasitics $spef] nets without a wire estimated as placed"
     }
   }
+  setup {
+    # Sizing and threshold swaps only. A repair that buffers builds its
+    # trees from the reloaded route guides and stopped with RSZ-0074, and on
+    # Steiner trees its incremental route stopped with GRT-0703 (top-eco-3).
+    # Should the repair stop all the same, the moves made up to there stand
+    # and the session's report shows what they gave.
+    if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffering -skip_gate_cloning \
+                  -repair_tns 100 -max_passes $::env(ECO_SETUP_PASSES) -verbose} message]} {
+      puts "eco $name: repair_timing -setup stopped ($message)"
+    }
+  }
   default {
     error "eco $name: unknown session kind $::env(ECO_KIND)"
   }
