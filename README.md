@@ -4,21 +4,17 @@ Aizpute-NHC is the eight-drive NVMe host controller and stream buffer on the rec
 
 ![aizpute_nhc routed after its ECO stage (top-final-27): the eight partitions along the south edge, the sixteen banks in pairs above them with the crossbar cells in their channels, the request relays in the middle gap, the return relays and the descriptor copies in the crossbar band, the allocator's logic spread west of the centre in that band, and the ingest in the north band; fill is left out](runs/aizpute_nhc_route.png)
 
-The design is **not signed off**: neither level gives `SIGNOFF PASS` on the present RTL. The partition passed every check on the RTL before the split read path (port-signoff-14), and on the present RTL, with the same layout, it fails only its gate-level simulation, on the top's read-latency assertion before the first reset (port-signoff-16). The partition's figures come from port-signoff-14 (commit d63e32d). The top was rebuilt by `make` from synthesis through its ECO stage on that signed-off partition at commit bed0cd4 (top-27 to top-eco-4, `runs/top_closure.rst`); the table below still gives the top's sign-off figures of top-signoff-5 (commit deaf6b9, the partition of port-eco-7) where no newer sign-off exists, and says so in each row.
+The design is **not signed off**. The partition gives `SIGNOFF PASS` on the present RTL (port-signoff-18, 27 checks, commit 8def1f3 with the layout of port-route-6); the top does not yet. The top's last complete sign-off, top-signoff-6 (commit bed0cd4), is FAIL with 24 checks passing, and the table below gives its figures where no newer sign-off exists, with the run in each row.
 
-The read path is split at the strip's centre (`runs/top_read_path.rst`). A request for a bank in the port's own half goes to the bank's channel, and a request for a bank in the other half goes through the port's request relay at the centre, whose word returns on a far lane into the port's return relay, so that no haul of the read path crosses more than about half the strip and every read still takes five cycles. The split was reviewed before its RTL was written (`doc/design_review.rst`, V1 to V9). In top-signoff-5 every edge of the read path is met and the top misses setup at SS by 146.8 ps on the allocator's shared descriptor bus to u_port7, which crossed the whole strip from one launch register.
+Since top-signoff-6 the allocator registers each descriptor in the issue cycle and loads the two descriptor copies from that register one cycle later, with `unit_valid` one cycle later to match (commit 11b931a, `runs/top_closure.rst`). In top-signoff-6 the copies' inputs, which took the drive's LBA straight through the 8-to-1 multiplexer and a quarter-strip haul in one cycle, missed setup at SS by 233.3 ps. The same commit gives each drive's LBA registers a reset copy of their own, places the allocator's registers at the strip's centre, and builds the ingest port registers' clock tree by register count (16 leaves of 16 or 17 registers). The Interface's allocator timing moved by one cycle, and `make allocation-check`, a cycle-exact checker of that timing at the partitions' pins, passes on the present RTL and fails all its runs on the RTL from before the move (`runs/function.rst`). The rebuilt top read +30.0 ps at placement, +0.4 ps after the tree and -28.9 ps at global route before repair (TNS -35.1 ps, no overflow), against -79.2 ps and TNS -4,662.6 ps in top-route-27, and it routed in detail with no violation. On its extracted routing setup read -15.1 ps at one endpoint before the ECO stage, and the stage's new setup session, which only sizes cells, took it to +13.5 ps (top-eco-5).
 
-The descriptor bus is now launched by one register copy for each half of the strip, at the middle of its four partitions' pins (commit 2bd9566). At global route the bus itself has 145.8 ps to spare (top-route-27), but the misses moved to the copies' inputs: the east copy's input runs about 510 um from the allocator's LBA multiplexer, and on the extracted routing before the ECO it misses by 168.9 ps (186.3 ps after the hold repairs at FF, which do not see setup at SS). The allocator's reset net, buffered by the placement's slew repair as a chain of 22 buffers, missed by 79.2 ps at global route. Two trials off main (`runs/top_closure.rst`) split that reset per drive (-65.2 ps at global route) and put the allocator at the strip's centre (-62.1 ps, then on the west copy's input); the next step is a register between the multiplexer and the copies, which moves the allocator's Interface timing by a cycle.
-
-The ingest port registers now hang on a tree of their own along the north band, in which every register has the same cells and wire from the root (commit 12afd62), against the port skew of 64.2 ps at TT and 83.3 ps at FF in top-signoff-5.
-
-The ECO stage ran through make for the first time (top-eco-3 on top-final-26's layout, top-eco-4 on the new top): its hold sessions took func hold from -62.7 to +5.1 ps at SS and from -123.3 to +5.0 ps at FF (7,211 hold buffers), and the slew session took the pins over 320 ps at SS from 132 to 31. In the sign-off of the result (top-signoff-6, FAIL with 24 checks passing, among them DRC, LVS, equivalence, gate-level simulation, routing, IR 0.73% and power 219.9 mW) func hold is met at SS and TT and misses by 22.2 ps at FF, and 26 pins exceed the slew limit at SS, against 157 in top-signoff-5. No setup session is listed, because the resizer's setup repair stopped on the routed top's guides (RSZ-0074, GRT-0703).
+The read path is split at the strip's centre (`runs/top_read_path.rst`). A request for a bank in the port's own half goes to the bank's channel, and a request for a bank in the other half goes through the port's request relay at the centre, whose word returns on a far lane into the port's return relay, so that no haul of the read path crosses more than about half the strip and every read still takes five cycles. The split was reviewed before its RTL was written (`doc/design_review.rst`, V1 to V9).
 
 The reworked partition passed every check of `signoff run signoff/nhc_port.toml` on the RTL before the split read path (SIGNOFF PASS, 28 checks, port-signoff-14, `runs/port_closure.rst`), among them DRC, LVS, routing, setup and hold in every mode and corner, port skew, gate-level simulation, equivalence, crossings, IR drop, mutants and the rx and tx bus budgets, and its scan shift and four-state reset simulations pass. Its scan chains are stitched in clock tree order once the trees exist, which took the routed partition from 7,014 hold buffers to 950 and from 69.05% to 55.44% of its core, on a 137.376 x 69.12 um outline that keeps its width.
 
-The core_clk trunk now runs on wide M6 and M7 wire with SLVT inverters (`runs/top_cts.rst`): 214 to 221 ps from the pin to the taps against about 406 ps, and in flat timing core_clk reaches the registers of all levels by 628.4 ps at SS (skew 146.5 ps) and tx_fclk 850.3 to 875.9 ps, against 786.1 ps and 938.2 to 1,050.5 ps before (flat-routed-5). The top has an ECO stage for hold at SS and FF in both modes and for slew (`runs/top_eco.rst`), which is in the flow but has not yet been run through make.
+The core_clk trunk now runs on wide M6 and M7 wire with SLVT inverters (`runs/top_cts.rst`): 214 to 221 ps from the pin to the taps against about 406 ps, and in flat timing core_clk reaches the registers of all levels by 628.4 ps at SS (skew 146.5 ps) and tx_fclk 850.3 to 875.9 ps, against 786.1 ps and 938.2 to 1,050.5 ps before (flat-routed-5). The top's ECO stage repairs setup by sizing, hold at SS and FF in both modes and slew on the extracted routing, and then routes the whole top again (`runs/top_eco.rst`, `runs/top_closure.rst`).
 
-The RTL is frozen except for changes with a reason from a report or a review finding, named in their commits and in `runs/`. Since the freeze: the ingest's output selects in eight copies (top-route-8), the allocator's packed free_bank_q (top-signoff-2), and the split read path with its relays (top-signoff-3, top-final-14, top-route-25). NUM_BANKS stays 16: the partition synthesizes to 23,929 logic cells and the top to 29,946, and the rule in the specification gives 15.95 at the freeze.
+The RTL is frozen except for changes with a reason from a report or a review finding, named in their commits and in `runs/`. Since the freeze: the ingest's output selects in eight copies (top-route-8), the allocator's packed free_bank_q (top-signoff-2), the split read path with its relays (top-signoff-3, top-final-14, top-route-25), the descriptor copies (top-signoff-5), the descriptor stage with the LBA reset copies (top-signoff-6, top-route-27), and the read checks that wait for a first reset (port-signoff-16). NUM_BANKS stays 16: the partition synthesizes to 23,929 logic cells and the top to 29,946, and the rule in the specification gives 15.95 at the freeze.
 
 | Level | Width | Height | Area | From |
 |---|---|---|---|---|
@@ -63,7 +59,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/aizpute_nhc.toml --only lock,design,bench,mutants`, the same command with `--only coverage`, the allocation timing check (`make allocation-check`), the partition flow through placement with its constraint checks, the floorplan and scan check of the placed partition, and `signoff run --early` on the placed partition and on the synthesized top. It takes about 19 minutes, of which the allocation timing check takes a little over one.
+It runs `signoff run signoff/aizpute_nhc.toml --only lock,design,bench,mutants`, the same command with `--only coverage`, the allocation timing check (`make allocation-check`), the partition flow through placement with its constraint checks, the floorplan and scan check of the placed partition, and `signoff run --early` on the placed partition and on the synthesized top. It took 1,253 s in a fresh clone with an empty HOME at commit 9a1d3d4, beside a detailed route of the top, of which the allocation timing check takes a little over one minute.
 
 Other targets:
 
@@ -79,7 +75,7 @@ Other targets:
 | `make picture-LEVEL STAGE=4_place` | a layout picture of a checkpoint |
 | `make model`, `make model-faults` | the Murphi protocol models, and the wrong rules that must fail them (outside CI) |
 
-Only `SIGNOFF PASS` from the `signoff` command is signed off. The ECO stage repairs hold on the extracted routing, one session for each corner and mode that `ECO_SESSIONS` lists, and then routes every signal net again, because no detailed route of only the changed nets has converged at either level (`runs/port_closure.rst`, `runs/top_eco.rst`). The top's sessions repair hold at SS and FF in both modes and slew at SS, and have run through make (top-eco-3, top-eco-4). Where the slew repair stops on a route guide (RSZ-0074) it repeats on placement estimates; setup is not repaired in the stage, since both ways of running the setup repair on the routed top stopped (`runs/top_closure.rst`). The top's route stage uses resistance-aware layer assignment and repairs slew and hold but not setup, since setup repair after that route stops in the router (GRT-0183).
+Only `SIGNOFF PASS` from the `signoff` command is signed off. The ECO stage repairs hold on the extracted routing, one session for each corner and mode that `ECO_SESSIONS` lists, and then routes every signal net again, because no detailed route of only the changed nets has converged at either level (`runs/port_closure.rst`, `runs/top_eco.rst`). The top's sessions repair hold at SS and FF in both modes and slew at SS, and have run through make (top-eco-3, top-eco-4). Where the slew repair stops on a route guide (RSZ-0074) it repeats on placement estimates. Setup is repaired by sizing and threshold swaps only, since a repair that buffers stopped on the routed top's guides and Steiner trees (`runs/top_closure.rst`); where the sizing repair stops with RSZ-0074 too, its moves up to there stand. The top's route stage uses resistance-aware layer assignment and repairs slew and hold but not setup, since setup repair after that route stops in the router (GRT-0183).
 
 `build/` is a plain folder in a fresh checkout. A stage is redone when the content of its inputs or settings changes.
 
