@@ -156,3 +156,24 @@ overflow                     —              —              0, after 19 extra
 ============================ ============== ============== ================================================
 
 Against top-route-27 (-79.2 ps, TNS -4,662.6 ps at global route), the copies' inputs and the reset chain are gone from the worst list. The worst path is now the node 8 read-back of a drive's LBA (``lba_write_drive[1]`` to ``register_response_data[9]``, through the drive select of the read multiplexer), whose launch register's clock is about 90 ps later than the capture register's after the tree, and the next is bank 13's ``enable_q`` (-6.2 ps). The global route's wire is 1,974,635 um, with M6 at 37.2%.
+
+The route stage then routed it in detail with no violation (50 minutes at 8 threads, 12.2 GB).
+
+ECO stage on the rebuilt top
+----------------------------
+
+The ECO stage (top-eco-5) ran through make with two new kinds of session. A setup session repairs setup by sizing and threshold swaps only (``repair_timing -setup -skip_buffering -skip_gate_cloning``), since a repair that buffers stopped on the routed top's guides (RSZ-0074) and on Steiner trees (GRT-0703) in top-eco-3. Tried first on a copy of top-eco-3's database after its session 4 (eco-setup-1), it took setup at SS from -163.2 to -78.9 ps in 309 s with 134 resized cells before RSZ-0074 stopped it too, at a resized driver. The session keeps the moves made up to such a stop. The FF hold sessions also gave the banks' clock pins 35 ps of hold uncertainty, against the 27 ps that the full route had taken from bank 5's ``wd_in`` at FF between top-eco-4 and top-signoff-6. Slack is at each session's corner and mode on the extracted routing, with the rewired nets estimated as placed:
+
+======================= ================== ================== =========== =========
+Session                 before             after              cells       run time
+======================= ================== ================== =========== =========
+1 SS func setup         setup -15.1 (1)    setup +13.5        2 resized   356 s
+2 SS func hold          hold -93.7 (997)   hold +5.0          1,430       746 s
+3 FF func hold          hold -138.2 (2,865) hold -14.4 (3)    9,100       4,025 s
+4 FF shift hold         hold -16.4 (1)     hold +5.0          6           173 s
+5 SS shift hold         hold +24.1         hold +24.1         0           147 s
+6 SS func slew          setup -291.3 (1,552)                  105         322 s
+7 SS func setup         setup -291.3       setup -188.5 (1,460) 185 resized 289 s
+======================= ================== ================== =========== =========
+
+Setup at SS fell from +11.7 ps after session 2 to -291.3 ps after the FF session, at 1,552 endpoints, every one of the worst on the banks' write data (``u_write_fanout.west_data`` and ``east_data`` to ``wd_in``). The 9,100 hold buffers of the FF session went mostly onto those paths. The launch registers hang on the north band's branch behind the write fanout's clock gates, and the banks' clock pins on the slice taps' SRAM buffers. At SS the branch balance brings both to one insertion with delay buffers, 9 on the north branch and 7 ahead of each write fanout gate against 6 on each SRAM buffer, while the trunk from the pin to the slice taps is wire: at FF it takes about the same time as at SS (the west trunk from the root to slice tap 2 is 0.28 ns at FF in top-signoff-6's hold report) and the delay buffers take less than half. So at FF the write data leaves about 170 ps before the banks' clock arrives (0.257 against 0.425 ns in top-signoff-6), which the hold repair fills with buffers that cost about twice their delay at SS. In top-signoff-6, with no extra uncertainty, the same paths already read -106.1 ps of setup at SS under the descriptor copies' -233.3 ps. The 35 ps uncertainty made it worse, and the setup session's sizing won back 102.8 ps. The cause is in the tree: a north branch that leaves the trunk as deep as the slice taps, so that both ends of these paths carry the same wire and fewer delay buffers, is the next step.
