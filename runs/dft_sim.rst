@@ -192,6 +192,11 @@ The top of top-signoff-2 (lane stages in their channels, ingest select copies, 5
 
 The fakeram model warned on 100 lines that its write enable was unknown while its chip enable was 1. The banks' enables come from scan flops, which hold unknown values until the pattern reaches them, and the banks themselves are not in the chains.
 
+Routed partition of port-route-6
+--------------------------------
+
+``make scan-sim-nhc_port xsim-nhc_port dft-faults`` ran on the netlist of the partition's ``6_final.odb`` (port-route-6, the layout of port-signoff-18). Its 7,484 scan flops fall on the four chains of the stitch report (core_clk 5,212, tx_clk 139, rx_fclk 1,964, ring_clk 169), and every chain returned its pattern uninverted after exactly its length in 10,488 shift cycles (542 s in Icarus). The reset run knew all 15 control outputs in all 800 checked cycles. The three planted faults failed as they must: a cut chain and a swapped pair with "FAIL chain", and a disconnected reset with "control outputs unknown after reset".
+
 Simulator
 ---------
 
