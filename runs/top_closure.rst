@@ -177,3 +177,23 @@ Session                 before             after              cells       run ti
 ======================= ================== ================== =========== =========
 
 Setup at SS fell from +11.7 ps after session 2 to -291.3 ps after the FF session, at 1,552 endpoints, every one of the worst on the banks' write data (``u_write_fanout.west_data`` and ``east_data`` to ``wd_in``). The 9,100 hold buffers of the FF session went mostly onto those paths. The launch registers hang on the north band's branch behind the write fanout's clock gates, and the banks' clock pins on the slice taps' SRAM buffers. At SS the branch balance brings both to one insertion with delay buffers, 9 on the north branch and 7 ahead of each write fanout gate against 6 on each SRAM buffer, while the trunk from the pin to the slice taps is wire: at FF it takes about the same time as at SS (the west trunk from the root to slice tap 2 is 0.28 ns at FF in top-signoff-6's hold report) and the delay buffers take less than half. So at FF the write data leaves about 170 ps before the banks' clock arrives (0.257 against 0.425 ns in top-signoff-6), which the hold repair fills with buffers that cost about twice their delay at SS. In top-signoff-6, with no extra uncertainty, the same paths already read -106.1 ps of setup at SS under the descriptor copies' -233.3 ps. The 35 ps uncertainty made it worse, and the setup session's sizing won back 102.8 ps. The cause is in the tree: a north branch that leaves the trunk as deep as the slice taps, so that both ends of these paths carry the same wire and fewer delay buffers, is the next step.
+
+Sessions 8 and 9 then read, at FF, hold -10.3 ps at 4 endpoints before and +5.0 ps after (79 buffers, 299 s), and at SS setup -216.3 ps at 1,536 endpoints with hold met (221 s), and the stage took up every signal wire (52,858) for its full route.
+
+Trial: north branch from the trunk's last node
+----------------------------------------------
+
+A scratch build from the same placement (top-cts-31, not on main) changes only the tree: the north band's branch leaves the trunk at the last node nearest the pin, beside slice 3's taps, instead of at the first node, so that it carries the same wide trunk wire as the slice taps. Its tap then arrives at 268.4 ps at SS against 109.5 ps, and the branch balance gives it 4 delay buffers against 9, and the write fanout's gates 1 and 2 against 7. One session at FF on each tree stage's database, with placement estimates and the trunk's own parasitics as the tree stage reads them:
+
+================================== ============== ==============
+Figure, func                       top-cts-30     top-cts-31
+================================== ============== ==============
+hold WNS at FF                     -150.0         -73.9
+hold WNS at the banks' wd_in, FF   -75.6          -54.6
+north tap at FF                    67.7 ps        174.9 ps
+setup WNS at SS                    +0.4           +0.1
+hold WNS at SS                     +8.0           +9.9
+skew of the top's registers, SS    92.4           108.5
+================================== ============== ==============
+
+The banks' clocks still take 6 delay buffers each after their slice tap, so part of the corner mismatch remains at the banks. The trial was not routed.

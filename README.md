@@ -31,7 +31,7 @@ Figures are at ASAP7 SS (0.63 V, 100 C) with 5% derates and the specification's 
 |---|---|---|---|
 | Ingest rate, record workload | 100% | 100.00% | bench `test=workload` |
 | Unit drain time, scaled to 16 banks | 1,800 to 2,000 ns | 1,936 ns at 16 banks | bench `test=workload` |
-| Partition setup at 1.0 GHz | slack ≥ 0 | +12.3 ps at SS (+20.6 ps at the worst register, a clock gate enable), +22.0 ps at TT and +25.7 ps at FF (reworked partition) | port-signoff-14 |
+| Partition setup at 1.0 GHz | slack ≥ 0 | +12.3 ps at SS (+20.6 ps at the worst register, a clock gate enable), +22.0 ps at TT and +25.7 ps at FF (reworked partition, on the present RTL) | port-signoff-18, port-signoff-14 |
 | Top setup at 1.0 GHz | slack ≥ 0 | −233.3 ps at SS (641 endpoints, TNS −27.27 ns) on the east descriptor copy's input from the LBA multiplexer, on the signed-off partition after the ECO stage; before −146.8 ps (84 endpoints) on the whole-strip descriptor bus, +38.1 ps at TT and +137.6 ps at FF (top-signoff-5, port-eco-7's partition), −204.8 ps in flat timing | top-signoff-6, top-signoff-5, flat-routed-5 |
 | Hold | slack ≥ 0, SS and FF | partition +7.6 ps at SS and +1.3 ps at FF in both modes (reworked); top func met at SS and TT and −22.2 ps at FF (159 endpoints, bank 5's write data) after the ECO stage, against −88.4 and −162.3 ps without it (top-signoff-5); top shift −178.1 ps at the partitions' rx_data pins, which the view hides the rx_fclk insertion of (flat timing −11.2 to −15.0 ps) | port-signoff-14, top-signoff-6, top-signoff-5, handoff-1 |
 | tx window against tx_fclk | lead ≤ 90 ps, lag ≤ 40 ps | all eight ports pass at SS and FF, tightest lead margin 1.6 ps and lag margin 18.3 ps at SS; the reworked partition alone passes with lag +12.3 ps and lead +7.6 ps at SS | flat-routed-5, port-signoff-14 |
@@ -44,7 +44,7 @@ Figures are at ASAP7 SS (0.63 V, 100 C) with 5% derates and the specification's 
 | Channels between partitions | < 12 um | 10.37 um | top floorplan check |
 | IR drop | 1% partition, 2% top, 3% in all | 0.23% partition (0.27% reworked), 0.67% top, 0.91% together | port-signoff-8, port-signoff-14, top-signoff-5, ir-split |
 | Power, record workload at TT | — | 5.47 mW a partition (5.73 mW reworked), 172.6 mW for the top with its banks and eight partitions | port-signoff-8, port-signoff-14, top-signoff-5 |
-| DRC and LVS | clean | clean at both levels (LVS traces metal to the cells' pins, as the kit has no deck) | port-signoff-14, top-signoff-5 |
+| DRC and LVS | clean | clean at both levels (LVS traces metal to the cells' pins, as the kit has no deck) | port-signoff-18, top-signoff-6 |
 | Cells | 25,000 a partition, 18,000 top | 25,962 partition (23,929 logic), 32,315 top (29,946 logic) at synthesis | synthesis, top-signoff-5 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.84% of branches | top-signoff-5 |
 | Mutants | 26 of 30, 14 of 20 in control | top draw 29 of 30 and 19 of 20; partition draw 28 of 30 and 16 of 20 | top-signoff-5, `runs/function.rst` |
