@@ -2,7 +2,7 @@
 
 Aizpute-NHC is the eight-drive NVMe host controller and stream buffer on the record side of a recorder chip. It takes a 256-bit record stream at one beat per cycle of a 1.0 GHz core clock (32 GB/s), collects it in 8 KiB units in a pool of sixteen fakeram7_256x256 banks, and writes each unit to one of eight NVMe drives behind eight PCIe root-port controllers. For each drive the block builds the write commands, rings the doorbells, serves the drive's reads of submission entries and data over a 16-bank by 8-port read crossbar, and retires the completions. It is built in ASAP7 as one top level (`aizpute_nhc`) and eight copies of one hardened partition (`nhc_port`).
 
-![aizpute_nhc routed after its ECO stage (top-final-27): the eight partitions along the south edge, the sixteen banks in pairs above them with the crossbar cells in their channels, the request relays in the middle gap, the return relays and the descriptor copies in the crossbar band, the allocator's logic spread west of the centre in that band, and the ingest in the north band; fill is left out](runs/aizpute_nhc_route.png)
+![aizpute_nhc routed after its ECO stage (top-final-30): the eight partitions along the south edge, the sixteen banks in pairs above them with the crossbar cells in their channels, the request relays in the middle gap, the return relays and the descriptor copies in the crossbar band, the allocator's registers at the strip's centre in that band, and the ingest in the north band; fill is left out](runs/aizpute_nhc_route.png)
 
 The design is **not signed off**. The partition gives `SIGNOFF PASS` on the present RTL (port-signoff-18, 27 checks, commit 8def1f3 with the layout of port-route-6); the top does not yet. The top's last complete sign-off, top-signoff-6 (commit bed0cd4), is FAIL with 24 checks passing, and the table below gives its figures where no newer sign-off exists, with the run in each row.
 
