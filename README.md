@@ -6,7 +6,7 @@ Aizpute-NHC is the eight-drive NVMe host controller and stream buffer on the rec
 
 The design is **not signed off**. The partition gives `SIGNOFF PASS` on the present RTL (port-signoff-18, 27 checks, commit 8def1f3 with the layout of port-route-6); the top does not yet. The top's last complete sign-off, top-signoff-6 (commit bed0cd4), is FAIL with 24 checks passing, and the table below gives its figures where no newer sign-off exists, with the run in each row.
 
-Since top-signoff-6 the allocator registers each descriptor in the issue cycle and loads the two descriptor copies from that register one cycle later, with `unit_valid` one cycle later to match (commit 11b931a, `runs/top_closure.rst`). In top-signoff-6 the copies' inputs, which took the drive's LBA straight through the 8-to-1 multiplexer and a quarter-strip haul in one cycle, missed setup at SS by 233.3 ps. The same commit gives each drive's LBA registers a reset copy of their own, places the allocator's registers at the strip's centre, and builds the ingest port registers' clock tree by register count (16 leaves of 16 or 17 registers). The Interface's allocator timing moved by one cycle, and `make allocation-check`, a cycle-exact checker of that timing at the partitions' pins, passes on the present RTL and fails all its runs on the RTL from before the move (`runs/function.rst`). The rebuilt top read +30.0 ps at placement, +0.4 ps after the tree and -28.9 ps at global route before repair (TNS -35.1 ps, no overflow), against -79.2 ps and TNS -4,662.6 ps in top-route-27, and it routed in detail with no violation. On its extracted routing setup read -15.1 ps at one endpoint before the ECO stage, and the stage's new setup session, which only sizes cells, took it to +13.5 ps. The FF hold session then put 9,100 buffers on the banks' write data and took setup at SS to -291.3 ps (1,552 endpoints), and sizing won back part of it: the stage ended at -216.3 ps with hold met at SS and FF in its sessions (top-eco-5). The cause is in the tree. The write data's launch registers hang on the north band's branch, which leaves the trunk at its first node and is brought to the common insertion by delay buffers, while the banks' clocks come from the slice taps at the trunk's ends. The trunk is wire and takes about as long at FF as at SS, and the delay buffers take less than half, so at FF the write data leaves about 170 ps before the banks' clock. A trial tree whose north branch leaves the trunk at its last node (top-cts-31, not on main) took FF hold at the tree stage from -150.0 to -73.9 ps. The 35 ps of extra hold uncertainty at the banks' clock pins that this stage's FF sessions carried made the setup miss larger: in top-signoff-6, without it, the same paths read -106.1 ps.
+Since top-signoff-6 the allocator registers each descriptor in the issue cycle and loads the two descriptor copies from that register one cycle later, with `unit_valid` one cycle later to match (commit 11b931a, `runs/top_closure.rst`). In top-signoff-6 the copies' inputs, which took the drive's LBA straight through the 8-to-1 multiplexer and a quarter-strip haul in one cycle, missed setup at SS by 233.3 ps. The same commit gives each drive's LBA registers a reset copy of their own, places the allocator's registers at the strip's centre, and builds the ingest port registers' clock tree by register count (16 leaves of 16 or 17 registers). The Interface's allocator timing moved by one cycle, and `make allocation-check`, a cycle-exact checker of that timing at the partitions' pins, passes on the present RTL and fails all its runs on the RTL from before the move (`runs/function.rst`). The rebuilt top read +30.0 ps at placement, +0.4 ps after the tree and -28.9 ps at global route before repair (TNS -35.1 ps, no overflow), against -79.2 ps and TNS -4,662.6 ps in top-route-27, and it routed in detail with no violation. On its extracted routing setup read -15.1 ps at one endpoint before the ECO stage, and the stage's new setup session, which only sizes cells, took it to +13.5 ps. The FF hold session then put 9,100 buffers on the banks' write data and took setup at SS to -291.3 ps (1,552 endpoints), and sizing won back part of it: the stage ended at -216.3 ps with hold met at SS and FF in its sessions (top-eco-5), on the rewired nets' placement estimates. After the stage's full route (0 violations) the final stage's SS report read -102.9 ps, TNS -1,027.6 ps, worst at a clock gate's enable (top-final-30). Its sign-off (top-signoff-7) had not ended when these figures were written. The cause is in the tree. The write data's launch registers hang on the north band's branch, which leaves the trunk at its first node and is brought to the common insertion by delay buffers, while the banks' clocks come from the slice taps at the trunk's ends. The trunk is wire and takes about as long at FF as at SS, and the delay buffers take less than half, so at FF the write data leaves about 170 ps before the banks' clock. A trial tree whose north branch leaves the trunk at its last node (top-cts-31, not on main) took FF hold at the tree stage from -150.0 to -73.9 ps. The 35 ps of extra hold uncertainty at the banks' clock pins that this stage's FF sessions carried made the setup miss larger: in top-signoff-6, without it, the same paths read -106.1 ps.
 
 The read path is split at the strip's centre (`runs/top_read_path.rst`). A request for a bank in the port's own half goes to the bank's channel, and a request for a bank in the other half goes through the port's request relay at the centre, whose word returns on a far lane into the port's return relay, so that no haul of the read path crosses more than about half the strip and every read still takes five cycles. The split was reviewed before its RTL was written (`doc/design_review.rst`, V1 to V9).
 
