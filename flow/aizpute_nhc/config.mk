@@ -119,9 +119,10 @@ export ECO_SESSIONS := slow:func:setup slow:func fast:func fast:shift slow:shift
 export ECO_SETUP_MARGIN_PS := 10
 export ECO_SETUP_PASSES := 4
 export ECO_HOLD_MARGIN_PS := 5
-# the specification's 10 ps and 25 ps for what the stage's full route takes
-# from the macros' write inputs at FF
-export ECO_MACRO_HOLD_UNCERTAINTY_PS := 35
+# The banks' clock pins took 35 ps of hold uncertainty in the fast sessions
+# of top-eco-5, and the FF session's buffers on their write data then cost
+# 303 ps of setup at SS. The eco script still takes
+# ECO_MACRO_HOLD_UNCERTAINTY_PS where it is set.
 export ECO_SLEW_MARGIN_PCT := 10
 # The changed nets can be routed beside the kept wires (changed), but no such
 # route of the top has yet finished (top-eco-2), so the last session takes up
