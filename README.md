@@ -79,7 +79,7 @@ Only `SIGNOFF PASS` from the `signoff` command is signed off. The ECO stage repa
 
 `build/` is a plain folder in a fresh checkout. A stage is redone when the content of its inputs or settings changes.
 
-The top of top-eco-4 was built by `make` from synthesis through its ECO stage (`make place-aizpute_nhc`, `make cts-aizpute_nhc`, `make route-aizpute_nhc`, `make eco-aizpute_nhc`). The top of top-signoff-5 was built by `make` through its tree, its global route and detailed route were run by hand with the route stage's own scripts and settings, and its final database and GDS were made by `make -f flow/common/flow.mk LEVEL=aizpute_nhc -o build/aizpute_nhc/6_2_route.odb gds`. Its tree ran with the trunk script of 56a5b85, which differs from the committed one only in comments and an unused argument. Its layout passed through an ECO stage with no session, which the top now lists. `make signoff` from a clean checkout has built both levels end to end once (clean-2, `runs/make_signoff.rst`), on the scripts before the split read path.
+The top of top-final-30 was built by `make` from synthesis to GDS with the flow of commit 85f009c, whose ECO stage gave the banks' clock pins 35 ps of hold uncertainty in its FF sessions; commit 8312b56 takes that setting out. The top of top-eco-4 was built by `make` from synthesis through its ECO stage (`make place-aizpute_nhc`, `make cts-aizpute_nhc`, `make route-aizpute_nhc`, `make eco-aizpute_nhc`). The top of top-signoff-5 was built by `make` through its tree, its global route and detailed route were run by hand with the route stage's own scripts and settings, and its final database and GDS were made by `make -f flow/common/flow.mk LEVEL=aizpute_nhc -o build/aizpute_nhc/6_2_route.odb gds`. Its tree ran with the trunk script of 56a5b85, which differs from the committed one only in comments and an unused argument. Its layout passed through an ECO stage with no session, which the top now lists. `make signoff` from a clean checkout has built both levels end to end once (clean-2, `runs/make_signoff.rst`), on the scripts before the split read path.
 
 ## Documents
 
