@@ -197,3 +197,23 @@ skew of the top's registers, SS    92.4           108.5
 ================================== ============== ==============
 
 The banks' clocks still take 6 delay buffers each after their slice tap, so part of the corner mismatch remains at the banks. The trial was not routed.
+
+Sign-off of the rebuilt top
+---------------------------
+
+``signoff run signoff/aizpute_nhc.toml -j 10 --record`` on top-final-30 (top-signoff-7, the flow of 85f009c, on port-route-6's partition with its PASS of port-signoff-18) ran for 2,490 s. Its verdict is SIGNOFF OPEN with 25 checks passing, among them DRC (0 violations), LVS, equivalence, RTL, gate-level simulation, crossings, routing, IR (0.83%), power (220.9 mW), mutants, coverage, goals, the planted faults and levels, which passes now that the partition's run is on the present RTL. Open are slack, clocks, electrical, constrained and exceptions, each under its pending row.
+
+================================ ===================================== =====================================
+Item                             top-signoff-7                         top-signoff-6
+================================ ===================================== =====================================
+setup, func SS                   -330.1 ps, 1,842 endpoints, -193.4 ns  -233.3 ps, 641 endpoints, -27.27 ns
+worst setup path                 east_data[167] to bank 15's wd_in     issue_drive_q to the east copy
+hold, func                       met at SS and TT; FF -14.2 ps (60)    met at SS and TT; FF -22.2 ps (159)
+hold, shift                      -178.1 SS, -140.4 TT, -118.7 FF       the same
+slew over 320 ps                 44 SS, 9 TT, 11 FF                    26 SS, 16 TT, 33 FF
+port skew, ingest registers      SS 50.3, TT 68.2, FF 82.9 ps          TT 65.8, FF 80.7 ps
+clock pin slew at TT             149.9 ps (3 pins)                     76.3 ps (2 pins)
+levels                           pass                                  open
+================================ ===================================== =====================================
+
+The setup miss is the banks' write data of the ECO section above: the sign-off reads -330.1 ps where the ECO stage's last session read -216.3 ps with the rewired nets estimated as placed, and the final stage's own report -102.9 ps. The descriptor copies and the allocator's reset are gone from the misses. Func hold at FF misses on scan inputs of the top's reset registers from the ingest registers (``u_ingest.pin_data_q[255]`` to ``gen_port_slice_reset[5].held/SI``). 259 of the 261 port registers are over the limit at TT and FF, and 9 at SS: the ingest tree as a whole arrives 68.2 ps before the mean core_clk arrival of all registers at TT and 82.9 ps at FF (0.348 against 0.416 ns, and 0.285 against 0.368 ns), which is the north branch's corner mismatch again: its 7 delay buffers take less than half at the fast corners while the trunk's wire does not. The clock pin slew at TT is at ``u_ring_node.u_handshake.u_ack_sync.stage1`` (149.9 ps). The slew misses are led by ``_31990_/SE`` (439.4 ps at SS) and the write fanout's data inputs.

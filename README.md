@@ -4,9 +4,9 @@ Aizpute-NHC is the eight-drive NVMe host controller and stream buffer on the rec
 
 ![aizpute_nhc routed after its ECO stage (top-final-30): the eight partitions along the south edge, the sixteen banks in pairs above them with the crossbar cells in their channels, the request relays in the middle gap, the return relays and the descriptor copies in the crossbar band, the allocator's registers at the strip's centre in that band, and the ingest in the north band; fill is left out](runs/aizpute_nhc_route.png)
 
-The design is **not signed off**. The partition gives `SIGNOFF PASS` on the present RTL (port-signoff-18, 27 checks, commit 8def1f3 with the layout of port-route-6); the top does not yet. The top's last complete sign-off, top-signoff-6 (commit bed0cd4), is FAIL with 24 checks passing, and the table below gives its figures where no newer sign-off exists, with the run in each row.
+The design is **not signed off**. The partition gives `SIGNOFF PASS` on the present RTL (port-signoff-18, 27 checks, commit 8def1f3 with the layout of port-route-6); the top does not. The top's sign-off on the present RTL, top-signoff-7 (top-final-30, built with the flow of commit 85f009c), is SIGNOFF OPEN with 25 checks passing, and the table below gives its figures, with the run in each row.
 
-Since top-signoff-6 the allocator registers each descriptor in the issue cycle and loads the two descriptor copies from that register one cycle later, with `unit_valid` one cycle later to match (commit 11b931a, `runs/top_closure.rst`). In top-signoff-6 the copies' inputs, which took the drive's LBA straight through the 8-to-1 multiplexer and a quarter-strip haul in one cycle, missed setup at SS by 233.3 ps. The same commit gives each drive's LBA registers a reset copy of their own, places the allocator's registers at the strip's centre, and builds the ingest port registers' clock tree by register count (16 leaves of 16 or 17 registers). The Interface's allocator timing moved by one cycle, and `make allocation-check`, a cycle-exact checker of that timing at the partitions' pins, passes on the present RTL and fails all its runs on the RTL from before the move (`runs/function.rst`). The rebuilt top read +30.0 ps at placement, +0.4 ps after the tree and -28.9 ps at global route before repair (TNS -35.1 ps, no overflow), against -79.2 ps and TNS -4,662.6 ps in top-route-27, and it routed in detail with no violation. On its extracted routing setup read -15.1 ps at one endpoint before the ECO stage, and the stage's new setup session, which only sizes cells, took it to +13.5 ps. The FF hold session then put 9,100 buffers on the banks' write data and took setup at SS to -291.3 ps (1,552 endpoints), and sizing won back part of it: the stage ended at -216.3 ps with hold met at SS and FF in its sessions (top-eco-5), on the rewired nets' placement estimates. After the stage's full route (0 violations) the final stage's SS report read -102.9 ps, TNS -1,027.6 ps, worst at a clock gate's enable (top-final-30). Its sign-off (top-signoff-7) had not ended when these figures were written. The cause is in the tree. The write data's launch registers hang on the north band's branch, which leaves the trunk at its first node and is brought to the common insertion by delay buffers, while the banks' clocks come from the slice taps at the trunk's ends. The trunk is wire and takes about as long at FF as at SS, and the delay buffers take less than half, so at FF the write data leaves about 170 ps before the banks' clock. A trial tree whose north branch leaves the trunk at its last node (top-cts-31, not on main) took FF hold at the tree stage from -150.0 to -73.9 ps. The 35 ps of extra hold uncertainty at the banks' clock pins that this stage's FF sessions carried made the setup miss larger: in top-signoff-6, without it, the same paths read -106.1 ps.
+Since top-signoff-6 the allocator registers each descriptor in the issue cycle and loads the two descriptor copies from that register one cycle later, with `unit_valid` one cycle later to match (commit 11b931a, `runs/top_closure.rst`). In top-signoff-6 the copies' inputs, which took the drive's LBA straight through the 8-to-1 multiplexer and a quarter-strip haul in one cycle, missed setup at SS by 233.3 ps. The same commit gives each drive's LBA registers a reset copy of their own, places the allocator's registers at the strip's centre, and builds the ingest port registers' clock tree by register count (16 leaves of 16 or 17 registers). The Interface's allocator timing moved by one cycle, and `make allocation-check`, a cycle-exact checker of that timing at the partitions' pins, passes on the present RTL and fails all its runs on the RTL from before the move (`runs/function.rst`). The rebuilt top read +30.0 ps at placement, +0.4 ps after the tree and -28.9 ps at global route before repair (TNS -35.1 ps, no overflow), against -79.2 ps and TNS -4,662.6 ps in top-route-27, and it routed in detail with no violation. On its extracted routing setup read -15.1 ps at one endpoint before the ECO stage, and the stage's new setup session, which only sizes cells, took it to +13.5 ps. The FF hold session then put 9,100 buffers on the banks' write data and took setup at SS to -291.3 ps (1,552 endpoints), and sizing won back part of it: the stage ended at -216.3 ps with hold met at SS and FF in its sessions (top-eco-5), on the rewired nets' placement estimates. After the stage's full route (0 violations) the final stage's SS report read -102.9 ps, TNS -1,027.6 ps, worst at a clock gate's enable (top-final-30). Its sign-off, top-signoff-7, is SIGNOFF OPEN with 25 checks passing, among them DRC, LVS, equivalence, gate-level simulation, routing, IR (0.83%), power (220.9 mW) and levels; it reads setup -330.1 ps at SS on the banks' write data (1,842 endpoints), func hold met at SS and TT and -14.2 ps at FF, port skew 68.2 ps at TT and 82.9 ps at FF, 44 slew pins at SS and a clock pin slew of 149.9 ps at TT, and the shift hold and transmit view rows as before. The cause is in the tree. The write data's launch registers hang on the north band's branch, which leaves the trunk at its first node and is brought to the common insertion by delay buffers, while the banks' clocks come from the slice taps at the trunk's ends. The trunk is wire and takes about as long at FF as at SS, and the delay buffers take less than half, so at FF the write data leaves about 170 ps before the banks' clock. A trial tree whose north branch leaves the trunk at its last node (top-cts-31, not on main) took FF hold at the tree stage from -150.0 to -73.9 ps. The 35 ps of extra hold uncertainty at the banks' clock pins that this stage's FF sessions carried made the setup miss larger: in top-signoff-6, without it, the same paths read -106.1 ps.
 
 The read path is split at the strip's centre (`runs/top_read_path.rst`). A request for a bank in the port's own half goes to the bank's channel, and a request for a bank in the other half goes through the port's request relay at the centre, whose word returns on a far lane into the port's return relay, so that no haul of the read path crosses more than about half the strip and every read still takes five cycles. The split was reviewed before its RTL was written (`doc/design_review.rst`, V1 to V9).
 
@@ -32,22 +32,22 @@ Figures are at ASAP7 SS (0.63 V, 100 C) with 5% derates and the specification's 
 | Ingest rate, record workload | 100% | 100.00% | bench `test=workload` |
 | Unit drain time, scaled to 16 banks | 1,800 to 2,000 ns | 1,936 ns at 16 banks | bench `test=workload` |
 | Partition setup at 1.0 GHz | slack ≥ 0 | +12.3 ps at SS (+20.6 ps at the worst register, a clock gate enable), +22.0 ps at TT and +25.7 ps at FF (reworked partition, on the present RTL) | port-signoff-18, port-signoff-14 |
-| Top setup at 1.0 GHz | slack ≥ 0 | −233.3 ps at SS (641 endpoints, TNS −27.27 ns) on the east descriptor copy's input from the LBA multiplexer, on the signed-off partition after the ECO stage; before −146.8 ps (84 endpoints) on the whole-strip descriptor bus, +38.1 ps at TT and +137.6 ps at FF (top-signoff-5, port-eco-7's partition), −204.8 ps in flat timing | top-signoff-6, top-signoff-5, flat-routed-5 |
-| Hold | slack ≥ 0, SS and FF | partition +7.6 ps at SS and +1.3 ps at FF in both modes (reworked); top func met at SS and TT and −22.2 ps at FF (159 endpoints, bank 5's write data) after the ECO stage, against −88.4 and −162.3 ps without it (top-signoff-5); top shift −178.1 ps at the partitions' rx_data pins, which the view hides the rx_fclk insertion of (flat timing −11.2 to −15.0 ps) | port-signoff-14, top-signoff-6, top-signoff-5, handoff-1 |
+| Top setup at 1.0 GHz | slack ≥ 0 | −330.1 ps at SS (1,842 endpoints, TNS −193.4 ns) on the banks' write data, where the ECO stage's FF hold buffers went (rebuilt top with the descriptor stage, after its ECO stage); before −233.3 ps on the east descriptor copy's input (top-signoff-6), −146.8 ps on the whole-strip descriptor bus (top-signoff-5) | top-signoff-7, top-signoff-6, top-signoff-5 |
+| Hold | slack ≥ 0, SS and FF | partition +7.6 ps at SS and +1.3 ps at FF in both modes (reworked); top func met at SS and TT and −14.2 ps at FF (60 endpoints, scan inputs of reset registers from the ingest registers); top shift −178.1 ps at the partitions' rx_data pins, where the command counts the budget from the pin since it leaves the partitions' registers out of the mean arrival (a pending row starting 'tool:'), and flat timing reads −11.2 to −15.0 ps | port-signoff-14, top-signoff-7, flat-routed-5, handoff-1 |
 | tx window against tx_fclk | lead ≤ 90 ps, lag ≤ 40 ps | all eight ports pass at SS and FF, tightest lead margin 1.6 ps and lag margin 18.3 ps at SS; the reworked partition alone passes with lag +12.3 ps and lead +7.6 ps at SS | flat-routed-5, port-signoff-14 |
 | tx_fclk insertion from the core_clk pin | ≤ 700 ps | 850.3 to 875.9 ps at SS, 556.3 to 574.5 ps at FF on port-eco-7's partition, so every port misses at SS; the reworked partition's side is 483.1 ps at SS at its tree stage against 425 ps, with the divider path at 131.0 ps against 150 | flat-routed-5, port-cts-8 |
 | core_clk skew and insertion | 100 ps, 600 ps | 146.5 ps and 628.4 ps at SS across all levels; 160.1 ps of skew at the top's own registers | flat-routed-5, top-signoff-5 |
 | rx_fclk insertion and skew per port | 350 ps, 80 ps | 229.0 ps and 20.1 ps at SS on every port | flat-routed-5 |
-| Port skew at the port registers | 50 ps | 65.8 ps at TT and 80.7 ps at FF: the ingest registers' own tree holds 259 of them together, but `pin_valid_q` alone on its end leaf arrives early; before 64.2 and 83.3 ps (top-signoff-5) | top-signoff-6 |
+| Port skew at the port registers | 50 ps | 50.3 ps at SS, 68.2 ps at TT and 82.9 ps at FF: the ingest registers' own tree arrives early against the mean of all registers at the fast corners, as the north branch's delay buffers speed up and the trunk's wire does not; before 65.8 and 80.7 ps (top-signoff-6) | top-signoff-7 |
 | SLVT share | ≤ 32% of cells | 2.08% partition, 16.00% top, 4.19% overall | flat-routed-5 (vt-share) |
 | Partition utilization | 58% | 49.89% placed, 55.44% routed with taps, tree and 950 hold buffers (reworked); 69.05% on port-eco-7 | port-place-3, port-route-6, port-eco-7 (floorplan-report) |
 | Channels between partitions | < 12 um | 10.37 um | top floorplan check |
-| IR drop | 1% partition, 2% top, 3% in all | 0.23% partition (0.27% reworked), 0.67% top, 0.91% together | port-signoff-8, port-signoff-14, top-signoff-5, ir-split |
-| Power, record workload at TT | — | 5.47 mW a partition (5.73 mW reworked), 172.6 mW for the top with its banks and eight partitions | port-signoff-8, port-signoff-14, top-signoff-5 |
-| DRC and LVS | clean | clean at both levels (LVS traces metal to the cells' pins, as the kit has no deck) | port-signoff-18, top-signoff-6 |
-| Cells | 25,000 a partition, 18,000 top | 25,962 partition (23,929 logic), 32,315 top (29,946 logic) at synthesis | synthesis, top-signoff-5 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.84% of branches | top-signoff-5 |
-| Mutants | 26 of 30, 14 of 20 in control | top draw 29 of 30 and 19 of 20; partition draw 28 of 30 and 16 of 20 | top-signoff-5, `runs/function.rst` |
+| IR drop | 1% partition, 2% top, 3% in all | 0.27% partition, 0.83% top | port-signoff-18, top-signoff-7 |
+| Power, record workload at TT | — | 5.73 mW a partition, 220.9 mW for the top with its sixteen banks (187.0 mW of macros, partitions included) and eight partitions | port-signoff-18, top-signoff-7 |
+| DRC and LVS | clean | clean at both levels (LVS traces metal to the cells' pins, as the kit has no deck) | port-signoff-18, top-signoff-7 |
+| Cells | 25,000 a partition, 18,000 top | 25,962 partition (23,929 logic), 32,623 top (30,290 logic, 6,599 registers) at synthesis | synthesis, top-signoff-7 |
+| Coverage | 90% of lines and branches | 100% of 1,472 lines, 99.84% of 624 branches | top-signoff-7 |
+| Mutants | 26 of 30, 14 of 20 in control | top draw 29 of 30 and 19 of 20; partition draw 28 of 30 and 16 of 20 | top-signoff-7, port-signoff-17, `runs/function.rst` |
 
 The open items with their figures, causes and attempts are in `signoff/pending` and in the run records.
 
