@@ -217,3 +217,29 @@ ir-split           pass    partition 0.233%, top 0.539%, 0.772% together
 ================== ======= ==============================================================
 
 Against flat-routed-2, setup improved by 9.3 ps and func hold at SS by 30.0 ps, tx_fclk insertion dropped by 3 to 37 ps a port, and the top's SLVT share fell from 13.66% to 12.91%.
+
+
+Rebuilt top on the signed-off partition (flat-routed-6)
+-------------------------------------------------------
+
+``make -j4 flat-sessions FLAT_THREADS=2`` (1,342 s) and ``make signoff-scripts`` ran on the exports of top-signoff-7 (top-final-30) and port-signoff-18 (port-route-6).
+
+.. code-block:: text
+
+   mode   corner  setup WNS ps  TNS ps   endpoints  hold WNS ps  TNS ps  endpoints
+   func   SS      -330.1        -193614  1844       +1.5         0       0
+   func   FF      +24.1        0  0      -14.2        -207  76
+   shift  SS      +398.7        0        0          -11.4        -6753   1152
+   shift  FF      +512.6        0        0          -16.1        -12826  1209
+
+================== ======= ==============================================================
+Script             Verdict Result
+================== ======= ==============================================================
+flat-timing        fail    the misses above: func setup on the banks' write data, shift hold at the partitions' rx capture
+port-report        fail    rx window, rx_fclk tree (225.7 ps, 15.8 ps at SS) and tx window (tightest lag margin 9.7 ps, lead 4.7 ps at SS) pass on every port; tx_fclk insertion 783.2 to 808.6 ps at SS, 545.1 to 570.2 ps at FF
+clock-report       fail    core_clk at the registers of all levels 488.4 to 626.5 ps at SS (skew 138.1 ps), 293.7 to 487.1 ps at FF (193.4 ps); bank clock pins 565.3 to 605.8 ps at SS
+clock-slew         pass    no constraint sets a clock-path slew limit
+vt-share           pass    SLVT 2.68% of the partition's 28,378 cells, 13.28% of the top's 60,449 and 4.91% of 287,473 overall
+floorplan-report   pass    partition utilization 55.44% (at most 58%); the seven channels 10.37 um
+ir-split           pass    partition 0.271%, top 0.827%, 1.098% together
+================== ======= ==============================================================

@@ -34,12 +34,12 @@ Figures are at ASAP7 SS (0.63 V, 100 C) with 5% derates and the specification's 
 | Partition setup at 1.0 GHz | slack ≥ 0 | +12.3 ps at SS (+20.6 ps at the worst register, a clock gate enable), +22.0 ps at TT and +25.7 ps at FF (reworked partition, on the present RTL) | port-signoff-18, port-signoff-14 |
 | Top setup at 1.0 GHz | slack ≥ 0 | −330.1 ps at SS (1,842 endpoints, TNS −193.4 ns) on the banks' write data, where the ECO stage's FF hold buffers went (rebuilt top with the descriptor stage, after its ECO stage); before −233.3 ps on the east descriptor copy's input (top-signoff-6), −146.8 ps on the whole-strip descriptor bus (top-signoff-5) | top-signoff-7, top-signoff-6, top-signoff-5 |
 | Hold | slack ≥ 0, SS and FF | partition +7.6 ps at SS and +1.3 ps at FF in both modes (reworked); top func met at SS and TT and −14.2 ps at FF (60 endpoints, scan inputs of reset registers from the ingest registers); top shift −178.1 ps at the partitions' rx_data pins, where the command counts the budget from the pin since it leaves the partitions' registers out of the mean arrival (a pending row starting 'tool:'), and flat timing, which stands in, reads −11.4 ps at SS and −16.1 ps at FF there | port-signoff-14, top-signoff-7, flat-routed-6, handoff-1 |
-| tx window against tx_fclk | lead ≤ 90 ps, lag ≤ 40 ps | all eight ports pass at SS and FF, tightest lead margin 1.6 ps and lag margin 18.3 ps at SS; the reworked partition alone passes with lag +12.3 ps and lead +7.6 ps at SS | flat-routed-5, port-signoff-14 |
-| tx_fclk insertion from the core_clk pin | ≤ 700 ps | 850.3 to 875.9 ps at SS, 556.3 to 574.5 ps at FF on port-eco-7's partition, so every port misses at SS; the reworked partition's side is 483.1 ps at SS at its tree stage against 425 ps, with the divider path at 131.0 ps against 150 | flat-routed-5, port-cts-8 |
-| core_clk skew and insertion | 100 ps, 600 ps | 146.5 ps and 628.4 ps at SS across all levels; 160.1 ps of skew at the top's own registers | flat-routed-5, top-signoff-5 |
-| rx_fclk insertion and skew per port | 350 ps, 80 ps | 229.0 ps and 20.1 ps at SS on every port | flat-routed-5 |
+| tx window against tx_fclk | lead ≤ 90 ps, lag ≤ 40 ps | all eight ports pass at SS and FF, tightest lag margin 9.7 ps and lead margin 4.7 ps at SS | flat-routed-6 (port-report) |
+| tx_fclk insertion from the core_clk pin | ≤ 700 ps | 783.2 to 808.6 ps at SS and 545.1 to 570.2 ps at FF, so every port misses at SS; before 850.3 to 875.9 ps at SS on port-eco-7's partition (flat-routed-5) | flat-routed-6 (port-report) |
+| core_clk skew and insertion | 100 ps, 600 ps | 138.1 ps and 626.5 ps at SS across all levels, 193.4 ps of skew at FF | flat-routed-6 (clock-report) |
+| rx_fclk insertion and skew per port | 350 ps, 80 ps | 225.7 ps and 15.8 ps at SS on every port | flat-routed-6 (port-report) |
 | Port skew at the port registers | 50 ps | 50.3 ps at SS, 68.2 ps at TT and 82.9 ps at FF: the ingest registers' own tree arrives early against the mean of all registers at the fast corners, as the north branch's delay buffers speed up and the trunk's wire does not; before 65.8 and 80.7 ps (top-signoff-6) | top-signoff-7 |
-| SLVT share | ≤ 32% of cells | 2.08% partition, 16.00% top, 4.19% overall | flat-routed-5 (vt-share) |
+| SLVT share | ≤ 32% of cells | 2.68% partition, 13.28% top, 4.91% overall | flat-routed-6 (vt-share) |
 | Partition utilization | 58% | 49.89% placed, 55.44% routed with taps, tree and 950 hold buffers (reworked); 69.05% on port-eco-7 | port-place-3, port-route-6, port-eco-7 (floorplan-report) |
 | Channels between partitions | < 12 um | 10.37 um | top floorplan check |
 | IR drop | 1% partition, 2% top, 3% in all | 0.27% partition, 0.83% top | port-signoff-18, top-signoff-7 |
