@@ -195,6 +195,7 @@ proc build_trunk {name input inversions taps} {
   if {[llength $taps] == 1} {
     set index [lindex $taps 0 0]
     set master [expr {$inversions % 2 ? $::env(CTS_TRUNK_INVERTER) : $::env(CTS_TRUNK_BUFFER)}]
+    dict set ::tap_inputs $index [list $input $inversions $x]
     dict set ::tap_nets $index [clock_cell core_clk_tap_$index $master $x $::trunk_y $input]
     dict set ::slice_nets $index [clock_cell core_clk_slice_tap_$index $master $x $::trunk_y $input]
     return
@@ -224,14 +225,20 @@ foreach inst $partitions {
 set root [clock_cell core_clk_root $::env(CTS_TRUNK_INVERTER) $pin_x $north_y $core_net]
 set tap_nets [dict create]
 set slice_nets [dict create]
+set tap_inputs [dict create]
 set centre_x [branch_point $taps]
 lassign [repeat_wire core_clk_trunk $::env(CTS_TRUNK_INVERTER) $root $pin_x $north_y $centre_x $trunk_y] \
   drop vertical
 incr vertical
 build_trunk core_clk_trunk $drop $vertical $taps
 
-# The north band's branch leaves the trunk's first node on a driver of its
-# own and runs back up between the middle bank pairs to a tap of its own.
+# The north band's branch leaves the trunk at the last node nearest the
+# pin, beside that slice's taps, and runs back up between the middle bank
+# pairs to a tap of its own. Leaving at the first node, it reached its tap
+# 107 ps before the slice taps at SS, which the branch balance made up with
+# delay buffers; the trunk is wire and takes about as long at FF as at SS,
+# while the buffers take less than half, so at FF the north band's write
+# data reached the banks about 170 ps before their clock (top-signoff-6).
 set local_nets [dict create]
 set early_nets [dict create]
 dict for {index net} $slice_nets {
@@ -239,9 +246,16 @@ dict for {index net} $slice_nets {
   dict set local_nets core_clk_slice_$index [clock_cell core_clk_slice_$index $::env(CTS_ROOT_BUFFER) $x $trunk_y $net]
   dict set early_nets core_clk_slice_$index $net
 }
-set net [clock_cell core_clk_trunk_to_north $::env(CTS_TRUNK_INVERTER) $centre_x $trunk_y $drop]
-lassign [repeat_wire core_clk_north $::env(CTS_TRUNK_INVERTER) $net $centre_x $trunk_y $pin_x $north_y] net repeaters
-set master [expr {($vertical + 1 + $repeaters) % 2 ? $::env(CTS_TRUNK_INVERTER) : $::env(CTS_TRUNK_BUFFER)}]
+set north_source ""
+dict for {index entry} $tap_inputs {
+  if {$north_source eq "" || abs([lindex $entry 2] - $pin_x) < abs([lindex $north_source 2] - $pin_x)} {
+    set north_source $entry
+  }
+}
+lassign $north_source source_net source_inversions source_x
+set net [clock_cell core_clk_trunk_to_north $::env(CTS_TRUNK_INVERTER) $source_x $trunk_y $source_net]
+lassign [repeat_wire core_clk_north $::env(CTS_TRUNK_INVERTER) $net $source_x $trunk_y $pin_x $north_y] net repeaters
+set master [expr {($source_inversions + 1 + $repeaters) % 2 ? $::env(CTS_TRUNK_INVERTER) : $::env(CTS_TRUNK_BUFFER)}]
 set net [clock_cell core_clk_north_tap $master $pin_x $north_y $net]
 dict set local_nets core_clk_north [clock_cell core_clk_north $::env(CTS_ROOT_BUFFER) $pin_x $north_y $net]
 dict set early_nets core_clk_north $net
