@@ -98,7 +98,7 @@ export ROUTE_HOLD_MARGIN_PS := 6
 # -36.7 ns, worst -172.8 ps on scan hops between clock branches, top-route-3).
 export ROUTE_CORNERS := slow
 export ROUTE_FREE_PORTS := scan_en
-export ROUTE_THREADS := 8
+export ROUTE_THREADS := 12
 
 # ECO sessions on the routed database, each at one corner in one mode and
 # timed on the routed layout's extracted parasitics (corner:mode for hold
@@ -124,12 +124,23 @@ export ECO_HOLD_MARGIN_PS := 5
 # 303 ps of setup at SS. The eco script still takes
 # ECO_MACRO_HOLD_UNCERTAINTY_PS where it is set.
 export ECO_SLEW_MARGIN_PCT := 10
+# A fast hold session times setup with the data path's cell delays scaled
+# to about SS (the kit's SS over FF: BUFx2_ASAP7_75t_R 21.5 against 10.8 ps,
+# SDFHx1 clock to Q 77.5 against 40.2 ps, ICGx1 42.4 against 19.8 ps, with
+# the late 5% derate), and its repair keeps that setup slack above the
+# margin. Timed at FF alone, top-eco-5's FF session buffered the banks'
+# write data where the near and the far banks share a driver, and took SS
+# setup from +11.7 to -291.3 ps. The margin covers what the scaled FF
+# setup cannot see: at FF the banks' clocks arrive later against the write
+# data's launch than at SS (71 ps at bank 0 on top-cts-31's tree).
+export ECO_FAST_SETUP_DERATE := 2.1
+export ECO_FAST_SETUP_MARGIN_PS := 60
 # The changed nets can be routed beside the kept wires (changed), but no such
 # route of the top has yet finished (top-eco-2), so the last session takes up
 # every signal wire and the whole top is routed again (all), as every full
 # route of the top has converged.
 export ECO_REROUTE := all
-export ECO_ROUTE_THREADS := 8
+export ECO_ROUTE_THREADS := 12
 export ECO_ROUTE_ATTEMPTS := 3
 
 # GDS: the kit's fakeram has an abstract only
@@ -146,11 +157,15 @@ export CTS_TRUNK_WIDTH_UM := 0.16
 # takes seven M6 tracks, and the global route then ran its 50 extra
 # iterations and dropped the rule from a trunk net in slice 2 (GRT-0273,
 # top-route-16). 0.072 um is the least that the spacing table allows wide
-# wire, five tracks. The capacitance is the rules' ground and coupling at
-# that spacing between M5 and M7 (0.111 fF/um) plus a plate of about
-# 1 fF/um2 over the extra 0.128 um of width.
+# wire, five tracks.
 export CTS_TRUNK_WIRE_SPACING_UM := 0.072
-export CTS_TRUNK_CAP_FF_UM := 0.24
+# The trunk's model wire, as the extraction gives it: over the 33 trunk nets
+# longer than 50 um of top-signoff-7's layout, its SS parasitics hold
+# 14.55 ohm/um and 0.127 fF/um, vias and pin access included (2,193 ohm and
+# 23.6 fF on core_clk_trunk_to_west_net's 164 um). The rules hold the
+# minimum width only, so the rule's 160 nm gets no credit for its width.
+export CTS_TRUNK_RES_OHM_UM := 14.55
+export CTS_TRUNK_CAP_FF_UM := 0.127
 export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_HANG_REACH_UM := 150

@@ -306,27 +306,20 @@ puts "trunk rule on [llength $trunk_nets] nets: width $widths, spacing $spacings
 # trunk parasitics
 
 # The placement estimate takes every clock wire at M5's RC, whatever the
-# net's rule, so after each estimate the trunk's nets get their wide wire
-# from a SPEF of their own. Loads within 10 um of each other (the two
-# drivers of a node) share an L from the driver, along the band on the first
-# layer and across it on the second, in four RC sections a leg, and each has
-# a stub of its own from the L's end. Resistance is the kit's for the layer
-# scaled by width. The extraction rules hold the minimum width only, so the
-# capacitance is CTS_TRUNK_CAP_FF_UM, an estimate until the trunk is
-# extracted: the rules' ground and coupling for an M6 wire between M5 and M7
-# at the rule's spacing, plus a plate term for the extra width.
+# net's rule, so after each estimate the trunk's nets get a SPEF of their
+# own. Loads within 10 um of each other (the two drivers of a node) share an
+# L from the driver, along the band on the first layer and across it on the
+# second, in four RC sections a leg, and each has a stub of its own from the
+# L's end. Resistance and capacitance per um are CTS_TRUNK_RES_OHM_UM and
+# CTS_TRUNK_CAP_FF_UM, the figures that the extraction gives the routed
+# trunk: its rules hold the minimum width only, and they take the rule's
+# 160 nm wires at about the minimum width's resistance and capacitance, so a
+# model of the drawn width (2.37 ohm/um and 0.24 fF/um) put the taps some
+# 100 ps early against the extracted layout and balanced the branches to it.
 proc trunk_rc {} {
-  set channel [open $::env(KIT_RC_TCL)]
-  set text [read $channel]
-  close $channel
   set rc {}
   foreach name $::env(CTS_TRUNK_LAYERS) {
-    if {![regexp "set_layer_rc -layer $name -resistance (\\S+)" $text -> kohm_um]} {
-      error "cts: no resistance for $name in $::env(KIT_RC_TCL)"
-    }
-    set layer [[$::db getTech] findLayer $name]
-    set ohm_um [expr {$kohm_um * 1000 * [$layer getWidth] / $::units / $::env(CTS_TRUNK_WIDTH_UM)}]
-    lappend rc $ohm_um $::env(CTS_TRUNK_CAP_FF_UM)
+    lappend rc $::env(CTS_TRUNK_RES_OHM_UM) $::env(CTS_TRUNK_CAP_FF_UM)
   }
   return $rc
 }

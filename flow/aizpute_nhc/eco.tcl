@@ -101,7 +101,25 @@ switch $::env(ECO_KIND) {
       set_clock_uncertainty -hold $::env(ECO_MACRO_HOLD_UNCERTAINTY_PS) $macro_clocks
       puts "eco $name: hold uncertainty $::env(ECO_MACRO_HOLD_UNCERTAINTY_PS) ps at [llength $macro_clocks] macro clock pins"
     }
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
+    # A fast session's setup check takes the data path's cell delays at
+    # ECO_FAST_SETUP_DERATE (late only, so that hold keeps the FF delays),
+    # which the hold repair holds above ECO_FAST_SETUP_MARGIN_PS; the
+    # constraints' late derate comes back for the session's report.
+    if {$corner eq "fast" && [info exists ::env(ECO_FAST_SETUP_DERATE)] && $::env(ECO_FAST_SETUP_DERATE) ne ""} {
+      set_timing_derate -late -data -cell_delay $::env(ECO_FAST_SETUP_DERATE)
+      puts "eco $name: setup timed with late data cell delays at $::env(ECO_FAST_SETUP_DERATE), worst [sta::time_sta_ui [sta::worst_slack_cmd max]] ps"
+      repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin $::env(ECO_FAST_SETUP_MARGIN_PS) -verbose
+      puts "eco $name: scaled setup after the repair, worst [sta::time_sta_ui [sta::worst_slack_cmd max]] ps"
+      set channel [open $::env(ECO_SDC)]
+      set text [read $channel]
+      close $channel
+      if {![regexp -line {^set_timing_derate -late (\S+) -cell_delay\s*$} $text -> late]} {
+        error "eco $name: no late cell derate for every cell in $::env(ECO_SDC)"
+      }
+      set_timing_derate -late -data -cell_delay $late
+    } else {
+      repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
+    }
   }
   slew {
     # The repair builds each net's buffer tree from its global route. On the
