@@ -124,6 +124,10 @@ export ECO_HOLD_MARGIN_PS := 5
 # 303 ps of setup at SS. The eco script still takes
 # ECO_MACRO_HOLD_UNCERTAINTY_PS where it is set.
 export ECO_SLEW_MARGIN_PCT := 10
+# Register clock pins over this slew at SS get a buffer at the pin in the
+# slew session; the specification holds them to 60 ps at TT.
+export ECO_CLOCK_PIN_SLEW_PS := 70
+export ECO_CLOCK_PIN_BUFFER := BUFx4_ASAP7_75t_L
 # A fast hold session times setup with the data path's cell delays scaled
 # to about SS (the kit's SS over FF: BUFx2_ASAP7_75t_R 21.5 against 10.8 ps,
 # SDFHx1 clock to Q 77.5 against 40.2 ps, ICGx1 42.4 against 19.8 ps, with

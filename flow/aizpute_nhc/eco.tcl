@@ -122,6 +122,29 @@ switch $::env(ECO_KIND) {
     }
   }
   slew {
+    # A register's clock pin that the tree builder left at the end of a long
+    # wire gets a buffer of its own at the pin: u_ring_node's ack_sync stage
+    # sat 178 um from its ring_clk buffer, with 149.9 ps at TT against the
+    # specification's 60 ps (top-signoff-7). The three such pins are
+    # synchronizer and reset registers. The slew is read at the session's
+    # corner, SS, above ECO_CLOCK_PIN_SLEW_PS.
+    set stubs 0
+    foreach cell [all_registers -edge_triggered] {
+      if {[get_property $cell is_macro] || [get_property $cell is_hierarchical]} continue
+      foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew] || $slew <= $::env(ECO_CLOCK_PIN_SLEW_PS)} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        insert_buffer -buffer_cell $::env(ECO_CLOCK_PIN_BUFFER) -load_pins [list $pin] -location [list $x $y] \
+          -buffer_name clock_pin_stub -net_name clock_pin_stub_net
+        puts "eco $name: clock pin [get_full_name $pin] at [format %.1f $slew] ps gets a $::env(ECO_CLOCK_PIN_BUFFER)"
+        incr stubs
+      }
+    }
+    puts "eco $name: $stubs clock pins buffered"
     # The repair builds each net's buffer tree from its global route. On the
     # routed top of top-final-26 it stopped with RSZ-0074 at a three-pin net
     # whose reloaded route guides reach one of its two loads (top-eco-3).
