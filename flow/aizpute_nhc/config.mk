@@ -104,18 +104,19 @@ export ROUTE_THREADS := 12
 # timed on the routed layout's extracted parasitics (corner:mode for hold
 # repair, corner:mode:slew for slew repair, corner:mode:setup for setup
 # repair by sizing); none skips the stage. Setup is repaired first, hold at
-# SS and FF in both modes, then slew at SS, setup again for what the FF
-# sessions took from SS, and the last two sessions mend the hold of the
-# nets that the slew and setup repairs changed. The setup sessions only size
-# and swap cells: on the reloaded guides of a routed top a repair that
-# buffers stopped with RSZ-0074 (a buffer tree built from a route that
+# SS and FF in both modes, then setup again for what the FF sessions took
+# from SS, then slew at SS (with the slew session before that setup session,
+# 44 pins were over the limit in top-signoff-7), and the last two sessions
+# mend the hold of the nets that the setup and slew repairs changed. The
+# setup sessions only size and swap cells: on the reloaded guides of a
+# routed top a repair that buffers stopped with RSZ-0074 (a buffer tree built from a route that
 # reaches fewer loads than its net has), and with Steiner trees its
 # incremental global route stopped with GRT-0703 (top-eco-3). Sizing alone
 # took top-eco-3's session 4 from -163.2 to -78.9 ps in 309 s, 134 cells,
 # before RSZ-0074 stopped it too, at a resized driver.
 export ECO_TCL := flow/aizpute_nhc/eco.tcl
 export ECO_ROUTE_TCL := flow/aizpute_nhc/eco_route.tcl
-export ECO_SESSIONS := slow:func:setup slow:func fast:func fast:shift slow:shift slow:func:slew slow:func:setup fast:func slow:func
+export ECO_SESSIONS := slow:func:setup slow:func fast:func fast:shift slow:shift slow:func:setup slow:func:slew fast:func slow:func
 export ECO_SETUP_MARGIN_PS := 10
 export ECO_SETUP_PASSES := 4
 export ECO_HOLD_MARGIN_PS := 5

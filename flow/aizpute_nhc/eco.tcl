@@ -145,6 +145,17 @@ switch $::env(ECO_KIND) {
       }
     }
     puts "eco $name: $stubs clock pins buffered"
+    # The resizer leaves nets under case analysis alone, so the test ports'
+    # nets kept their slew (_31990_/SE, a clock gate's test enable, 439.4 ps
+    # at SS in top-signoff-7). Their case analysis is lifted for the repair
+    # and set again from the mode's constraints.
+    set channel [open $::env(ECO_SDC)]
+    set text [read $channel]
+    close $channel
+    set cases [regexp -all -inline -line {^set_case_analysis (\S+) \[get_ports (\S+)\]} $text]
+    foreach {line value port} $cases {
+      unset_case_analysis [get_ports $port]
+    }
     # The repair builds each net's buffer tree from its global route. On the
     # routed top of top-final-26 it stopped with RSZ-0074 at a three-pin net
     # whose reloaded route guides reach one of its two loads (top-eco-3).
@@ -158,6 +169,9 @@ switch $::env(ECO_KIND) {
       estimate_parasitics -placement
       repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -verbose
       puts "eco $name: [routed_parasitics $spef] nets without a wire estimated as placed"
+    }
+    foreach {line value port} $cases {
+      set_case_analysis $value [get_ports $port]
     }
   }
   setup {
