@@ -74,7 +74,7 @@ Session                 hold before      hold after       cells      run time
 2 FF func               -124.2 (3,149)   -47.4 (5)        7,551      3,506 s
 3 FF shift              -45.1 (4)        +5.0 (0)         38         150 s
 4 SS shift              +19.6 (0)        +19.6 (0)        0          162 s
-5 SS func, slew         stopped, RSZ-0074                            237 s
+5 SS func, slew         RSZ-0074 stopped —                           237 s
 ======================= ================ ================ ========== =========
 
 The first session read setup and hold exactly as top-signoff-5 did (-146.8 and -88.4 ps). The FF session leaves 5 endpoints, the worst at ``u_allocator.free_bank_q[39]/SI`` (-47.4 ps), and it is the stage's longest by far. After the FF and shift sessions setup at SS read -163.2 ps against -146.8 ps, since a session at FF does not see setup at SS.
@@ -164,17 +164,17 @@ ECO stage on the rebuilt top
 
 The ECO stage (top-eco-5) ran through make with two new kinds of session. A setup session repairs setup by sizing and threshold swaps only (``repair_timing -setup -skip_buffering -skip_gate_cloning``), since a repair that buffers stopped on the routed top's guides (RSZ-0074) and on Steiner trees (GRT-0703) in top-eco-3. Tried first on a copy of top-eco-3's database after its session 4 (eco-setup-1), it took setup at SS from -163.2 to -78.9 ps in 309 s with 134 resized cells before RSZ-0074 stopped it too, at a resized driver. The session keeps the moves made up to such a stop. The FF hold sessions also gave the banks' clock pins 35 ps of hold uncertainty, against the 27 ps that the full route had taken from bank 5's ``wd_in`` at FF between top-eco-4 and top-signoff-6. Slack is at each session's corner and mode on the extracted routing, with the rewired nets estimated as placed:
 
-======================= ================== ================== =========== =========
-Session                 before             after              cells       run time
-======================= ================== ================== =========== =========
-1 SS func setup         setup -15.1 (1)    setup +13.5        2 resized   356 s
-2 SS func hold          hold -93.7 (997)   hold +5.0          1,430       746 s
-3 FF func hold          hold -138.2 (2,865) hold -14.4 (3)    9,100       4,025 s
-4 FF shift hold         hold -16.4 (1)     hold +5.0          6           173 s
-5 SS shift hold         hold +24.1         hold +24.1         0           147 s
-6 SS func slew          setup -291.3 (1,552)                  105         322 s
-7 SS func setup         setup -291.3       setup -188.5 (1,460) 185 resized 289 s
-======================= ================== ================== =========== =========
+=============== ==================== ==================== =========== ========
+Session         before               after                cells       run time
+=============== ==================== ==================== =========== ========
+1 SS func setup setup -15.1 (1)      setup +13.5          2 resized   356 s
+2 SS func hold  hold -93.7 (997)     hold +5.0            1,430       746 s
+3 FF func hold  hold -138.2 (2,865)  hold -14.4 (3)       9,100       4,025 s
+4 FF shift hold hold -16.4 (1)       hold +5.0            6           173 s
+5 SS shift hold hold +24.1           hold +24.1           0           147 s
+6 SS func slew  setup -291.3 (1,552) —                    105         322 s
+7 SS func setup setup -291.3         setup -188.5 (1,460) 185 resized 289 s
+=============== ==================== ==================== =========== ========
 
 Setup at SS fell from +11.7 ps after session 2 to -291.3 ps after the FF session, at 1,552 endpoints, every one of the worst on the banks' write data (``u_write_fanout.west_data`` and ``east_data`` to ``wd_in``). The 9,100 hold buffers of the FF session went mostly onto those paths. The launch registers hang on the north band's branch behind the write fanout's clock gates, and the banks' clock pins on the slice taps' SRAM buffers. At SS the branch balance brings both to one insertion with delay buffers, 9 on the north branch and 7 ahead of each write fanout gate against 6 on each SRAM buffer, while the trunk from the pin to the slice taps is wire: at FF it takes about the same time as at SS (the west trunk from the root to slice tap 2 is 0.28 ns at FF in top-signoff-6's hold report) and the delay buffers take less than half. So at FF the write data leaves about 170 ps before the banks' clock arrives (0.257 against 0.425 ns in top-signoff-6), which the hold repair fills with buffers that cost about twice their delay at SS. In top-signoff-6, with no extra uncertainty, the same paths already read -106.1 ps of setup at SS under the descriptor copies' -233.3 ps. The 35 ps uncertainty made it worse, and the setup session's sizing won back 102.8 ps. The cause is in the tree: a north branch that leaves the trunk as deep as the slice taps, so that both ends of these paths carry the same wire and fewer delay buffers, is the next step.
 
@@ -217,3 +217,43 @@ levels                           pass                                  open
 ================================ ===================================== =====================================
 
 The setup miss is the banks' write data of the ECO section above: the sign-off reads -330.1 ps where the ECO stage's last session read -216.3 ps with the rewired nets estimated as placed, and the final stage's own report -102.9 ps. The descriptor copies and the allocator's reset are gone from the misses. Func hold at FF misses on scan inputs of the top's reset registers from the ingest registers (``u_ingest.pin_data_q[255]`` to ``gen_port_slice_reset[5].held/SI``). 259 of the 261 port registers are over the limit at TT and FF, and 9 at SS: the ingest tree as a whole arrives 68.2 ps before the mean core_clk arrival of all registers at TT and 82.9 ps at FF (0.348 against 0.416 ns, and 0.285 against 0.368 ns), which is the north branch's corner mismatch again: its 7 delay buffers take less than half at the fast corners while the trunk's wire does not. The clock pin slew at TT is at ``u_ring_node.u_handshake.u_ack_sync.stage1`` (149.9 ps). The slew misses are led by ``_31990_/SE`` (439.4 ps at SS) and the write fanout's data inputs.
+
+Tree on the extracted trunk model (top-cts-32)
+----------------------------------------------
+
+Two findings from scratch sessions on top-route-30's routed layout (before its ECO stage, with the ECO stage's extracted parasitics) and on top-signoff-7's own SS parasitics decided this tree.
+
+The extraction gives the trunk no credit for its width. Over the 33 trunk nets longer than 50 um, top-signoff-7's SS parasitics hold 14.55 ohm/um and 0.127 fF/um, vias and pin access included (``core_clk_trunk_to_west_net``: 2,193 ohm and 23.6 fF over its 164 um), where the tree stage's model took the drawn 160 nm at 2.37 ohm/um and 0.24 fF/um. The routed wires are wide in the database (the DEF's M6 and M7 segments carry the rule's half-width), but the kit's extraction rules hold the minimum width only. So the routed trunk is about three times the model's RC: on the routed layout its west arm took 59.7, 47.0, 70.5 and 69.8 ps a stage at FF against 27.6, 23.5, 31.1 and 25.0 ps on the model, and the branch balance, made on the model, was off by as much. The model now takes the extracted figures (``CTS_TRUNK_RES_OHM_UM``, ``CTS_TRUNK_CAP_FF_UM``). The trunk's 200 ps from the pin to the taps cannot be met on wire that the extraction reads at minimum width: on the model it is now 316.1 to 327.7 ps.
+
+The write data's hold at FF can be paid for, bank by bank. On top-route-30's routed layout at FF the banks' ``wd_in`` hold and SS setup were:
+
+========= ================ ================ =========
+Banks     FF hold WNS      SS setup WNS     FF misses
+========= ================ ================ =========
+0 and 1   -7.2, -11.0      +201.2, +206.8   3
+2 to 5    -40.6 to -153.1  +266.9 to +459.2 812
+6 to 9    -148.6 to -179.5 +493.6 to +559.2 1,024
+10 to 13  -22.0 to -112.2  +267.9 to +441.3 670
+14 and 15 +18.3, +20.9     +198.5, +193.6   0
+========= ================ ================ =========
+
+The near banks, which miss hold most, have the most setup to spend, and the far banks, with the least setup, do not miss. Each bit of ``west_data`` and ``east_data`` drives all eight banks of its half from one register, so a hold buffer at a point that the near and the far banks share costs the far banks their setup. The FF session of top-eco-5, which timed setup at FF only, could not see that (+11.7 to -291.3 ps at SS). A fast hold session now times setup with the data path's late cell delays at 2.1 (the kit's SS over FF with the 5% derate) and keeps 60 ps of that slack (``ECO_FAST_SETUP_DERATE``, ``ECO_FAST_SETUP_MARGIN_PS``). On top-cts-31's tree the scaled FF setup at the banks' inputs read within -59.8 to +51.1 ps of SS setup (median -8.0 ps at ``wd_in``), which the margin covers on the optimistic side.
+
+The tree stage of top-cts-32 keeps top-30's placement and takes the north branch from the trunk's last node (as top-cts-31) with the extracted wire model:
+
+================================== ============== ==============
+Figure                             top-cts-30     top-cts-32
+================================== ============== ==============
+partition taps from the pin, SS    218.0 to 219.0 316.1 to 327.7
+north tap from the pin, SS         109.5          390.9
+delay buffers in the branches      145            97
+top registers, SS                  422.4 to 514.8 535.5 to 630.6
+skew, top and partition registers  92.4           95.2
+stage setup WNS / hold WNS, SS     +0.4 / +8.0    +0.4 / +4.7
+hold WNS at FF                     -150.0         -150.4
+hold WNS at the banks' wd_in, FF   -75.6          -59.4
+ingest port registers to the mean  —              -24.1 to -19.5 SS, -12.9 to -8.6 TT, -4.5 to -0.2 FF
+clock pins over 60 ps, TT          —              3
+================================== ============== ==============
+
+The FF and port figures come from scratch sessions at one corner each on the stage's database, with placement estimates and the trunk's own parasitics; the mean is that of all core_clk registers of the top. The FF worst moved from the banks to the scan inputs of the allocator's registers at the strip's centre (``u_allocator.queue_bank_q[0][1]/SI``), launched from the north band, whose tap now arrives later than the slice taps; those paths have their setup to spend. The ingest registers, whose tree now hangs on a north branch of wire like the slices', are within 25 ps of the mean at every corner, against 82.9 ps at FF in top-signoff-7. The three clock pins over 60 ps are the ring handshake's two synchronizer stages and ``gen_port_slice_reset[7].held``, each far from the rest of its leaf (the ack synchronizer 178 um from its ring_clk buffer); the ECO stage's slew session now gives each such pin a buffer of its own, which took them to 24.0 and 17.0 ps at SS in a scratch session on this tree.

@@ -108,18 +108,18 @@ Three causes from top-signoff-1 were taken up together. The routing shorts came 
 
 The fixes were a lift of the partitions by 0.192 um (four M4 and three M6 pitches, so that their side pins stay on the top's tracks), clock nets routed from M5 up, as the trees are built for, and resistance-aware layer assignment in the global route. A scratch route stage on the tree of top-cts-5 (top-route-5) gave these figures at SS:
 
-============================== ================ ================ ===============
-Figure                         top-route-4      top-route-5      top-route-7
-============================== ================ ================ ===============
-tree                           top-cts-5        top-cts-5        top-cts-6
-clock layers, assignment       M4 up, plain     M5 up, resistance-aware (both)
-setup before repair            —                -207.7 ps        -171.1 ps
-TNS before repair              —                -56,845 ps       —
-setup at the end of the stage  -590.9 ps        -268.1 ps        -168.2 ps
-TNS at the end of the stage    -143,070 ps      -38,511 ps       -43,703 ps
-hold at the end of the stage   +1.1 ps          -31.5 ps         +6.1 ps
-M6 and M7 usage                26.7%, 0.4%      32.3%, 3.2%      33.9%, 2.7%
-============================== ================ ================ ===============
+============================= ============ ======================= =======================
+Figure                        top-route-4  top-route-5             top-route-7
+============================= ============ ======================= =======================
+tree                          top-cts-5    top-cts-5               top-cts-6
+clock layers, assignment      M4 up, plain M5 up, resistance-aware M5 up, resistance-aware
+setup before repair           —            -207.7 ps               -171.1 ps
+TNS before repair             —            -56,845 ps              —
+setup at the end of the stage -590.9 ps    -268.1 ps               -168.2 ps
+TNS at the end of the stage   -143,070 ps  -38,511 ps              -43,703 ps
+hold at the end of the stage  +1.1 ps      -31.5 ps                +6.1 ps
+M6 and M7 usage               26.7%, 0.4%  32.3%, 3.2%             33.9%, 2.7%
+============================= ============ ======================= =======================
 
 In top-route-5 the setup repair held the worst slack at -201.3 ps, and the incremental route after it, which assigns layers without weighing resistance, left it at -268.1 ps, with a bank word's hop to its first lane gate at 232 ps. The route stage therefore gained a second resistance-aware route of every net and a last hold repair on it (``flow/common/route_refresh.tcl``).
 
