@@ -128,6 +128,11 @@ switch $::env(ECO_KIND) {
     # specification's 60 ps (top-signoff-7). The three such pins are
     # synchronizer and reset registers. The slew is read at the session's
     # corner, SS, above ECO_CLOCK_PIN_SLEW_PS.
+    # The buffer is made and wired in the database, as the tree stage makes
+    # its clock cells, and legalized with the session's other new cells:
+    # insert_buffer stopped the session with SIGFPE in the legalizer, which
+    # a session on the routed database has not set up.
+    set stub_master [[ord::get_db] findMaster $::env(ECO_CLOCK_PIN_BUFFER)]
     set stubs 0
     foreach cell [all_registers -edge_triggered] {
       if {[get_property $cell is_macro] || [get_property $cell is_hierarchical]} continue
@@ -135,12 +140,23 @@ switch $::env(ECO_KIND) {
         set slew [get_property $pin slew_max]
         if {![string is double -strict $slew] || $slew <= $::env(ECO_CLOCK_PIN_SLEW_PS)} continue
         set iterm [sta::sta_to_db_pin $pin]
+        set clock_net [$iterm getNet]
         set box [$iterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-        insert_buffer -buffer_cell $::env(ECO_CLOCK_PIN_BUFFER) -load_pins [list $pin] -location [list $x $y] \
-          -buffer_name clock_pin_stub -net_name clock_pin_stub_net
-        puts "eco $name: clock pin [get_full_name $pin] at [format %.1f $slew] ps gets a $::env(ECO_CLOCK_PIN_BUFFER)"
+        set stub_name clock_pin_stub_$stubs
+        while {[$block findInst $stub_name] ne "NULL" || [$block findNet ${stub_name}_net] ne "NULL"} {
+          append stub_name _
+        }
+        set stub [odb::dbInst_create $block $stub_master $stub_name]
+        $stub setLocation [expr {([$box xMin] + [$box xMax] - [$stub_master getWidth]) / 2}] \
+          [expr {([$box yMin] + [$box yMax] - [$stub_master getHeight]) / 2}]
+        $stub setPlacementStatus PLACED
+        set stub_net [odb::dbNet_create $block ${stub_name}_net]
+        $stub_net setSigType CLOCK
+        $iterm disconnect
+        $iterm connect $stub_net
+        [$stub findITerm A] connect $clock_net
+        [$stub findITerm Y] connect $stub_net
+        puts "eco $name: clock pin [get_full_name $pin] at [format %.1f $slew] ps gets $stub_name ($::env(ECO_CLOCK_PIN_BUFFER))"
         incr stubs
       }
     }
