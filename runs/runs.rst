@@ -139,6 +139,7 @@ top-signoff-7                aizpute_nhc  sign-off   -330.1    -193,400     -178
 flat-routed-6                both         flat       -330.1    -193,614     -16.1     —         —     top-signoff-7 and port-signoff-18 exports: func hold +1.5 SS, -14.2 FF; shift hold -11.4 SS, -16.1 FF at the rx capture; tx_fclk 783 to 809 ps
 top-cts-32                   aizpute_nhc  5_cts      +0.4      0            +4.7      —         —     north branch from the trunk's last node, trunk model at the extracted 14.55 ohm/um and 0.127 fF/um; taps 316 to 328 ps; FF hold at wd_in -59.4 (estimates)
 top-route-32                 aizpute_nhc  6_1_grt    +22.5     0            +6.6      0 (GRT)   —     top-cts-32 routed globally, 18 extra iterations; -31.7 (one endpoint) and hold -3.8 before the stage's repair; stage 36 min; detailed route 0 violations in 20 min at 12 threads (13.0 GB)
+top-eco-6                    aizpute_nhc  6_3_eco    +11.6     0            +5.0      —         —     top-route-32 (0 DRC): 9 sessions, 3,829 cells; FF hold -56.9 to +5.0 with setup timed at scaled delays, SS setup +0.3 after it (-291.3 in top-eco-5), extracted, then estimates
 top-28                       aizpute_nhc  4_place    +3.9      0            +10.6     —         —     12afd62 with a reset copy for each drive's LBA registers (not on main)
 top-cts-28                   aizpute_nhc  5_cts      +3.0      0            +2.2      —         —     on top-28
 top-route-28                 aizpute_nhc  6_1_grt    -65.2     -1,387       -9.3      0 (GRT)   —     on top-cts-28, before repair; worst the east descriptor copy's input; detailed route stopped

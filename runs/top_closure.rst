@@ -257,3 +257,24 @@ clock pins over 60 ps, TT          —              3
 ================================== ============== ==============
 
 The FF and port figures come from scratch sessions at one corner each on the stage's database, with placement estimates and the trunk's own parasitics; the mean is that of all core_clk registers of the top. The FF worst moved from the banks to the scan inputs of the allocator's registers at the strip's centre (``u_allocator.queue_bank_q[0][1]/SI``), launched from the north band, whose tap now arrives later than the slice taps; those paths have their setup to spend. The ingest registers, whose tree now hangs on a north branch of wire like the slices', are within 25 ps of the mean at every corner, against 82.9 ps at FF in top-signoff-7. The three clock pins over 60 ps are the ring handshake's two synchronizer stages and ``gen_port_slice_reset[7].held``, each far from the rest of its leaf (the ack synchronizer 178 um from its ring_clk buffer); the ECO stage's slew session now gives each such pin a buffer of its own, which took them to 24.0 and 17.0 ps at SS in a scratch session on this tree.
+
+ECO stage with setup seen in the FF sessions (top-eco-6)
+--------------------------------------------------------
+
+top-route-32 (top-cts-32's tree) read -31.7 ps at one endpoint at global route before the stage's repair, +22.5 ps and hold +6.6 ps after it, with no overflow after 18 extra iterations, and routed in detail with no violation in 20 minutes at 12 threads. The ECO stage's first run stopped in its slew session: ``insert_buffer`` for the clock pin buffers died with SIGFPE in the legalizer, which a session on the routed database has not set up. The buffers are now made in the database and legalized with the session's other new cells, and the stage ran again from its first session. On the extracted routing, each session at one corner and mode:
+
+=============== ================== =========== ========= ========
+Session         before             after       cells     run time
+=============== ================== =========== ========= ========
+1 SS func setup setup -23.0 (1)    setup +11.6 2 resized 190 s
+2 SS func hold  hold -33.4 (130)   hold +5.0   294       205 s
+3 FF func hold  hold -56.9 (1,007) hold +5.0   3,344     763 s
+4 FF shift hold hold +2.9          hold +5.0   3         99 s
+5 SS shift hold hold +23.4         hold +23.4  0         99 s
+6 SS func setup setup +0.3         setup +11.6 1 resized 163 s
+7 SS func slew  setup +11.6        setup +11.6 125       192 s
+8 FF func hold  hold -11.6 (5)     hold +5.0   63        178 s
+9 SS func hold  hold +8.9          hold +8.9   0         164 s
+=============== ================== =========== ========= ========
+
+The FF session, which now times setup with the data path's cell delays scaled to SS and keeps 60 ps of that slack, put 3,344 buffers where top-eco-5's put 9,100, and SS setup read +0.3 ps after it, against -291.3 ps in top-eco-5; one resized cell took it back to +11.6 ps. Hold at FF before that session was -56.9 ps at 1,007 endpoints, against -138.2 ps at 2,865 on top-cts-30's tree. The slew session buffered the two clock pins over 70 ps at SS (the ring handshake's ack synchronizer at 183.3 ps and ``gen_port_slice_reset[7].held``) and repaired 97 nets on placement estimates with 123 buffers, after which 51 pins were over 320 ps with the rewired nets estimated as placed (188 before). The repair places 491 delay chains in the FF session, 3,344 cells in all. The stage's figures after session 6 are on the rewired nets' placement estimates. The whole stage's sessions took 34 minutes, against 110 in top-eco-5.
