@@ -140,6 +140,10 @@ flat-routed-6                both         flat       -330.1    -193,614     -16.
 top-cts-32                   aizpute_nhc  5_cts      +0.4      0            +4.7      —         —     north branch from the trunk's last node, trunk model at the extracted 14.55 ohm/um and 0.127 fF/um; taps 316 to 328 ps; FF hold at wd_in -59.4 (estimates)
 top-route-32                 aizpute_nhc  6_1_grt    +22.5     0            +6.6      0 (GRT)   —     top-cts-32 routed globally, 18 extra iterations; -31.7 (one endpoint) and hold -3.8 before the stage's repair; stage 36 min; detailed route 0 violations in 20 min at 12 threads (13.0 GB)
 top-eco-6                    aizpute_nhc  6_3_eco    +11.6     0            +5.0      —         —     top-route-32 (0 DRC): 9 sessions, 3,829 cells; FF hold -56.9 to +5.0 with setup timed at scaled delays, SS setup +0.3 after it (-291.3 in top-eco-5), extracted, then estimates
+top-final-32                 aizpute_nhc  6_final    +110.9    0            —         —         0     top-eco-6's full route, 0 violations in 21.5 min at 12 threads; the final stage's own report
+top-signoff-8                aizpute_nhc  sign-off   -32.2     -85.7        -178.1    —         0     top-final-32: FAIL, 25 pass (stale port skew and clock slew rows, TT hold -2.0 without a row); FF hold -38.1; port skew 28.4 ps
+top-signoff-9                aizpute_nhc  sign-off   -32.2     -85.7        -178.1    —         0     top-final-32 with the pending rows mended: OPEN, 26 pass (clocks now pass); open slack, electrical, constrained, exceptions
+flat-routed-7                both         flat       -32.2     -209.3       -38.1     —         —     top-signoff-8 and port-signoff-18 exports: func hold +4.5 SS, -38.1 FF; shift hold -11.4 SS, -38.1 FF; tx_fclk 760 to 809 ps; core_clk 641.6 ps, skew 143.0 / 119.2 ps
 top-28                       aizpute_nhc  4_place    +3.9      0            +10.6     —         —     12afd62 with a reset copy for each drive's LBA registers (not on main)
 top-cts-28                   aizpute_nhc  5_cts      +3.0      0            +2.2      —         —     on top-28
 top-route-28                 aizpute_nhc  6_1_grt    -65.2     -1,387       -9.3      0 (GRT)   —     on top-cts-28, before repair; worst the east descriptor copy's input; detailed route stopped

@@ -4,21 +4,21 @@ aizpute_nhc,bench_ingest_rate_pct,100
 aizpute_nhc,bench_traffic_end_ns,20875.8
 aizpute_nhc,bench_traffic_start_ns,10635.6
 aizpute_nhc,bench_unit_drain_ns,1936
-aizpute_nhc,cell_area_um2,9395.53
+aizpute_nhc,cell_area_um2,8910.74
 aizpute_nhc,core_area_um2,235309
 aizpute_nhc,die_area_um2,236938
 aizpute_nhc,excepted_endpoints,476
 aizpute_nhc,exceptions,28
-aizpute_nhc,hold_slack_ns,-0.178094
+aizpute_nhc,hold_slack_ns,-0.178088
 aizpute_nhc,max_delays_ns,1
 aizpute_nhc,multicycles,27
 aizpute_nhc,period_ns,1
-aizpute_nhc,power_mw,220.858
-aizpute_nhc,setup_slack_ns,-0.330093
+aizpute_nhc,power_mw,219.421
+aizpute_nhc,setup_slack_ns,-0.032195
 aizpute_nhc,synth_cells,32623
 aizpute_nhc,timed_endpoints,40924
 aizpute_nhc,unit_drain_at_16_banks_ns,1936
-aizpute_nhc,wire_length_um,1.90492e+06
+aizpute_nhc,wire_length_um,1.86676e+06
 nhc_port,bench_banks,16
 nhc_port,bench_ingest_rate_pct,100
 nhc_port,bench_traffic_end_ns,20875.8

@@ -243,3 +243,31 @@ vt-share           pass    SLVT 2.68% of the partition's 28,378 cells, 13.28% of
 floorplan-report   pass    partition utilization 55.44% (at most 58%); the seven channels 10.37 um
 ir-split           pass    partition 0.271%, top 0.827%, 1.098% together
 ================== ======= ==============================================================
+
+
+Top of top-final-32 on the signed-off partition (flat-routed-7)
+---------------------------------------------------------------
+
+``make -j2 flat-sessions FLAT_THREADS=2`` and ``make signoff-scripts`` ran on the exports of top-signoff-8 (top-final-32, copied aside before top-signoff-9 emptied the sign-off folder; top-signoff-9 exports the same layout) and port-signoff-18 (port-route-6), with ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF`` naming the copy. The sessions ran two at a time beside top-signoff-9.
+
+.. code-block:: text
+
+   mode   corner  setup WNS ps  TNS ps   endpoints  hold WNS ps  TNS ps   endpoints
+   func   SS      -32.2         -209.3   11         +4.5         0        0
+   func   FF      +24.1         0        0          -38.1        -5758.3  567
+   shift  SS      +360.5        0        0          -11.4        -6746.0  1152
+   shift  FF      +481.0        0        0          -38.1        -16482.0 1653
+
+================== ======= ==============================================================
+Script             Verdict Result
+================== ======= ==============================================================
+flat-timing        fail    the misses above: func setup at SS, func hold at FF into the north band and the return relays, shift hold at the partitions' rx capture (-11.4 ps at SS, -16.1 ps at FF) and on the same scan paths at FF
+port-report        fail    rx window, rx_fclk tree (225.7 ps, 15.8 ps at SS) and tx window (tightest lag margin 9.4 ps, lead 4.5 ps at SS) pass on every port; tx_fclk insertion 759.5 to 809.4 ps at SS, 521.0 to 570.6 ps at FF
+clock-report       fail    core_clk at the registers of all levels 498.6 to 641.6 ps at SS (skew 143.0 ps), 371.4 to 490.6 ps at FF (119.2 ps); bank clock pins 541.7 to 601.3 ps at SS
+clock-slew         pass    no constraint sets a clock-path slew limit
+vt-share           pass    SLVT 2.68% of the partition's 28,378 cells, 14.59% of the top's 53,784 and 4.96% of 280,808 overall
+floorplan-report   pass    partition utilization 55.44% (at most 58%); the seven channels 10.37 um
+ir-split           pass    partition 0.271%, top 0.831%, 1.103% together
+================== ======= ==============================================================
+
+Against flat-routed-6, the skew at FF fell from 193.4 to 119.2 ps, with the north branch on trunk wire like the slices, and the latest register at SS moved from 626.5 to 641.6 ps; which branch holds it was not looked into in this run.
