@@ -306,3 +306,8 @@ The setup miss on the banks' write data is gone. The six setup endpoints left ar
 The verdict is FAIL only because the TT hold miss had no pending row and the port skew and clock slew rows covered nothing. With those rows mended the same layout was signed off again (top-signoff-9, below).
 
 With the TT hold miss under the func hold row (now ``hold/func/*``) and the port skew and clock slew rows removed, the same layout gave SIGNOFF OPEN with 26 checks passing (top-signoff-9, 44 minutes): every figure as in top-signoff-8, and clocks now pass. Open: slack (setup at SS, func hold at TT and FF, the shift hold 'tool:' row), electrical (slew), constrained and exceptions (the transmit view rows).
+
+A second ECO round on the routed top (scratch)
+----------------------------------------------
+
+A scratch round on top-final-32's database, outside the flow, ran one FF func hold session on the extraction of the routed layout with ``ECO_REROUTE=changed``: hold at FF read -38.1 ps at 312 endpoints before it, the same figure and count as top-signoff-8, and +5.0 ps after it with 793 cells (59 delay chains), with SS setup, scaled as in the stage, unchanged. The route of the changed nets alone that followed reached 3,259,736 violations at 90% of its first iteration at 12 threads (15.8 GB) and was stopped. The top's session script takes up only the changed nets' wires and leaves every other net its guides, so the router took the whole top as nets to route on top of their kept wires, which is the cause found at the partition (``eco_changed_nets``); the partition's script clears the kept nets' guides and the top's does not yet.
