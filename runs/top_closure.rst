@@ -310,4 +310,4 @@ With the TT hold miss under the func hold row (now ``hold/func/*``) and the port
 A second ECO round on the routed top (scratch)
 ----------------------------------------------
 
-A scratch round on top-final-32's database, outside the flow, ran one FF func hold session on the extraction of the routed layout with ``ECO_REROUTE=changed``: hold at FF read -38.1 ps at 312 endpoints before it, the same figure and count as top-signoff-8, and +5.0 ps after it with 793 cells (59 delay chains), with SS setup, scaled as in the stage, unchanged. The route of the changed nets alone that followed reached 3,259,736 violations at 90% of its first iteration at 12 threads (15.8 GB) and was stopped. The top's session script takes up only the changed nets' wires and leaves every other net its guides, so the router took the whole top as nets to route on top of their kept wires, which is the cause found at the partition (``eco_changed_nets``); the partition's script clears the kept nets' guides and the top's does not yet.
+A scratch round on top-final-32's database, outside the flow, ran one FF func hold session on the extraction of the routed layout with ``ECO_REROUTE=changed``: hold at FF read -38.1 ps at 312 endpoints before it, the same figure and count as top-signoff-8, and +5.0 ps after it with 793 cells (59 delay chains), with SS setup, scaled as in the stage, unchanged. The route of the changed nets alone that followed reached 3,259,736 violations at 90% of its first iteration at 12 threads (15.8 GB) and was stopped. The top's session script takes up only the changed nets' wires and leaves every other net its guides, so the router took the whole top as nets to route on top of their kept wires, which is the cause found at the partition (``eco_changed_nets``); the partition's script clears the kept nets' guides and the top's does not yet. A second scratch run of the same round with those guides cleared (59,775 nets kept their wires and lost their guides, 1,563 signal nets to route with 12,929 guides) reached the same counts, 207,407 violations at 10% and 1,828,450 at 40% of the first iteration, and was stopped there. So at the top the guides are not the cause of that count; what the router counts on the kept wires was not looked into. The change to the script was not kept.
