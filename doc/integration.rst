@@ -39,6 +39,8 @@ core_clk to ``tx_clk_root``      combinational           core_clk pin to the div
 
 The arcs carry no derate, since the top applies its own. In func, a generated clock of core_clk divided by two created on ``u_portN/tx_clk_root`` makes the timer credit the common part of tx_clk and tx_fclk inside the partition, as flat timing does. Without it the window is timed from core_clk, and both margins come out about 20 ps lower at SS. Bits 134 to 138 of tx_data are tied low and carry ``function : "0"`` instead of an arc. The top's views carry the same arcs for each port from an internal pin ``pN_tx_clk_root``, on which the chip's constraints create the divided clock in the same way.
 
+The internal pins exist only where the timer takes the cell's pins from the Liberty view, as OpenSTA does on the hand-off netlist. A session that reads the layout from a database (OpenROAD, and so the sign-off command) takes the pins from the LEF abstract, which has no ``tx_clk_root``; there the transmit arcs are lost, every session warns ``STA-1062`` for each forwarded clock, and tx_data is unconstrained (tx-view-1 in the run records). Time the transmit window on the netlist in OpenSTA, or in flat timing.
+
 Through the views the top reads the windows more optimistically than flat timing does, because write_timing_model and the transmit arcs take the late analysis only and a constraint arc takes no derate. At SS the rx setup and hold slacks come out 7 and 17 ps higher, the tx lag and lead margins 10 and 12 ps higher, and tx_fclk arrives 8 to 14 ps earlier. At FF the differences are 5, 8, 5, 5 and 3 to 4 ps. The per-port report in flat timing therefore judges the windows.
 
 The functional view must not stand in for the shift mode. The partition's receive arcs are the same in both views, but the top's shift constraints count the rx_data budget from the mean rx_fclk arrival at the registers, and through a view no register on that clock is visible, so the budget counts from the edge at the pin. Through the shift views the worst rx_data hold is then -164.6 ps at SS and -110.8 ps at FF, against -11.2 and -15.0 ps in flat timing.

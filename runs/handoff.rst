@@ -127,7 +127,7 @@ Not made or not checked
 
 - Setup and hold arcs on the functional view's ``scan_in[1]``. Through the views the top does not time ``scan_in[4N+1]`` into the partitions in func, where flat timing finds the worst hold (top_scan_tx_multicycles).
 - Early views. Each view holds the late analysis only, which makes the views optimistic against flat timing as above. OpenSTA can read a separate early library for a corner (``read_liberty -min``), but the sign-off configuration takes one view for each corner.
-- The views replace nothing in the flow or in the sign-off configuration, which still read the flow's functional views in ``build/nhc_port/``. Whether the hand-off views close ``aizpute_nhc:constrained:*`` and ``aizpute_nhc:exceptions:paths`` under the sign-off command was not run.
+- The views replace nothing in the flow or in the sign-off configuration, which still read the flow's functional views in ``build/nhc_port/``. Whether the hand-off views close ``aizpute_nhc:constrained:*`` and ``aizpute_nhc:exceptions:paths`` under the sign-off command was not run here; it was run later on handoff-2's views (tx-view-1, below) and they do not.
 - The TT views were written and read back but not timed.
 - The Liberty views have no supply pins, since they are written from the netlist without supplies. The flow's own views, written from the database, list VDD and VSS as plain inputs.
 
@@ -152,3 +152,23 @@ shift      FF hold      -38.1    -112.2   -74.1
 The func worst slacks now agree within 3.2 ps, since the worst paths lie in the top. The shift hold through the views keeps the difference of handoff-1 (the budget counted from the pin). ``view_compare`` fails on 98 window figures against its 5 ps tolerance (33 func SS, 23 func FF, 24 shift SS, 18 shift FF), for the three causes given above; at SS in func the views read rx hold 17.3 ps, the tx lag margin 8.4 to 8.9 ps and the lead margin 12.5 to 12.7 ps more than flat timing, and tx_fclk insertion 2.5 to 2.7 ps less.
 
 The per-port report on the flat func sessions passes every port's rx window, rx_fclk tree and tx window at SS and FF (tightest lead margin 4.5 ps and lag margin 9.4 ps at SS), and every port misses tx_fclk insertion, 759.5 to 809.4 ps at SS and 521.0 to 570.6 ps at FF against 700 ps, as in flat-routed-7. So ``port_report`` fails with 8 misses, one a port.
+
+The hand-off views under the sign-off command (tx-view-1)
+---------------------------------------------------------
+
+``signoff run --only timing`` (signoff 1.6d, ``-j 2``, its own output folder) was run on top-final-32 with a copy of ``signoff/aizpute_nhc.toml`` whose partition ``lib`` entries name handoff-2's functional views (``nhc_port_func_ss.lib``, ``_tt``, ``_ff``, with the transmit arcs through the internal pin ``tx_clk_root``) in place of the flow's views, and with the committed constraints. It took 34 minutes. The verdict and the figures of the timing checks are those of top-signoff-9:
+
+================ ====================================================================================================
+Check            Result with the hand-off views
+================ ====================================================================================================
+slack            6 items fail, as in top-signoff-9 (setup -32.2 ps at SS; hold -38.1 ps at FF, -2.0 ps at TT; shift hold -178.1 ps at the rx pins); 20,409 setup endpoints in func, the same count
+electrical       the same 65, 43 and 56 slew pins
+constrained      fails, 17 of 19 items passing: 1,120 endpoints unconstrained in each mode, ``p0_tx_data[0]`` and on (1,160 in top-signoff-9); the items on register clock pins without a clock, which failed there on the 8 partitions' tx_fclk pins in each mode, pass
+exceptions       fails: the same 4 of 28 exceptions match no path (the tx_data multicycles, func lines 71, 72, 109 and 110)
+sdc              passes, as do corners and parasitics
+================ ====================================================================================================
+
+Every session logs ``STA-1062 generated clock pN_tx_fclk source pin pN_tx_fclk missing paths from master clock core_clk`` for each port, as with the flow's views. The command times the layout from its database, whose nhc_port master has the LEF's pins only, so the view's internal pin ``tx_clk_root`` has no pin on the instances, and the arcs from core_clk to it and from it to tx_fclk and tx_data are lost. In OpenSTA on the hand-off netlist (``flow/handoff/top_views.tcl``) the cell takes its pins from the Liberty view and the same arcs time the window. So the hand-off views time the transmit window in OpenSTA but not in a session on the database, which is how the sign-off command and OpenROAD read the top.
+
+A view with no internal pin was tried on a toy cell in OpenSTA: a combinational arc from the clock input to the forwarded clock output, and rising_edge arcs from that output to the data outputs (OpenSTA warns ``timing group from output port`` and keeps them), with a generated clock divided by two created on the cell's forwarded clock pin and the port's forwarded clock generated from that pin. It timed the data against the forwarded clock, negative arc delays included (data leaving the partition 20.5 ps before tx_fclk at SS, as at tx_data[1] of this view). For the top this needs a clock on each partition's tx_fclk pin and the port's clock generated from it in the top's constraints, which the flow reads as well, so it is left for a later change of the constraints together with the views; it was not run on the top.
+
