@@ -105,7 +105,8 @@ endif
 # own session and route scripts (ECO_TCL, ECO_ROUTE_TCL)
 ECO_SESSION_SCRIPT := $(or $(ECO_TCL),flow/common/eco.tcl)
 ECO_ROUTE_SCRIPT := $(or $(ECO_ROUTE_TCL),flow/common/eco_route.tcl)
-ECO_HELD_FILES := $(if $(filter held,$(ECO_REROUTE)),flow/common/eco_held.sh flow/common/eco_fill.tcl flow/common/eco_held_route.tcl flow/py/held_route.py)
+ECO_ROUTE_MODES := $(ECO_REROUTE) $(patsubst route:%,%,$(filter route:%,$(ECO_SESSIONS)))
+ECO_HELD_FILES := $(if $(filter held,$(ECO_ROUTE_MODES)),flow/common/eco_held.sh flow/common/eco_fill.tcl flow/common/eco_held_route.tcl flow/py/held_route.py)
 $(OUT)/stamps/6_eco: $(OUT)/6_2_route.odb FORCE
 	@$(STAMP) $@ --settings $(KIT_SETTINGS) ROUTE_ ECO_ FLOW_TIMING_TCL --tools openroad \
 	  --files $(OUT)/6_2_route.odb $(COMMON_TCL) $(MACRO_VIEWS) $(ECO_SESSION_SCRIPT) $(ECO_ROUTE_SCRIPT) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_TIMING_TCL) $(ROUTE_CORNERS_TCL) $(ECO_EDITS_TCL) $(ECO_SETUP_TCL) $(ECO_HELD_FILES)
@@ -118,13 +119,21 @@ $(OUT)/stamps/6_eco: $(OUT)/6_2_route.odb FORCE
 # ECO_REROUTE set to held, only the nets that the sessions left without a wire
 # are routed, beside every other wire held fixed (flow/common/eco_held.sh).
 # The word route in ECO_SESSIONS routes what the sessions before it changed,
-# and the sessions after it start again from that route's extraction. With no
-# session listed the routed database passes through.
+# and the sessions after it start again from that route's extraction; route:all
+# or route:held names how that route is made, and route alone, as well as the
+# route that ends the stage, takes ECO_REROUTE. The session before a route
+# sees that route's mode as ECO_REROUTE. Each round that ends in a route
+# before the last is kept as 6_3_eco.roundN.odb with a key of the stage's
+# inputs and settings and of the sessions up to that route (ECO_SESSIONS past
+# it, ECO_REROUTE, and ECO_HELD_* where no held route came yet, aside), and a
+# later run with the same key starts from it. With no session listed the
+# routed database passes through.
 $(OUT)/6_3_eco.odb: $(OUT)/stamps/6_eco
 	@set -e; input=6_2_route; first=1; count=0; changes=0; \
 	route_changes() { \
 	  rm -f $(OUT)/6_3_eco.access_pins.txt; \
-	  if [ "$(ECO_REROUTE)" = held ]; then \
+	  echo "6_eco: route of the changes ($$1)"; \
+	  if [ "$$1" = held ]; then \
 	    RUN="$(RUN)" OPENROAD="$(OPENROAD)" sh flow/common/eco_held.sh $(OUT) \
 	      $(call stage_script,flow/common/eco_fill.tcl) $(call stage_script,flow/common/eco_held_route.tcl); \
 	  else \
@@ -138,20 +147,55 @@ $(OUT)/6_3_eco.odb: $(OUT)/stamps/6_eco
 	    done; \
 	  fi; \
 	}; \
-	set -- $(ECO_SESSIONS) route; \
+	round_key() { \
+	  case "$$1" in *held*) held=;; *) held='^setting ECO_HELD_';; esac; \
+	  { tail -n +2 $(OUT)/stamps/6_eco | grep -v -e '^setting ECO_SESSIONS=' -e '^setting ECO_REROUTE=' $${held:+-e "$$held"}; \
+	    echo "sessions$$1"; } | sha256sum | cut -d ' ' -f 1; \
+	}; \
+	set -- $(ECO_SESSIONS) route; prefix=""; round=0; start=1; key=""; \
 	while [ $$# -gt 0 ]; do \
-	  session=$$1; shift; \
-	  if [ $$session = route ]; then \
-	    if [ $$changes -gt 0 ]; then route_changes; input=6_3_eco; first=1; changes=0; fi; \
-	    continue; \
+	  if [ $$start = 1 ]; then \
+	    start=0; n=0; sessions=0; rprefix=$$prefix; key=""; \
+	    for token in "$$@"; do \
+	      n=$$((n + 1)); \
+	      case $$token in \
+	        route|route:*) m=$${token#route}; m=$${m#:}; if [ -z "$$m" ]; then m=$(ECO_REROUTE); fi; rprefix="$$rprefix route:$$m"; break;; \
+	        *) sessions=$$((sessions + 1)); rprefix="$$rprefix $$token";; \
+	      esac; \
+	    done; \
+	    if [ $$# -gt $$n ] && [ $$sessions -gt 0 ]; then \
+	      round=$$((round + 1)); key=$$(round_key "$$rprefix"); saved=$(OUT)/6_3_eco.round$$round; \
+	      if [ -f $$saved.odb ] && [ -f $$saved.key ] && [ "$$(cat $$saved.key)" = "$$key" ]; then \
+	        echo "6_eco: round $$round ($$rprefix ) is current in $$saved.odb"; \
+	        cp $$saved.odb $(OUT)/6_3_eco.odb; \
+	        shift $$n; count=$$((count + sessions)); prefix=$$rprefix; input=6_3_eco; first=1; changes=0; start=1; key=""; \
+	        continue; \
+	      fi; \
+	    fi; \
 	  fi; \
+	  session=$$1; shift; \
+	  case $$session in route|route:*) \
+	    rmode=$${session#route}; rmode=$${rmode#:}; if [ -z "$$rmode" ]; then rmode=$(ECO_REROUTE); fi; \
+	    case $$rmode in all|held) ;; *) echo "6_eco: unknown route mode $$rmode in $$session" >&2; exit 1;; esac; \
+	    prefix="$$prefix route:$$rmode"; \
+	    if [ $$changes -gt 0 ]; then \
+	      route_changes $$rmode; input=6_3_eco; first=1; changes=0; \
+	      if [ -n "$$key" ]; then \
+	        cp $(OUT)/6_3_eco.odb $$saved.odb; echo $$key > $$saved.key; echo "6_eco: round $$round kept in $$saved.odb"; \
+	      fi; \
+	    fi; \
+	    start=1; continue;; \
+	  esac; \
+	  prefix="$$prefix $$session"; \
 	  corner=$${session%%:*}; rest=$${session#*:}; mode=$${rest%%:*}; kind=hold; \
 	  if [ $$rest != $$mode ]; then kind=$${rest#*:}; fi; \
-	  count=$$((count + 1)); last=0; if [ "$$1" = route ]; then last=1; fi; name=$$count.$$corner.$$mode.$$kind; \
+	  count=$$((count + 1)); last=0; rmode=$(ECO_REROUTE); \
+	  case "$$1" in route) last=1;; route:*) last=1; rmode=$${1#route:};; esac; \
+	  name=$$count.$$corner.$$mode.$$kind; \
 	  if [ $$mode = shift ]; then sdc=$(SDC_SHIFT); else sdc=$(SDC_FUNC); fi; \
 	  FLOW_CORNER=$${corner%%+*} FLOW_CORNERS="$$(echo $$corner | tr + ' ')" \
 	  ECO_NAME=$$name ECO_KIND=$$kind ECO_MODE=$$mode ECO_SDC=$$sdc ECO_IN=$$input ECO_OUT=6_3_eco_placed \
-	  ECO_FIRST=$$first ECO_LAST=$$last \
+	  ECO_FIRST=$$first ECO_LAST=$$last ECO_REROUTE=$$rmode \
 	  $(RUN) $(OUT)/logs/6_eco.$$name.log -- $(OPENROAD) $(call stage_script,$(ECO_SESSION_SCRIPT)); \
 	  input=6_3_eco_placed; first=0; changes=1; \
 	done; \
