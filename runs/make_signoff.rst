@@ -75,4 +75,39 @@ partition scan shift, reset and fault runs  21        PASS, the three planted fa
 top to GDS                                  —         running
 =========================================== ========= ===========================================================
 
-The partition's sign-off gives the figures of port-signoff-18: setup +12.3 ps and hold +1.3 ps, 5.73 mW, 30,809 timed endpoints. So the partition is signed off from a clean checkout. The top's build, its sign-off and the own scripts take about four hours more and had not ended when these records were written, so clean-3 has no verdict for the top yet.
+The partition's sign-off gives the figures of port-signoff-18: setup +12.3 ps and hold +1.3 ps, 5.73 mW, 30,809 timed endpoints. So the partition is signed off from a clean checkout.
+
+The session that ran it ended while the top's detailed route was running, and every run stopped with it. The clone was then laid anew at commit 4c6466e (records only since 8211fd6) with the same build folder linked and an empty HOME, and ``make signoff`` was started again. The top's synthesis, floorplan, power grid, placement and tree, which the first start had built in this clone, were current by their stamps; the route stage was redone from its start:
+
+=========================================== ========= ===========================================================
+Step                                        Minutes   Result
+=========================================== ========= ===========================================================
+partition to GDS and views                  0         PASS (current)
+partition sign-off                          23        SIGNOFF PASS, 28 checks passing, as before
+partition scan shift, reset and fault runs  20        PASS
+top to GDS                                  137       PASS: global route 41, detailed route 29, ECO sessions 38, ECO full route 25, final 3 (beside other runs)
+top sign-off                                66        FAIL (exit 1): 26 checks pass; open slack, electrical, constrained, exceptions; record fails (top-signoff-10)
+top scan shift and reset runs               99        PASS: 34 of 34 chains shift, 48 control outputs known in all 2,200 checked cycles
+own sign-off scripts                        see below
+=========================================== ========= ===========================================================
+
+This top is not top-final-32. The placement of the clone differs from the working build's in 947 of 64,344 instances, from detailed placement on (total displacement 73,277.4 against 73,274.8 um, with the same four threads and the same inputs up to that step: the power grid's instances are placed alike), so detailed placement does not repeat exactly between the two builds, and everything after it differs. Its sign-off (top-signoff-10) reads:
+
+============================ ========================= ==========================
+Figure                       top-signoff-9             top-signoff-10 (clean-3)
+                             (top-final-32)
+============================ ========================= ==========================
+setup, func SS               -32.2 ps, 6 endpoints     -6.4 ps, 13 endpoints (ingest_data[66] to the ingest's pin register)
+setup, func TT / FF          +158.2 / +251.0 ps        +167.6 / +247.1 ps
+hold, func SS / TT / FF      +6.8 / -2.0 / -38.1 ps    +8.7 / +6.8 / -1.1 ps (4 endpoints, bank 7's write data)
+hold, shift SS (tool: row)   -178.1 ps                 -178.1 ps
+slew over 320 ps SS/TT/FF    65 / 43 / 56 pins         60 / 29 / 36 pins, worst 377.1 ps at a lane gate
+clock skew, port skew        148.7 ps, 28.4 ps (pass)  173.5 ps, 34.7 ps (pass)
+IR drop, power               0.83%, 219.4 mW           0.83%, 219.7 mW
+DRC, LVS                     0, pass                   0, pass
+mutants                      29 of 30, 19 of 20        29 of 30, 19 of 20
+verdict                      OPEN, 26 pass             FAIL, 26 pass: ``record`` fails on setup_slack_ns (-0.0064 against the recorded -0.0322, beyond 0.02)
+============================ ========================= ==========================
+
+The record check compares each figure with ``runs/signoff.csv``, which holds top-signoff-9's; its setup figure moved by 25.8 ps, an improvement, and that alone turns OPEN into FAIL. Every other failing item is under its pending row.
+

@@ -149,6 +149,10 @@ held-2                       aizpute_nhc  held       -32.3     -86.3        -18.
 top-eco-7                    aizpute_nhc  6_3_eco    +11.6     0            +5.0      —         46    top-eco-6's sessions with the held route (d892c1d): 231, 16, 46 violations in three rounds, then 96 to 276 by hand; stopped, not kept
 clean-3                      nhc_port     views      —         —            —         —         0     make gds-nhc_port views-nhc_port in a fresh clone at 0f3a2f0 with an empty HOME: 103 min, the same files as port-route-6; make signoff at 8211fd6: partition SIGNOFF PASS (28), top running
 handoff-2                    both         views      -32.2     —            -38.1     —         —     top-final-32 and port-route-6 at 759ba41: read-back pass; func worst slacks through the views within 3.2 ps of flat; 98 window figures over 5 ps; tx_fclk fails on 8 ports
+tx-view-1                    aizpute_nhc  sign-off   -32.2     -85.7        -178.1    —         —     signoff --only timing on top-final-32 with handoff-2's views (arcs through tx_clk_root): STA-1062 stays, 1,120 tx_data unconstrained, constrained 17 of 19, exceptions as before
+top-eco-8                    aizpute_nhc  6_3_eco    +11.6     0            +5.0      —         7,359 two rounds (9b8acbc before its last change): round 1 as top-eco-6, full route 0 violations; round 2 read -32.2, then +11.0 and -6.7 after FF hold; held route 144, then 7,359 with 4,877 nets released (1 um); stopped
+clean-3 (top)                aizpute_nhc  6_final    —         —            —         —         0     make signoff resumed in a fresh clone at 4c6466e: top to GDS 137 min (route stage on), top scan and reset runs PASS (99 min)
+top-signoff-10               aizpute_nhc  sign-off   -6.4      -38.8        -178.1    —         0     clean-3's top: FAIL only on record (setup moved 25.8 ps from the recorded figure), else OPEN, 26 pass; FF hold -1.1 (4), slew 60/29/36 pins
 top-28                       aizpute_nhc  4_place    +3.9      0            +10.6     —         —     12afd62 with a reset copy for each drive's LBA registers (not on main)
 top-cts-28                   aizpute_nhc  5_cts      +3.0      0            +2.2      —         —     on top-28
 top-route-28                 aizpute_nhc  6_1_grt    -65.2     -1,387       -9.3      0 (GRT)   —     on top-cts-28, before repair; worst the east descriptor copy's input; detailed route stopped

@@ -358,3 +358,23 @@ Bad input                                                     Result
 ``splice`` of 300 nets that the route left without a wire     ``300 nets have no route, first _00007_``, exit 1
 ``blame`` on round 3's report cut after a violation's sources ``3 violations but 2 boxes in bad.rpt``, exit 1
 ============================================================= =====================================================
+
+Second session round on the full route (top-eco-8)
+--------------------------------------------------
+
+The ECO stage now runs its sessions in two rounds (commit 9b8acbc). The first round is the nine sessions of top-eco-6 and ends in a full route of every signal net (``route:all`` in ``ECO_SESSIONS``). The second round times that route on its own extraction, repairs what the route moved, and routes only the nets that it changed beside every other wire held (``ECO_REROUTE held``). Run top-eco-8 (``make gds-aizpute_nhc`` in the working build, with the second round's sessions setup, FF hold, slew, FF hold and SS hold, and ``ECO_HELD_MARGIN_UM`` 1) gave:
+
+========================================== ============================================================
+Step                                       Result
+========================================== ============================================================
+first round, nine sessions                 the figures of top-eco-6 exactly (setup +11.6 ps, hold +8.9 ps, 53,561 wires taken up)
+first round's full route                   0 violations, 29.5 min at 12 threads beside another run's route
+second round, setup session (before)       -32.2 ps at SS on the route's own extraction, the figure that sign-off read on top-final-32
+second round, setup session (after)        +11.0 ps, 10 cells resized
+second round, FF hold session              792 cells; SS setup -6.7 ps at one endpoint after it
+second round, slew and hold sessions       17 and 39 cells; 9 pins over 320 ps at SS on the rewired nets' estimates
+held route, round 1                        1,649 nets beside 59,744 held: 144 violations after 24 iterations (7 min), 102 of them M2 shorts, 119 of them at x = 540 to 700 um
+held route, round 2                        the 212 nets named and the 4,665 with a wire within 1 um: 28,595 violations in the first iteration, 7,359 in the fifth (30 min); stopped
+========================================== ============================================================
+
+The first round's route and the flow's extraction after it reproduce sign-off's figure, so the second round's sessions start from the layout as sign-off reads it. Releasing every net within 1 um of a violation in this dense middle of the strip tears up more than the first round routed, as in top-eco-7, while in held-2 releasing only the 96 named nets took 141 violations to 1. The run was stopped; the next releases only the named nets (``ECO_HELD_MARGIN_UM`` 0) and puts a setup session after the FF session. Because make deletes a stage's target when it is stopped, the first round's route was lost with it; the stage now keeps each round that ends before the last route (``6_3_eco.round1.odb``) with a key of the stage's inputs, settings and sessions up to that route, so that a change of the second round starts from it.
