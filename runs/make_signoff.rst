@@ -88,7 +88,7 @@ partition scan shift, reset and fault runs  20        PASS
 top to GDS                                  137       PASS: global route 41, detailed route 29, ECO sessions 38, ECO full route 25, final 3 (beside other runs)
 top sign-off                                66        FAIL (exit 1): 26 checks pass; open slack, electrical, constrained, exceptions; record fails (top-signoff-10)
 top scan shift and reset runs               99        PASS: 34 of 34 chains shift, 48 control outputs known in all 2,200 checked cycles
-own sign-off scripts                        see below
+own sign-off scripts                        56        FAIL (exit 1): 4 of 7 pass; flat-timing, port-report, clock-report fail (flat-routed-8)
 =========================================== ========= ===========================================================
 
 This top is not top-final-32. The placement of the clone differs from the working build's in 947 of 64,344 instances, from detailed placement on (total displacement 73,277.4 against 73,274.8 um, with the same four threads and the same inputs up to that step: the power grid's instances are placed alike), so detailed placement does not repeat exactly between the two builds, and everything after it differs. Its sign-off (top-signoff-10) reads:
@@ -110,4 +110,16 @@ verdict                      OPEN, 26 pass             FAIL, 26 pass: ``record``
 ============================ ========================= ==========================
 
 The record check compares each figure with ``runs/signoff.csv``, which holds top-signoff-9's; its setup figure moved by 25.8 ps, an improvement, and that alone turns OPEN into FAIL. Every other failing item is under its pending row.
+
+The own scripts then ran on the exports of top-signoff-10 and of the partition's sign-off (flat-routed-8, ``build/signoff_scripts`` of the clone). clock-slew, vt-share (2.68% partition, 14.57% top, 4.99% overall), floorplan-report (partition 55.44%, channels 10.37 um) and ir-split (0.271% and 0.831%, 1.102% in all) pass. The three that fail do so on misses that ``signoff/pending`` lists:
+
+===================== ==================================================================================================
+Script                Result (flat timing of both routed levels)
+===================== ==================================================================================================
+flat-timing           func setup -6.1 ps at SS (2 endpoints, return relay 7 into u_port7), func hold -8.1 ps at FF (11, scan_in[0] into u_port0 and ring paths between partitions), shift hold -11.4 ps at SS and -16.1 ps at FF at the partitions' rx capture
+port-report           every port passes its rx window, rx_fclk tree (225.7 ps, 15.8 ps of skew at SS) and tx window (lead margin 4.5 ps, lag margin 9.4 ps at SS); tx_fclk insertion 759.3 to 803.3 ps at SS and 520.9 to 565.7 ps at FF against 700 ps fails on every port
+clock-report          core_clk at the registers of all levels 497.5 to 618.6 ps at SS (121.1 ps of skew) and 371.0 to 482.1 ps at FF (111.1 ps), against 600 and 100 ps
+===================== ==================================================================================================
+
+So clean-3 is the ``make signoff`` from a clean checkout on which release 1.0 rests: the partition SIGNOFF PASS, the top not signed off (top-signoff-10, FAIL on the record check alone, OPEN otherwise), scan, reset and fault runs PASS at both levels, and four of the seven own scripts passing.
 

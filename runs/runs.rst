@@ -153,6 +153,9 @@ tx-view-1                    aizpute_nhc  sign-off   -32.2     -85.7        -178
 top-eco-8                    aizpute_nhc  6_3_eco    +11.6     0            +5.0      —         7,359 two rounds (9b8acbc before its last change): round 1 as top-eco-6, full route 0 violations; round 2 read -32.2, then +11.0 and -6.7 after FF hold; held route 144, then 7,359 with 4,877 nets released (1 um); stopped
 clean-3 (top)                aizpute_nhc  6_final    —         —            —         —         0     make signoff resumed in a fresh clone at 4c6466e: top to GDS 137 min (route stage on), top scan and reset runs PASS (99 min)
 top-signoff-10               aizpute_nhc  sign-off   -6.4      -38.8        -178.1    —         0     clean-3's top: FAIL only on record (setup moved 25.8 ps from the recorded figure), else OPEN, 26 pass; FF hold -1.1 (4), slew 60/29/36 pins
+top-eco-9                    aizpute_nhc  6_3_eco    +11.6     0            +5.0      —         0     9b8acbc: round 2 (setup, FF hold, setup, slew, FF and SS hold) on round 1's full route; held route of 1,649 nets: 144, 1, 1, 0 violations
+top-signoff-11               aizpute_nhc  sign-off   -4.7      -6.3         -32.1     —         —     top-final-33 (top-eco-9): FF hold -32.1 at 360, slew 48/43/57, LVS FAIL (768 patches of spliced wires missing from the GDS); stopped, not kept
+flat-routed-8                both         flat       -6.1      -9           -16.1     —         —     own scripts on clean-3's exports: func FF hold -8.1 (11), shift -11.4/-16.1; tx windows pass; tx_fclk 759.3-803.3 SS; core_clk 618.6 ps, skew 121.1/111.1
 top-28                       aizpute_nhc  4_place    +3.9      0            +10.6     —         —     12afd62 with a reset copy for each drive's LBA registers (not on main)
 top-cts-28                   aizpute_nhc  5_cts      +3.0      0            +2.2      —         —     on top-28
 top-route-28                 aizpute_nhc  6_1_grt    -65.2     -1,387       -9.3      0 (GRT)   —     on top-cts-28, before repair; worst the east descriptor copy's input; detailed route stopped

@@ -116,18 +116,7 @@ export ROUTE_THREADS := 12
 # before RSZ-0074 stopped it too, at a resized driver.
 export ECO_TCL := flow/aizpute_nhc/eco.tcl
 export ECO_ROUTE_TCL := flow/aizpute_nhc/eco_route.tcl
-# The first round's full route moved setup from +11.6 to -32.2 ps and FF hold
-# from +5.0 to -38.1 ps (top-eco-6, top-signoff-8), so a second round times
-# that route on its own extraction and mends what moved: setup by sizing, FF
-# hold, setup again for what the FF session took from SS (+11.0 to -6.7 ps at
-# one endpoint in top-eco-8), slew, then hold again for the nets that the
-# slew repair changed. Its few changed nets are routed beside the first
-# round's wires held fixed (ECO_REROUTE held below): a full route would move
-# the rest again, and a held route of one FF session's 1,563 nets on
-# top-final-32 reached 1 violation in its second round (held-2), where the
-# first round's 6,984 did not converge.
-export ECO_SESSIONS := slow:func:setup slow:func fast:func fast:shift slow:shift slow:func:setup slow:func:slew fast:func slow:func \
-  route:all slow:func:setup fast:func slow:func:setup slow:func:slew fast:func slow:func
+export ECO_SESSIONS := slow:func:setup slow:func fast:func fast:shift slow:shift slow:func:setup slow:func:slew fast:func slow:func
 export ECO_SETUP_MARGIN_PS := 10
 export ECO_SETUP_PASSES := 4
 export ECO_HOLD_MARGIN_PS := 5
@@ -151,24 +140,20 @@ export ECO_CLOCK_PIN_BUFFER := BUFx4_ASAP7_75t_L
 # data's launch than at SS (71 ps at bank 0 on top-cts-31's tree).
 export ECO_FAST_SETUP_DERATE := 2.1
 export ECO_FAST_SETUP_MARGIN_PS := 60
-# The first round's last session takes up every signal wire and the whole
-# top is routed again (route:all above), as every full route of the top has
-# converged. The held route of the first round's 6,984 changed nets left 16 to
-# 319 violations in the dense middle of the strip after five rounds
-# (top-eco-7), and a route of the changed nets in the database itself reran
-# the whole top on top of their wires (top-eco-2, eco_changed_nets). The
-# second round's route holds every other wire (held): its first round routes
-# the nets left without a wire, and each later one the nets that the last
-# round's violations name (ECO_HELD_MARGIN_UM 0), for ECO_HELD_ITERATIONS
-# detailed route iterations a round. held-2's first round left 141 violations
-# after 64 iterations and its second, with the 96 named nets released, 1
-# after 16. In top-eco-8 the first round left 144 after 24 iterations, and
-# releasing the 4,665 nets within 1 um of them as well (212 named) gave 28,595
-# violations in the next round's first iteration and 7,359 in its fifth.
-export ECO_REROUTE := held
-export ECO_HELD_ITERATIONS := 24
-export ECO_HELD_ROUNDS := 5
-export ECO_HELD_MARGIN_UM := 0
+# The last session takes up every signal wire and the whole top is routed
+# again (all), as every full route of the top has converged. The held route
+# of the changed nets alone (held, with ECO_HELD_ITERATIONS, ECO_HELD_ROUNDS
+# and ECO_HELD_MARGIN_UM) kept the sessions' timing on a scratch round, but on
+# the whole stage's 6,984 changed nets it left 16 to 319 violations in the
+# dense middle of the strip after five rounds (top-eco-7), and a route of the
+# changed nets in the database itself (changed) reran the whole top on top
+# of their wires (top-eco-2, eco_changed_nets). A second session round after
+# the full route, whose changed nets were routed beside the rest held
+# (route:all in ECO_SESSIONS, ECO_REROUTE held, top-eco-9), met setup and hold
+# in its sessions, but sign-off then read FF hold -32.1 ps at 360 endpoints
+# and found 768 router patches of the spliced nets missing from the GDS
+# (top-signoff-11), so the top keeps one round and the full route.
+export ECO_REROUTE := all
 export ECO_ROUTE_THREADS := 12
 export ECO_ROUTE_ATTEMPTS := 3
 

@@ -147,9 +147,14 @@ def copy_wire(source, target, block, tech):
                 raise RuntimeError(f"via {decoder.getVia().getName()} missing in the target")
             encoder.addVia(via)
         elif opcode == DECODER.RECT:
-            # the decoder's rectangle has no Python binding, so the patch is
-            # read as a shape and taken relative to the path's last point
-            source.getShape(decoder.getJunctionId(), shape)
+            # The decoder's rectangle has no Python binding, and dbWire.getShape
+            # leaves the shape empty in Python (it returns None), so a patch
+            # cannot be read: copied as read, the router's patches of
+            # top-eco-9 became empty rectangles, 768 of which sign-off's LVS
+            # found missing from the GDS (top-signoff-11). The copy stops.
+            found = source.getShape(decoder.getJunctionId(), shape)
+            if not found or shape.xMax() <= shape.xMin() or shape.yMax() <= shape.yMin():
+                raise RuntimeError("a patch (RECT) of the routed wire cannot be read, so the wire cannot be copied")
             x, y = point[0], point[1]
             encoder.addRect(shape.xMin() - x, shape.yMin() - y, shape.xMax() - x, shape.yMax() - y)
         else:
