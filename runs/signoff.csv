@@ -9,12 +9,12 @@ aizpute_nhc,core_area_um2,235309
 aizpute_nhc,die_area_um2,236938
 aizpute_nhc,excepted_endpoints,476
 aizpute_nhc,exceptions,28
-aizpute_nhc,hold_slack_ns,-0.178088
+aizpute_nhc,hold_slack_ns,-0.178089
 aizpute_nhc,max_delays_ns,1
 aizpute_nhc,multicycles,27
 aizpute_nhc,period_ns,1
 aizpute_nhc,power_mw,219.421
-aizpute_nhc,setup_slack_ns,-0.032195
+aizpute_nhc,setup_slack_ns,-0.006401
 aizpute_nhc,synth_cells,32623
 aizpute_nhc,timed_endpoints,40924
 aizpute_nhc,unit_drain_at_16_banks_ns,1936

@@ -2,9 +2,9 @@
 
 Aizpute-NHC is the eight-drive NVMe host controller and stream buffer on the record side of a recorder chip. It takes a 256-bit record stream at one beat per cycle of a 1.0 GHz core clock (32 GB/s), collects it in 8 KiB units in a pool of sixteen fakeram7_256x256 banks, and writes each unit to one of eight NVMe drives behind eight PCIe root-port controllers. For each drive the block builds the write commands, rings the doorbells, serves the drive's reads of submission entries and data over a 16-bank by 8-port read crossbar, and retires the completions. It is built in ASAP7 as one top level (`aizpute_nhc`) and eight copies of one hardened partition (`nhc_port`).
 
-![aizpute_nhc routed after its ECO stage (top-final-32): the eight partitions along the south edge, the sixteen banks in pairs above them with the crossbar cells in their channels, the request relays in the middle gap, the return relays and the descriptor copies in the crossbar band, the allocator's registers at the strip's centre in that band, and the ingest in the north band; fill is left out](runs/aizpute_nhc_route.png)
+![aizpute_nhc of release 1.0, routed after its ECO stage (clean-3, built by `make signoff` from a clean checkout): the eight partitions along the south edge, the sixteen banks in pairs above them with the crossbar cells in their channels, the request relays in the middle gap, the return relays and the descriptor copies in the crossbar band, the allocator's registers at the strip's centre in that band, and the ingest in the north band; fill is left out](runs/aizpute_nhc_route.png)
 
-The design is **not signed off**. The partition gives `SIGNOFF PASS` on the present RTL (port-signoff-18, 27 checks, commit 8def1f3 with the layout of port-route-6). The top does not: its sign-off on the present RTL, top-signoff-9 on top-final-32 (built by `make` from its tree to GDS with the flow of commit 5ed5ab4), is SIGNOFF OPEN with 26 checks passing; open are slack, slew and the transmit view rows. The figures below come from those runs and from flat-routed-7 (own scripts on the same exports); the RTL, constraints and flow behind them are those of commit 5ed5ab4. The later commits add the held route of the ECO stage (a setting that the top does not use, since it did not converge there) and records, and `make` finds top-final-32 current at commit 8211fd6.
+The design is **not signed off**. This is release 1.0 (`runs/make_signoff.rst`, "On the present flow"). It rests on run clean-3, a `make signoff` from a fresh clone at commit 4c6466e with an empty HOME, whose flow and constraints are those of this release: the partition gives `SIGNOFF PASS` (28 checks, the figures of port-signoff-18 on port-route-6), and the top does not. The top's sign-off in that run (top-signoff-10) passes 26 checks and leaves slack, slew and the two transmit view checks open under their pending rows; its `record` check failed only because its setup figure had improved by 25.8 ps on the recorded one, and the record was renewed from that layout with `signoff run --only slack --record`. Scan shift, four-state reset and planted-fault simulations pass at both levels, and four of the project's seven own scripts pass (flat-routed-8). `make` in a checkout of this release finds clean-3's databases current by their stamps. Every figure below comes from clean-3 unless its row names another run.
 
 ## Targets and results
 
@@ -14,38 +14,39 @@ Figures are at ASAP7 SS (0.63 V, 100 C) with 5% derates and the specification's 
 |---|---|---|---|
 | Ingest rate, record workload | 100% | 100.00% | bench `test=workload` |
 | Unit drain time, scaled to 16 banks | 1,800 to 2,000 ns | 1,936 ns at 16 banks | bench `test=workload` |
-| Partition setup at 1.0 GHz | slack ≥ 0 | +12.3 ps at SS (+20.6 ps at the worst register, a clock gate enable), +22.0 ps at TT and +25.7 ps at FF (reworked partition, on the present RTL) | port-signoff-18, port-signoff-14 |
-| Top setup at 1.0 GHz | slack ≥ 0 | −32.2 ps at SS (6 endpoints, TNS −85.7 ps), a haul from slice 3 to bank 13's enable register; +158.2 ps at TT and +251.0 ps at FF; before −330.1 ps on the banks' write data (top-signoff-7) and −233.3 ps on the east descriptor copy (top-signoff-6) | top-signoff-9, top-signoff-7 |
-| Hold | slack ≥ 0, SS and FF | partition +7.6 ps at SS and +1.3 ps at FF in both modes; top func +6.8 ps at SS, −2.0 ps at TT (one endpoint) and −38.1 ps at FF (312 endpoints, from the slices into the north band and into the return relays); top shift −178.1 ps at the partitions' rx_data pins, where the command counts the budget from the pin since it leaves the partitions' registers out of the mean arrival (a pending row starting 'tool:'), and flat timing, which stands in, reads −11.4 ps at SS and −16.1 ps at FF there | port-signoff-14, top-signoff-9, flat-routed-7 (own scripts on the same exports), handoff-1 |
-| tx window against tx_fclk | lead ≤ 90 ps, lag ≤ 40 ps | all eight ports pass at SS and FF, tightest lag margin 9.4 ps and lead margin 4.5 ps at SS | flat-routed-7 (port-report) |
-| tx_fclk insertion from the core_clk pin | ≤ 700 ps | 759.5 to 809.4 ps at SS and 521.0 to 570.6 ps at FF, so every port misses at SS; the trunk alone takes 316 to 328 ps on extracted wire; before 783.2 to 808.6 ps (flat-routed-6) | flat-routed-7 (port-report) |
-| core_clk skew and insertion | 100 ps, 600 ps | 143.0 ps and 641.6 ps at SS across all levels, 119.2 ps of skew at FF; before 138.1 ps, 626.5 ps and 193.4 ps (flat-routed-6) | flat-routed-7 (clock-report) |
-| rx_fclk insertion and skew per port | 350 ps, 80 ps | 225.7 ps and 15.8 ps at SS on every port | flat-routed-7 (port-report) |
-| Port skew at the port registers | 50 ps | 28.4 ps (pass): the ingest registers' tree hangs on a north branch of trunk wire like the slices'; before 82.9 ps at FF (top-signoff-7) | top-signoff-9 |
-| Clock pin slew at TT | 60 ps | 52.1 ps (pass), with a buffer at each register clock pin left at the end of a long wire; before 149.9 ps at the ring handshake's synchronizer (top-signoff-7) | top-signoff-9 |
-| Slew | 320 ps | 65 pins over at SS, 43 at TT and 56 at FF, worst 384.0 ps at a return lane cell's input | top-signoff-9 |
-| SLVT share | ≤ 32% of cells | 2.68% partition, 14.59% top, 4.96% overall | flat-routed-7 (vt-share) |
+| Partition setup at 1.0 GHz | slack ≥ 0 | +12.3 ps at SS, +22.0 ps at TT and +25.7 ps at FF | clean-3 (partition sign-off, as port-signoff-18), port-signoff-14 |
+| Top setup at 1.0 GHz | slack ≥ 0 | −6.4 ps at SS (13 endpoints, TNS −38.8 ps), ingest_data[66] into the ingest's pin register and the return relays into the partitions; +167.6 ps at TT and +247.1 ps at FF; flat timing −6.1 ps at 2 endpoints; before −32.2 ps on top-final-32 (top-signoff-9), and −4.7 ps on top-final-33, whose LVS failed (top-signoff-11) | top-signoff-10, flat-routed-8 |
+| Hold | slack ≥ 0, SS and FF | partition +7.6 ps at SS and +1.3 ps at FF in both modes; top func +8.7 ps at SS, +6.8 ps at TT and −1.1 ps at FF (4 endpoints, bank 7's write data); flat timing −8.1 ps at FF (11 endpoints, inside the partitions); top shift −178.1 ps at the partitions' rx_data pins, where the command counts the budget from the pin since it leaves the partitions' registers out of the mean arrival (a pending row starting 'tool:'), and flat timing, which stands in, reads −11.4 ps at SS and −16.1 ps at FF there | port-signoff-14, top-signoff-10, flat-routed-8, handoff-1 |
+| tx window against tx_fclk | lead ≤ 90 ps, lag ≤ 40 ps | all eight ports pass at SS and FF, tightest lead margin 4.5 ps and lag margin 9.4 ps at SS | flat-routed-8 (port-report) |
+| tx_fclk insertion from the core_clk pin | ≤ 700 ps | 759.3 to 803.3 ps at SS and 520.9 to 565.7 ps at FF, so every port misses at SS; the trunk alone takes 316 to 328 ps on extracted wire | flat-routed-8 (port-report) |
+| core_clk skew and insertion | 100 ps, 600 ps | 121.1 ps and 618.6 ps at SS across all levels, 111.1 ps of skew at FF; before 143.0 ps, 641.6 ps and 119.2 ps (flat-routed-7) | flat-routed-8 (clock-report) |
+| rx_fclk insertion and skew per port | 350 ps, 80 ps | 225.7 ps and 15.8 ps at SS on every port | flat-routed-8 (port-report) |
+| Port skew at the port registers | 50 ps | 34.7 ps (pass) | top-signoff-10 |
+| Clock pin slew at TT | 60 ps | 54.4 ps (pass), with a buffer at each register clock pin left at the end of a long wire | top-signoff-10 |
+| Slew | 320 ps | 60 pins over at SS, 29 at TT and 36 at FF, worst 377.1 ps at a lane gate's input | top-signoff-10 |
+| SLVT share | ≤ 32% of cells | 2.68% partition, 14.57% top, 4.99% overall | flat-routed-8 (vt-share) |
 | Partition utilization | 58% | 49.89% placed, 55.44% routed with taps, tree and 950 hold buffers (reworked); 69.05% on port-eco-7 | port-place-3, port-route-6, port-eco-7 (floorplan-report) |
 | Channels between partitions | < 12 um | 10.37 um | top floorplan check |
-| IR drop | 1% partition, 2% top, 3% in all | 0.27% partition, 0.83% top | port-signoff-18, top-signoff-9 |
-| Power, record workload at TT | — | 5.73 mW a partition, 219.4 mW for the top with its sixteen banks (187.0 mW of macros, partitions included) and eight partitions | port-signoff-18, top-signoff-9 |
-| DRC and LVS | clean | clean at both levels (LVS traces metal to the cells' pins, as the kit has no deck) | port-signoff-18, top-signoff-9 |
-| Cells | 25,000 a partition, 18,000 top | 25,962 partition (23,929 logic), 32,623 top (30,290 logic, 6,599 registers) at synthesis | synthesis, top-signoff-9 |
-| Coverage | 90% of lines and branches | 100% of 1,472 lines, 99.84% of 624 branches | top-signoff-9 |
-| Mutants | 26 of 30, 14 of 20 in control | top draw 29 of 30 and 19 of 20; partition draw 28 of 30 and 16 of 20 | top-signoff-9, port-signoff-17, `runs/function.rst` |
+| IR drop | 1% partition, 2% top, 3% in all | 0.27% partition, 0.83% top, 1.10% in all | clean-3, flat-routed-8 (ir-split) |
+| Power, record workload at TT | — | 5.73 mW a partition, 219.7 mW for the top with its sixteen banks (187.0 mW of macros, partitions included) and eight partitions | clean-3 (port-signoff-18's figures), top-signoff-10 |
+| DRC and LVS | clean | clean at both levels (LVS traces metal to the cells' pins, as the kit has no deck) | clean-3, top-signoff-10 |
+| Cells | 25,000 a partition, 18,000 top | 25,962 partition (23,929 logic), 32,623 top (30,290 logic, 6,599 registers) at synthesis; 221,722 placed in all levels | synthesis, top-signoff-10 |
+| Coverage | 90% of lines and branches | 100% of 1,472 lines, 99.84% of 624 branches | top-signoff-10 |
+| Mutants | 26 of 30, 14 of 20 in control | top draw 29 of 30 and 19 of 20; partition draw 28 of 30 and 16 of 20 | top-signoff-10, port-signoff-17, `runs/function.rst` |
 
 ## Closed and open
 
-Closed at both levels: DRC, LVS (metal traced to the cells' pins), routing, equivalence, gate-level simulation, levels, IR drop, power, coverage, mutants, crossings, port skew, clock pin slew, channels, SLVT share and utilization. The partition is signed off (port-signoff-18). At the top the tx window passes on every port in flat timing.
+Closed at both levels: DRC, LVS (metal traced to the cells' pins), routing, equivalence, gate-level simulation, levels, IR drop, power, coverage, mutants, crossings, port skew, clock pin slew, channels, SLVT share, utilization, and scan shift, reset and fault simulation. The partition is signed off from a clean checkout (clean-3). At the top the rx and tx windows pass on every port in flat timing.
 
-Open at the top, each with its best figure, cause and attempts in `signoff/pending` and `runs/top_closure.rst`:
+Open at the top in release 1.0, each with its best figure, cause and attempts in `signoff/pending` and `runs/top_closure.rst`:
 
-- setup at SS, −32.2 ps at 6 endpoints, and func hold at FF, −38.1 ps at 312 endpoints (−2.0 ps at one endpoint at TT): the ECO stage's sessions met both (+11.6 ps and +5.0 ps) with the rewired nets estimated as placed, and the full route that ends the stage moved them. A held route of only the changed nets, with every other wire fixed, kept the sessions' figures within a few ps on a scratch round, but on the whole stage's 6,984 changed nets it did not converge at the strip's centre (top-eco-7, `runs/top_closure.rst`);
-- slew, 65 pins over 320 ps at SS;
+- setup at SS, −6.4 ps at 13 endpoints, and func hold at FF, −1.1 ps at 4 endpoints (flat timing −6.1 ps and −8.1 ps): the ECO stage's sessions meet both (+11.6 ps and +5.0 ps) with the rewired nets estimated as placed, and the full route that ends the stage moves them; the same settings gave −32.2 and −38.1 ps on the working build's top-final-32, whose placement differs from clean-3's from detailed placement on. A second session round after the full route, routed with every other wire held, converged, but lost the router's patches of the spliced wires (LVS) and read FF hold −32.1 ps (top-eco-9, top-signoff-11);
+- slew, 60 pins over 320 ps at SS (29 at TT, 36 at FF);
 - shift hold at the partitions' rx_data pins through the partition's view, a 'tool:' row (the command counts the shift budget from the pin); flat timing reads −11.4 ps at SS and −16.1 ps at FF, a real miss at the partition's rx capture;
-- the transmit arcs, which the partition's timing view does not carry (constrained and exceptions items; flat timing judges the window);
-- tx_fclk insertion (759.5 to 809.4 ps at SS against 700 ps) and core_clk insertion and skew across the hierarchy (641.6 ps and 143.0 ps of skew at SS, 119.2 ps at FF), with the trunk at 316 to 328 ps to the taps on extracted wire, which the kit's extraction rules take at the minimum width's resistance whatever the rule's width;
-- `make signoff` from a clean checkout on the present flow, and release 1.0. In clean-3 a fresh clone rebuilt the partition to the same files as the working build, and its `make signoff` at 8211fd6 gave `SIGNOFF PASS` for the partition (28 checks) with its scan, reset and fault runs passing; it was still building the top when these records were written (`runs/make_signoff.rst`).
+- the transmit arcs (constrained and exceptions items): the flow's view has none, and the hand-off views carry them through an internal pin that the command, which reads the pins from the database, does not see (tx-view-1); flat timing judges the window;
+- tx_fclk insertion (759.3 to 803.3 ps at SS against 700 ps) and core_clk insertion and skew across the hierarchy (618.6 ps and 121.1 ps of skew at SS, 111.1 ps at FF), with the trunk at 316 to 328 ps to the taps on extracted wire, which the kit's extraction rules take at the minimum width's resistance whatever the rule's width;
+- the own scripts flat-timing, port-report and clock-report, which fail on the misses above (flat-routed-8);
+- detailed placement does not repeat exactly between builds: clean-3's placement differs from the working build's in 947 of 64,344 instances with the same inputs and thread count, so the top's figures move between builds (by 25.8 ps of setup between top-signoff-9 and top-signoff-10).
 
 ## How the layout came about
 
@@ -64,7 +65,7 @@ The RTL is frozen except for changes with a reason from a report or a review fin
 | nhc_port | 137.376 um | 60.48 um | 8,308.5 um2 | port-eco-7, the partition of top-signoff-5 |
 | nhc_port, reworked | 137.376 um | 69.12 um | 9,495.4 um2 | port-route-6 at 55.44% routed, under the specification's 58% (port-signoff-14) |
 | aizpute_nhc | 1,192.32 um | 190.08 um | 226,636 um2 | top-signoff-5, on port-eco-7's partition |
-| aizpute_nhc, on the reworked partition | 1,192.32 um | 198.72 um | 236,937.8 um2 | top-27 floorplan and top-final-32 (goal 239,600 um2): eight partitions with 10.37 um channels and the bands of the floorplan |
+| aizpute_nhc, on the reworked partition | 1,192.32 um | 198.72 um | 236,937.8 um2 | top-27 floorplan, top-final-32 and clean-3 (goal 239,600 um2): eight partitions with 10.37 um channels and the bands of the floorplan |
 
 ## Building and testing
 
@@ -90,11 +91,23 @@ Other targets:
 | `make picture-LEVEL STAGE=4_place` | a layout picture of a checkpoint |
 | `make model`, `make model-faults` | the Murphi protocol models, and the wrong rules that must fail them (outside CI) |
 
-Only `SIGNOFF PASS` from the `signoff` command is signed off. The ECO stage repairs hold on the extracted routing, one session for each corner and mode that `ECO_SESSIONS` lists, and then routes every signal net again (`ECO_REROUTE all`). With `ECO_REROUTE held` it routes only the nets that the sessions changed, beside every other wire held as a fixed shape (`flow/py/held_route.py`), in rounds until no violation is left; that converged on the partition and on a small scratch round of the top but not on the top's whole stage (`runs/top_closure.rst`), so the top keeps the full route. The top's sessions repair hold at SS and FF in both modes and slew at SS, and have run through make (top-eco-3, top-eco-4). Where the slew repair stops on a route guide (RSZ-0074) it repeats on placement estimates. Setup is repaired by sizing and threshold swaps only, since a repair that buffers stopped on the routed top's guides and Steiner trees (`runs/top_closure.rst`); where the sizing repair stops with RSZ-0074 too, its moves up to there stand. The top's route stage uses resistance-aware layer assignment and repairs slew and hold but not setup, since setup repair after that route stops in the router (GRT-0183).
+Only `SIGNOFF PASS` from the `signoff` command is signed off. The ECO stage repairs on the extracted routing, one session for each corner and mode that `ECO_SESSIONS` lists: the top's sessions repair setup by sizing and threshold swaps, hold at SS and FF in both modes and slew at SS, and the stage then routes every signal net again (`ECO_REROUTE all`). Where the slew repair stops on a route guide (RSZ-0074) it repeats on placement estimates; setup is repaired by sizing only, since a repair that buffers stopped on the routed top's guides and Steiner trees (`runs/top_closure.rst`). The word `route:all` or `route:held` in `ECO_SESSIONS` routes what came before it and starts a further round of sessions on that route's extraction; a round that ends before the last route is kept with a key of its inputs and reused when only later rounds change. With `ECO_REROUTE held` only the nets that the sessions changed are routed, beside every other wire held as a fixed shape (`flow/py/held_route.py`), in rounds until no violation is left. It converged on the partition and on the top's second round (top-eco-9), but its splice cannot read the router's patches in OpenROAD's Python and now stops there, since copied as read they were lost from the GDS (top-signoff-11); so the top keeps one round and the full route. The top's route stage uses resistance-aware layer assignment and repairs slew and hold but not setup, since setup repair after that route stops in the router (GRT-0183).
 
 `build/` is a plain folder in a fresh checkout. A stage is redone when the content of its inputs or settings changes.
 
-The top of top-final-32 was built by `make` from its tree to GDS with the flow of commit 5ed5ab4 (`make cts-aizpute_nhc`, `make route-aizpute_nhc`, `make eco-aizpute_nhc`, `make gds-aizpute_nhc`); synthesis, floorplan and placement were found current by their stamps, from the build of top-final-30, which `make` built from synthesis to GDS with the flow of commit 85f009c. `make signoff` from a clean checkout has built both levels end to end once (clean-2, `runs/make_signoff.rst`), on the scripts before the split read path. On the present flow a fresh clone rebuilt the partition to the same files as the working build and signed it off (clean-3, `SIGNOFF PASS`); the run of the top had not ended.
+## Release 1.0
+
+Release 1.0 is the commit that carries this section. It rests on clean-3 (`runs/make_signoff.rst`): a fresh clone and an empty HOME, with only the README's commands. The partition was built from synthesis to GDS and views in that clone (103 minutes on 4 cores) and the top from synthesis to GDS (its route stage and after again in a second start, 137 minutes, when the session of the first start ended), then `make signoff` signed off both levels and ran the simulations and own scripts:
+
+| Step | Result |
+|---|---|
+| partition sign-off | `SIGNOFF PASS`, 28 checks |
+| partition scan shift, reset and fault runs | PASS |
+| top sign-off (top-signoff-10) | `SIGNOFF FAIL` on `record` alone (setup 25.8 ps better than the recorded figure, since renewed); OPEN on slack, electrical, constrained and exceptions, each under its pending row; 26 checks pass |
+| top scan shift and reset runs | PASS: 34 of 34 chains shift, 48 control outputs known in all 2,200 checked cycles |
+| own scripts (flat-routed-8) | clock-slew, vt-share, floorplan-report and ir-split pass; flat-timing, port-report and clock-report fail on the open items above |
+
+`make signoff` therefore ends with exit 2. `signoff run --release` was not run, since items are open. The release's databases are clean-3's (in a checkout of this commit `make gds-aizpute_nhc` finds them current by their stamps), and `make handoff` builds the hand-off views from them (`runs/handoff.rst`). The design is not signed off at the top; its open items with their best figures are listed under Closed and open.
 
 ## Documents
 
