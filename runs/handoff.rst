@@ -172,3 +172,21 @@ Every session logs ``STA-1062 generated clock pN_tx_fclk source pin pN_tx_fclk m
 
 A view with no internal pin was tried on a toy cell in OpenSTA: a combinational arc from the clock input to the forwarded clock output, and rising_edge arcs from that output to the data outputs (OpenSTA warns ``timing group from output port`` and keeps them), with a generated clock divided by two created on the cell's forwarded clock pin and the port's forwarded clock generated from that pin. It timed the data against the forwarded clock, negative arc delays included (data leaving the partition 20.5 ps before tx_fclk at SS, as at tx_data[1] of this view). For the top this needs a clock on each partition's tx_fclk pin and the port's clock generated from it in the top's constraints, which the flow reads as well, so it is left for a later change of the constraints together with the views; it was not run on the top.
 
+
+Hand-off of release 1.0 (handoff-3)
+-----------------------------------
+
+``make -j2 handoff HANDOFF_THREADS=1`` was run in the clone of clean-3 (commit 4c6466e, whose hand-off scripts are those of this release), with an empty HOME, on the routed levels that clean-3 built (the layouts of top-signoff-10 and of the partition's sign-off). It took 58 minutes and wrote 37 files into ``build/handoff``. The read-back passed all 31 rows (``readback: PASS``). The top timed through the views against flat timing of the handed-off netlists and SPEF:
+
+========== ============ ======== ======== ===============
+Mode       Figure       Flat     Views    Views - flat
+========== ============ ======== ======== ===============
+func SS    setup WNS    -6.1     -6.4     -0.3
+func SS    hold WNS     +4.5     +8.7     +4.2
+func FF    setup WNS    +24.1    +27.3    +3.2
+func FF    hold WNS     -8.1     -1.1     +7.0
+shift SS   hold WNS     -11.4    -164.9   -153.5
+shift FF   hold WNS     -16.1    -112.2   -96.0
+========== ============ ======== ======== ===============
+
+The views agree with sign-off's figures of top-signoff-10 (-6.4 and -1.1 ps). The func FF hold through the views is 7.0 ps better than flat, since the worst flat paths lie inside the partitions (scan_in[0] into u_port0, ring paths between partitions). ``view_compare`` fails on 98 window figures against its 5 ps tolerance, for the causes given under handoff-1, and the shift hold keeps the difference of the budget counted from the pin. The per-port report passes every port's rx and tx windows (tightest lead margin 4.5 ps at SS) and fails tx_fclk insertion on all eight ports (759.3 to 803.3 ps at SS), so ``port_report`` fails, as in flat-routed-8.

@@ -156,6 +156,7 @@ top-signoff-10               aizpute_nhc  sign-off   -6.4      -38.8        -178
 top-eco-9                    aizpute_nhc  6_3_eco    +11.6     0            +5.0      —         0     9b8acbc: round 2 (setup, FF hold, setup, slew, FF and SS hold) on round 1's full route; held route of 1,649 nets: 144, 1, 1, 0 violations
 top-signoff-11               aizpute_nhc  sign-off   -4.7      -6.3         -32.1     —         —     top-final-33 (top-eco-9): FF hold -32.1 at 360, slew 48/43/57, LVS FAIL (768 patches of spliced wires missing from the GDS); stopped, not kept
 flat-routed-8                both         flat       -6.1      -9           -16.1     —         —     own scripts on clean-3's exports: func FF hold -8.1 (11), shift -11.4/-16.1; tx windows pass; tx_fclk 759.3-803.3 SS; core_clk 618.6 ps, skew 121.1/111.1
+handoff-3                    both         views      -6.4      —            -1.1      —         —     make handoff in clean-3's clone on its levels: read-back 31/31 pass; func worst slacks within 7.0 ps of flat; 98 window figures over 5 ps; tx_fclk fails on 8 ports
 top-28                       aizpute_nhc  4_place    +3.9      0            +10.6     —         —     12afd62 with a reset copy for each drive's LBA registers (not on main)
 top-cts-28                   aizpute_nhc  5_cts      +3.0      0            +2.2      —         —     on top-28
 top-route-28                 aizpute_nhc  6_1_grt    -65.2     -1,387       -9.3      0 (GRT)   —     on top-cts-28, before repair; worst the east descriptor copy's input; detailed route stopped

@@ -107,7 +107,7 @@ Release 1.0 is the commit that carries this section. It rests on clean-3 (`runs/
 | top scan shift and reset runs | PASS: 34 of 34 chains shift, 48 control outputs known in all 2,200 checked cycles |
 | own scripts (flat-routed-8) | clock-slew, vt-share, floorplan-report and ir-split pass; flat-timing, port-report and clock-report fail on the open items above |
 
-`make signoff` therefore ends with exit 2. `signoff run --release` was not run, since items are open. The release's databases are clean-3's (in a checkout of this commit `make gds-aizpute_nhc` finds them current by their stamps), and `make handoff` builds the hand-off views from them (`runs/handoff.rst`). The design is not signed off at the top; its open items with their best figures are listed under Closed and open.
+`make signoff` therefore ends with exit 2. `signoff run --release` was not run, since items are open. The release's databases are clean-3's (in a checkout of this commit `make gds-aizpute_nhc` finds them current by their stamps), and `make handoff`, run in clean-3's clone on them (handoff-3, 58 minutes, `runs/handoff.rst`), built the hand-off views and read all 31 back; its view comparison fails on 98 window figures over 5 ps and its per-port report on tx_fclk insertion, as listed above. The design is not signed off at the top; its open items with their best figures are listed under Closed and open.
 
 ## Documents
 
