@@ -157,6 +157,18 @@ export ECO_REROUTE := all
 export ECO_ROUTE_THREADS := 12
 export ECO_ROUTE_ATTEMPTS := 3
 
+# Threshold swaps after the ECO's full route (flow/common/eco_swap.tcl): the
+# route moved setup and FF hold by a few picoseconds each time (top-signoff-10:
+# -6.4 and -1.1 ps), and a swap keeps every wire. A slow and fast session in
+# each mode, the functional mode again last; paths are repaired to the
+# targets, and no swap takes the other side below its margin.
+export SWAP_SESSIONS := func shift func
+export SWAP_ROUNDS := 6
+export SWAP_SETUP_TARGET_PS := 3
+export SWAP_HOLD_TARGET_PS := 2
+export SWAP_SETUP_MARGIN_PS := 5
+export SWAP_HOLD_MARGIN_PS := 5
+
 # GDS: the kit's fakeram has an abstract only
 export GDS_MACROS = $(PARTITION_VIEWS)/6_final.gds
 export GDS_ALLOW_EMPTY := fakeram7_.*

@@ -1,6 +1,11 @@
 source flow/common/open.tcl
 source flow/common/report.tcl
-open_checkpoint 6_3_eco.odb
+# the ECO's database, or the threshold swaps' where that stage runs
+set input 6_3_eco
+if {[info exists ::env(FINAL_IN)]} {
+  set input $::env(FINAL_IN)
+}
+open_checkpoint $input.odb
 
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)

@@ -32,7 +32,7 @@ KIT_SETTINGS := DESIGN_ KIT_
 stage_script = $(shell mkdir -p $(OUT)/scripts && cp $(1) $(OUT)/scripts/ && echo $(OUT)/scripts/$(notdir $(1)))
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place cts route eco final gds views ci-place FORCE
+.PHONY: synth floorplan pdn place cts route eco swap final gds views ci-place FORCE
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
@@ -41,6 +41,7 @@ place: $(OUT)/4_place.odb
 cts: $(OUT)/5_cts.odb
 route: $(OUT)/6_2_route.odb
 eco: $(OUT)/6_3_eco.odb
+swap: $(OUT)/$(FINAL_IN).odb
 final: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
 views: $(OUT)/$(DESIGN_NAME)_ss.lib $(OUT)/$(DESIGN_NAME)_tt.lib $(OUT)/$(DESIGN_NAME)_ff.lib
@@ -203,10 +204,33 @@ $(OUT)/6_3_eco.odb: $(OUT)/stamps/6_eco
 	  cp $(OUT)/6_2_route.odb $@; echo "6_eco: no session listed, the routed database passes through"; \
 	fi
 
+# Threshold swaps on the repaired routing (flow/common/eco_swap.tcl): one
+# session for each mode that SWAP_SESSIONS lists, in order, each with the slow
+# and fast corners loaded and the parasitics that the first extracts from the
+# routed layout. A swap changes no wire, so nothing is routed again. With no
+# session listed the stage is left out and the final stage takes the ECO's
+# database.
+FINAL_IN := $(if $(strip $(SWAP_SESSIONS)),6_4_swap,6_3_eco)
+export FINAL_IN
+$(OUT)/stamps/6_swap: $(OUT)/6_3_eco.odb FORCE
+	@$(STAMP) $@ --settings $(KIT_SETTINGS) SWAP_ FLOW_TIMING_TCL --tools openroad \
+	  --files $(OUT)/6_3_eco.odb $(COMMON_TCL) $(MACRO_VIEWS) flow/common/eco_swap.tcl $(SDC_FUNC) $(SDC_SHIFT)
+
+$(OUT)/6_4_swap.odb: $(OUT)/stamps/6_swap
+	@set -e; input=6_3_eco; first=1; count=0; \
+	for mode in $(SWAP_SESSIONS); do \
+	  count=$$((count + 1)); \
+	  case $$mode in func) sdc=$(SDC_FUNC);; shift) sdc=$(SDC_SHIFT);; *) echo "6_swap: unknown mode $$mode" >&2; exit 1;; esac; \
+	  SWAP_IN=$$input SWAP_OUT=6_4_swap SWAP_MODE=$$mode SWAP_SDC=$$sdc SWAP_FIRST=$$first SWAP_NAME=$$count.$$mode \
+	  SWAP_SPEF=$(OUT)/6_4_swap.routed.spef \
+	  $(RUN) $(OUT)/logs/6_swap.$$count.$$mode.log -- $(OPENROAD) $(call stage_script,flow/common/eco_swap.tcl); \
+	  input=6_4_swap; first=0; \
+	done
+
 # final database, netlists, DEF and extracted parasitics
-$(OUT)/stamps/6_final: $(OUT)/6_3_eco.odb FORCE
+$(OUT)/stamps/6_final: $(OUT)/$(FINAL_IN).odb FORCE
 	@$(STAMP) $@ --settings $(KIT_SETTINGS) FLOW_TIMING_TCL --tools openroad \
-	  --files $(OUT)/6_3_eco.odb $(COMMON_TCL) $(MACRO_VIEWS) flow/common/final.tcl $(SDC_FUNC) $(FLOW_TIMING_TCL)
+	  --files $(OUT)/$(FINAL_IN).odb $(COMMON_TCL) $(MACRO_VIEWS) flow/common/final.tcl $(SDC_FUNC) $(FLOW_TIMING_TCL)
 
 $(OUT)/6_final.odb: $(OUT)/stamps/6_final
 	@$(RUN) $(OUT)/logs/6_final.log -- $(OPENROAD) $(call stage_script,flow/common/final.tcl)
