@@ -16,7 +16,7 @@
 #
 # Environment: SWAP_IN and SWAP_OUT (checkpoints in FLOW_OUT), SWAP_NAME,
 # SWAP_MODE and SWAP_SDC, SWAP_SPEF (parasitics of the routed layout, which
-# the session with SWAP_FIRST set extracts and writes), SWAP_ROUNDS,
+# a session with SWAP_FIRST set extracts and writes, and nothing else), SWAP_ROUNDS,
 # SWAP_SETUP_TARGET_PS and SWAP_HOLD_TARGET_PS (the slack that a path is
 # repaired to), SWAP_SETUP_MARGIN_PS and SWAP_HOLD_MARGIN_PS (the guards). Slew is judged against the
 # libraries' own limits, as sign-off reads it.
@@ -38,10 +38,18 @@ foreach net [$block getNets] {
   }
 }
 
-# parasitics of the routed layout, extracted once by the first session
+# The parasitics of the routed layout are extracted once, by a session of
+# their own that writes no database: the extraction rewrites the wires it
+# reads (the first version of this stage wrote its database after it, and
+# its wires came out at 3,265,914 length units against 7,592,689 before,
+# with the router's patches gone and 70 shapes missing from the GDS,
+# top-signoff-12), as the final stage, which writes its views before it
+# extracts, also finds.
 if {$::env(SWAP_FIRST)} {
   extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
   write_spef $::env(SWAP_SPEF)
+  puts "$tag: parasitics written to $::env(SWAP_SPEF); no database is written"
+  exit
 }
 foreach c {slow fast} {
   read_spef -corner $c $::env(SWAP_SPEF)

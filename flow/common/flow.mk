@@ -206,8 +206,8 @@ $(OUT)/6_3_eco.odb: $(OUT)/stamps/6_eco
 
 # Threshold swaps on the repaired routing (flow/common/eco_swap.tcl): one
 # session for each mode that SWAP_SESSIONS lists, in order, each with the slow
-# and fast corners loaded and the parasitics that the first extracts from the
-# routed layout. A swap changes no wire, so nothing is routed again. With no
+# and fast corners loaded and the parasitics that a session of their own
+# extracts from the routed layout first. A swap changes no wire, so nothing is routed again. With no
 # session listed the stage is left out and the final stage takes the ECO's
 # database.
 FINAL_IN := $(if $(strip $(SWAP_SESSIONS)),6_4_swap,6_3_eco)
@@ -217,14 +217,17 @@ $(OUT)/stamps/6_swap: $(OUT)/6_3_eco.odb FORCE
 	  --files $(OUT)/6_3_eco.odb $(COMMON_TCL) $(MACRO_VIEWS) flow/common/eco_swap.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
 $(OUT)/6_4_swap.odb: $(OUT)/stamps/6_swap
-	@set -e; input=6_3_eco; first=1; count=0; \
+	@set -e; input=6_3_eco; count=0; \
+	SWAP_IN=6_3_eco SWAP_OUT=none SWAP_MODE=func SWAP_SDC=$(SDC_FUNC) SWAP_FIRST=1 SWAP_NAME=0.extract \
+	  SWAP_SPEF=$(OUT)/6_4_swap.routed.spef \
+	  $(RUN) $(OUT)/logs/6_swap.0.extract.log -- $(OPENROAD) $(call stage_script,flow/common/eco_swap.tcl); \
 	for mode in $(SWAP_SESSIONS); do \
 	  count=$$((count + 1)); \
 	  case $$mode in func) sdc=$(SDC_FUNC);; shift) sdc=$(SDC_SHIFT);; *) echo "6_swap: unknown mode $$mode" >&2; exit 1;; esac; \
-	  SWAP_IN=$$input SWAP_OUT=6_4_swap SWAP_MODE=$$mode SWAP_SDC=$$sdc SWAP_FIRST=$$first SWAP_NAME=$$count.$$mode \
+	  SWAP_IN=$$input SWAP_OUT=6_4_swap SWAP_MODE=$$mode SWAP_SDC=$$sdc SWAP_FIRST=0 SWAP_NAME=$$count.$$mode \
 	  SWAP_SPEF=$(OUT)/6_4_swap.routed.spef \
 	  $(RUN) $(OUT)/logs/6_swap.$$count.$$mode.log -- $(OPENROAD) $(call stage_script,flow/common/eco_swap.tcl); \
-	  input=6_4_swap; first=0; \
+	  input=6_4_swap; \
 	done
 
 # final database, netlists, DEF and extracted parasitics
