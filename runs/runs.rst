@@ -163,6 +163,11 @@ top-route-28                 aizpute_nhc  6_1_grt    -65.2     -1,387       -9.3
 top-29                       aizpute_nhc  4_place    -12.4     -39          +12.1     —         —     top-28 with the allocator's registers in a region at the strip's centre (not on main)
 top-cts-29                   aizpute_nhc  5_cts      +0.8      0            +4.9      —         —     on top-29
 top-route-29                 aizpute_nhc  6_1_grt    -62.1     -1,731       -1.3      0 (GRT)   —     on top-cts-29, before repair; worst the west descriptor copy's input; detailed route stopped
+top-swap-1                   aizpute_nhc  6_4_swap   +3.1      0            +2.4      —         —     3ce6f6d on clean-3's 6_3_eco: 77 threshold swaps; database written after extraction, wires rewritten (3.27M of 7.59M length units)
+top-signoff-12               aizpute_nhc  sign-off   —         —            —         —         —     top-swap-1's top: LVS FAIL, 70 shapes of the database missing from the GDS; stopped, its figures not used
+top-swap-2                   aizpute_nhc  6_4_swap   +3.1      0            +2.4      —         —     4d6a589 (extraction in a session of its own) on clean-3's 6_3_eco: the same 77 swaps, wires kept (7,592,689 units); 73 to 45 slew pins
+top-signoff-13               aizpute_nhc  sign-off   +5.4      0            -178.1    —         0     top-swap-2's top: FAIL only on 2 stale pending rows, 27 pass; func setup +5.4 SS, FF hold +2.4; LVS, DRC pass; slew 24/27/35; shift 'tool:' row unchanged
+flat-routed-9                both         flat       -6.1      —            -16.1     —         —     own scripts on top-signoff-13's exports: func SS setup -6.1 (2), FF hold -8.1 (7); tx_fclk 759.3-803.3 SS; core_clk 618.6, skew 121.1/111.1
 ============================ ============ ========== ========= ============ ========= ========= ===== ================================
 
 Records of the runs that decided something:
@@ -180,6 +185,7 @@ Records of the runs that decided something:
 - ``top_eco.rst``: the top's ECO sessions, the route of their changed nets, and the tx_clk chains' scan inputs.
 - ``function.rst``: protocol models, testbench, mutants and planted faults.
 - ``top_closure.rst``: the descriptor bus copies, the ingest port registers' tree, the top on the signed-off partition and its ECO stage through make.
+- ``top_swap.rst``: the threshold swap stage after the top's ECO route, and its sign-off.
 
 RTL freeze
 ----------

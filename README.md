@@ -6,6 +6,8 @@ Aizpute-NHC is the eight-drive NVMe host controller and stream buffer on the rec
 
 The design is **not signed off**. This is release 1.0 (`runs/make_signoff.rst`, "On the present flow"). It rests on run clean-3, a `make signoff` from a fresh clone at commit 4c6466e with an empty HOME, whose constraints and settings are those of this release (the flow's later changes add ECO rounds and a guard to the held route, which these settings do not use, and `make` finds clean-3's stages current): the partition gives `SIGNOFF PASS` (28 checks, the figures of port-signoff-18 on port-route-6), and the top does not. The top's sign-off in that run (top-signoff-10) passes 26 checks and leaves slack, slew and the two transmit view checks open under their pending rows; its `record` check failed only because its setup figure had improved by 25.8 ps on the recorded one, and the record was renewed from that layout with `signoff run --only slack --record`. Scan shift, four-state reset and planted-fault simulations pass at both levels, and four of the project's seven own scripts pass (flat-routed-8). `make` in a checkout of this release finds clean-3's databases current by their stamps. Every figure below comes from clean-3 unless its row names another run.
 
+Since release 1.0 the top's flow has a threshold swap stage after its ECO route (`runs/top_swap.rst`), which repairs the last setup, hold and slew misses by cells of another threshold flavour, whose layout is the same, so that no wire changes. On clean-3's ECO database (top-swap-2, commit 4d6a589) the top's sign-off (top-signoff-13) meets func setup (+5.4 ps at SS) and hold at every corner in func (+2.4 ps at FF), passes LVS, and leaves slew (24 pins at SS), the shift hold 'tool:' row and the two transmit view checks open; rows that name top-signoff-13 or flat-routed-9 come from that build, which has not yet been repeated from a clean checkout.
+
 ## Targets and results
 
 Figures are at ASAP7 SS (0.63 V, 100 C) with 5% derates and the specification's uncertainties unless a row names another corner. Sign-off and flat figures come from extracted parasitics, the others are estimates from placement, the tree or global routing. The fakeram view is typical only, so top figures that involve a bank are estimates. Run names refer to `runs/runs.rst`.
@@ -15,16 +17,16 @@ Figures are at ASAP7 SS (0.63 V, 100 C) with 5% derates and the specification's 
 | Ingest rate, record workload | 100% | 100.00% | bench `test=workload` |
 | Unit drain time, scaled to 16 banks | 1,800 to 2,000 ns | 1,936 ns at 16 banks | bench `test=workload` |
 | Partition setup at 1.0 GHz | slack ≥ 0 | +12.3 ps at SS, +22.0 ps at TT and +25.7 ps at FF | clean-3 (partition sign-off, as port-signoff-18), port-signoff-14 |
-| Top setup at 1.0 GHz | slack ≥ 0 | −6.4 ps at SS (13 endpoints, TNS −38.8 ps), ingest_data[66] into the ingest's pin register and the return relays into the partitions; +167.6 ps at TT and +247.1 ps at FF; flat timing −6.1 ps at 2 endpoints; before −32.2 ps on top-final-32 (top-signoff-9), and −4.7 ps on top-final-33, whose LVS failed (top-signoff-11) | top-signoff-10, flat-routed-8 |
-| Hold | slack ≥ 0, SS and FF | partition +7.6 ps at SS and +1.3 ps at FF in both modes; top func +8.7 ps at SS, +6.8 ps at TT and −1.1 ps at FF (4 endpoints, bank 7's write data); flat timing −8.1 ps at FF (11 endpoints, inside the partitions); top shift −178.1 ps at the partitions' rx_data pins, where the command counts the budget from the pin since it leaves the partitions' registers out of the mean arrival (a pending row starting 'tool:'), and flat timing, which stands in, reads −11.4 ps at SS and −16.1 ps at FF there | port-signoff-14, top-signoff-10, flat-routed-8, handoff-1 |
+| Top setup at 1.0 GHz | slack ≥ 0 | +5.4 ps at SS, +168.8 ps at TT and +247.1 ps at FF after the threshold swaps; flat timing −6.1 ps at 2 endpoints across a partition's boundary (return relay 7 into u_port7, scan_in[25] into u_port6); before the swaps −6.4 ps at SS (13 endpoints, top-signoff-10) | top-signoff-13, flat-routed-9 |
+| Hold | slack ≥ 0, SS and FF | partition +7.6 ps at SS and +1.3 ps at FF in both modes; top func +8.7 ps at SS, +7.2 ps at TT and +2.4 ps at FF after the threshold swaps (−1.1 ps at FF before, top-signoff-10); flat timing −8.1 ps at FF (7 endpoints: scan_in[0] into u_port0, the ring between partitions); top shift −178.1 ps at the partitions' rx_data pins, where the command counts the budget from the pin since it leaves the partitions' registers out of the mean arrival (a pending row starting 'tool:', the same when tried again with signoff 1.6d), and flat timing, which stands in, reads −11.4 ps at SS and −16.1 ps at FF there | port-signoff-14, top-signoff-13, flat-routed-9, handoff-1 |
 | tx window against tx_fclk | lead ≤ 90 ps, lag ≤ 40 ps | all eight ports pass at SS and FF, tightest lead margin 4.5 ps and lag margin 9.4 ps at SS | flat-routed-8 (port-report) |
 | tx_fclk insertion from the core_clk pin | ≤ 700 ps | 759.3 to 803.3 ps at SS and 520.9 to 565.7 ps at FF, so every port misses at SS; the trunk alone takes 316 to 328 ps on extracted wire | flat-routed-8 (port-report) |
 | core_clk skew and insertion | 100 ps, 600 ps | 121.1 ps and 618.6 ps at SS across all levels, 111.1 ps of skew at FF; before 143.0 ps, 641.6 ps and 119.2 ps (flat-routed-7) | flat-routed-8 (clock-report) |
 | rx_fclk insertion and skew per port | 350 ps, 80 ps | 225.7 ps and 15.8 ps at SS on every port | flat-routed-8 (port-report) |
 | Port skew at the port registers | 50 ps | 34.7 ps (pass) | top-signoff-10 |
 | Clock pin slew at TT | 60 ps | 54.4 ps (pass), with a buffer at each register clock pin left at the end of a long wire | top-signoff-10 |
-| Slew | 320 ps | 60 pins over at SS, 29 at TT and 36 at FF, worst 377.1 ps at a lane gate's input | top-signoff-10 |
-| SLVT share | ≤ 32% of cells | 2.68% partition, 14.57% top, 4.99% overall | flat-routed-8 (vt-share) |
+| Slew | 320 ps | 24 pins over at SS, 27 at TT and 35 at FF after the threshold swaps, worst 373.7 ps at a lane gate's input; 60, 29 and 36 before (top-signoff-10) | top-signoff-13 |
+| SLVT share | ≤ 32% of cells | 2.68% partition, 14.60% top, 5.00% overall | flat-routed-9 (vt-share) |
 | Partition utilization | 58% | 49.89% placed, 55.44% routed with taps, tree and 950 hold buffers (reworked); 69.05% on port-eco-7 | port-place-3, port-route-6, port-eco-7 (floorplan-report) |
 | Channels between partitions | < 12 um | 10.37 um | top floorplan check |
 | IR drop | 1% partition, 2% top, 3% in all | 0.27% partition, 0.83% top, 1.10% in all | clean-3, flat-routed-8 (ir-split) |
@@ -40,8 +42,8 @@ Closed at both levels: DRC, LVS (metal traced to the cells' pins), routing, equi
 
 Open at the top in release 1.0, each with its best figure, cause and attempts in `signoff/pending` and `runs/top_closure.rst`:
 
-- setup at SS, −6.4 ps at 13 endpoints, and func hold at FF, −1.1 ps at 4 endpoints (flat timing −6.1 ps and −8.1 ps): the ECO stage's sessions meet both (+11.6 ps and +5.0 ps) with the rewired nets estimated as placed, and the full route that ends the stage moves them; the same settings gave −32.2 and −38.1 ps on the working build's top-final-32, whose placement differs from clean-3's from detailed placement on. A second session round after the full route, routed with every other wire held, converged, but lost the router's patches of the spliced wires (LVS) and read FF hold −32.1 ps (top-eco-9, top-signoff-11);
-- slew, 60 pins over 320 ps at SS (29 at TT, 36 at FF);
+- setup and func hold are met by the top's sign-off after the threshold swaps (top-signoff-13), but flat timing of both levels still misses where paths cross a partition's boundary: −6.1 ps of setup at 2 endpoints and −8.1 ps of hold at FF at 7 (flat-routed-9), which the swaps, timing the partitions by their views, do not see. Before the swaps: −6.4 ps at 13 endpoints and −1.1 ps at 4 (top-signoff-10), after an ECO stage whose full route moves what its sessions met;
+- slew, 24 pins over 320 ps at SS (27 at TT, 35 at FF), on nets whose drivers are at SLVT already: two scan enable nets of 53 and 55 pins and 14 lane wires, which need a buffer and a route of those nets alone;
 - shift hold at the partitions' rx_data pins through the partition's view, a 'tool:' row (the command counts the shift budget from the pin); flat timing reads −11.4 ps at SS and −16.1 ps at FF, a real miss at the partition's rx capture;
 - the transmit arcs (constrained and exceptions items): the flow's view has none, and the hand-off views carry them through an internal pin that the command, which reads the pins from the database, does not see (tx-view-1); flat timing judges the window;
 - tx_fclk insertion (759.3 to 803.3 ps at SS against 700 ps) and core_clk insertion and skew across the hierarchy (618.6 ps and 121.1 ps of skew at SS, 111.1 ps at FF), with the trunk at 316 to 328 ps to the taps on extracted wire, which the kit's extraction rules take at the minimum width's resistance whatever the rule's width;
@@ -82,7 +84,7 @@ Other targets:
 | Target | What it builds |
 |---|---|
 | `make synth`, `make floorplan`, `make pdn`, `make place` | both levels, each stage into `build/LEVEL/` with a checkpoint database |
-| `make cts-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make final-LEVEL` | clock trees, global and detailed routing, the ECO stage and the final database with netlists, DEF and extracted parasitics |
+| `make cts-LEVEL`, `make route-LEVEL`, `make eco-LEVEL`, `make swap-LEVEL`, `make final-LEVEL` | clock trees, global and detailed routing, the ECO stage, the threshold swap stage (the top only) and the final database with netlists, DEF and extracted parasitics |
 | `make gds-LEVEL`, `make views-LEVEL` | the GDS, and the abstract with one Liberty view for each of SS, TT and FF |
 | `make handoff` | from the routed databases in `build/` (`6_final.odb` and `6_final.gds` of both levels): GDS, LEF, netlists, SPEF of each corner, Liberty views of each mode and corner, constraints, pin lists and the pin order in `build/handoff/`, each read back, with the per-port report and the views against flat timing (`doc/integration.rst`, `runs/handoff.rst`) |
 | `make signoff` | every level rebuilt to GDS, `signoff run` on each, then the project's own checks: scan shift and four-state reset simulations (`make dft-sim`, `make dft-faults`) and flat timing with the per-port report (`make signoff-scripts`); it takes hours and runs outside CI |
@@ -91,7 +93,7 @@ Other targets:
 | `make picture-LEVEL STAGE=4_place` | a layout picture of a checkpoint |
 | `make model`, `make model-faults` | the Murphi protocol models, and the wrong rules that must fail them (outside CI) |
 
-Only `SIGNOFF PASS` from the `signoff` command is signed off. The ECO stage repairs on the extracted routing, one session for each corner and mode that `ECO_SESSIONS` lists: the top's sessions repair setup by sizing and threshold swaps, hold at SS and FF in both modes and slew at SS, and the stage then routes every signal net again (`ECO_REROUTE all`). Where the slew repair stops on a route guide (RSZ-0074) it repeats on placement estimates; setup is repaired by sizing only, since a repair that buffers stopped on the routed top's guides and Steiner trees (`runs/top_closure.rst`). The word `route:all` or `route:held` in `ECO_SESSIONS` routes what came before it and starts a further round of sessions on that route's extraction; a round that ends before the last route is kept with a key of its inputs and reused when only later rounds change. With `ECO_REROUTE held` only the nets that the sessions changed are routed, beside every other wire held as a fixed shape (`flow/py/held_route.py`), in rounds until no violation is left. It converged on the partition and on the top's second round (top-eco-9), but its splice cannot read the router's patches in OpenROAD's Python and now stops there, since copied as read they were lost from the GDS (top-signoff-11); so the top keeps one round and the full route. The top's route stage uses resistance-aware layer assignment and repairs slew and hold but not setup, since setup repair after that route stops in the router (GRT-0183).
+Only `SIGNOFF PASS` from the `signoff` command is signed off. The ECO stage repairs on the extracted routing, one session for each corner and mode that `ECO_SESSIONS` lists: the top's sessions repair setup by sizing and threshold swaps, hold at SS and FF in both modes and slew at SS, and the stage then routes every signal net again (`ECO_REROUTE all`). Where the slew repair stops on a route guide (RSZ-0074) it repeats on placement estimates; setup is repaired by sizing only, since a repair that buffers stopped on the routed top's guides and Steiner trees (`runs/top_closure.rst`). The word `route:all` or `route:held` in `ECO_SESSIONS` routes what came before it and starts a further round of sessions on that route's extraction; a round that ends before the last route is kept with a key of its inputs and reused when only later rounds change. With `ECO_REROUTE held` only the nets that the sessions changed are routed, beside every other wire held as a fixed shape (`flow/py/held_route.py`), in rounds until no violation is left. It converged on the partition and on the top's second round (top-eco-9), but its splice cannot read the router's patches in OpenROAD's Python and now stops there, since copied as read they were lost from the GDS (top-signoff-11); so the top keeps one round and the full route. After the ECO stage the top runs a threshold swap stage (`SWAP_SESSIONS`, `flow/common/eco_swap.tcl`): it extracts the routed layout once in a session that writes no database, then in each listed mode, with the slow and fast corners loaded, swaps cells on failing setup paths to a faster flavour, on failing hold paths to a slower one and at pins over their slew limit to a faster driver, each swap kept only if the other side's slack through the cell stays above its margin; no clock cell is swapped and no wire changes (`runs/top_swap.rst`). The top's route stage uses resistance-aware layer assignment and repairs slew and hold but not setup, since setup repair after that route stops in the router (GRT-0183).
 
 `build/` is a plain folder in a fresh checkout. A stage is redone when the content of its inputs or settings changes.
 
