@@ -57,6 +57,8 @@ The slack check reports nothing failing under the pending rows for func setup at
 
 The verdict was ``SIGNOFF FAIL`` (27 passed; failed: slack; open: electrical, constrained, exceptions; 3850 s for DRC, 69 min in all). The slack check failed only on the two pending rows under which nothing failed any more, which the run was told to remove; the shift hold misses under the 'tool:' row are open. ``signoff/pending`` was edited while the run went on, after its slack check had read it.
 
+``signoff run signoff/aizpute_nhc.toml --only slack --out build/signoff_slack13`` on the same top with the edited ``signoff/pending`` (top-slack-13) reads the same figures (setup +5.4 ps, hold -178.1 ps in shift) and gives slack OPEN: all that fails is under the 'tool:' row.
+
 flat-routed-9
 -------------
 

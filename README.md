@@ -6,7 +6,7 @@ Aizpute-NHC is the eight-drive NVMe host controller and stream buffer on the rec
 
 The design is **not signed off**. This is release 1.0 (`runs/make_signoff.rst`, "On the present flow"). It rests on run clean-3, a `make signoff` from a fresh clone at commit 4c6466e with an empty HOME, whose constraints and settings are those of this release (the flow's later changes add ECO rounds and a guard to the held route, which these settings do not use, and `make` finds clean-3's stages current): the partition gives `SIGNOFF PASS` (28 checks, the figures of port-signoff-18 on port-route-6), and the top does not. The top's sign-off in that run (top-signoff-10) passes 26 checks and leaves slack, slew and the two transmit view checks open under their pending rows; its `record` check failed only because its setup figure had improved by 25.8 ps on the recorded one, and the record was renewed from that layout with `signoff run --only slack --record`. Scan shift, four-state reset and planted-fault simulations pass at both levels, and four of the project's seven own scripts pass (flat-routed-8). `make` in a checkout of this release finds clean-3's databases current by their stamps. Every figure below comes from clean-3 unless its row names another run.
 
-Since release 1.0 the top's flow has a threshold swap stage after its ECO route (`runs/top_swap.rst`), which repairs the last setup, hold and slew misses by cells of another threshold flavour, whose layout is the same, so that no wire changes. On clean-3's ECO database (top-swap-2, commit 4d6a589) the top's sign-off (top-signoff-13) meets func setup (+5.4 ps at SS) and hold at every corner in func (+2.4 ps at FF), passes LVS, and leaves slew (24 pins at SS), the shift hold 'tool:' row and the two transmit view checks open; rows that name top-signoff-13 or flat-routed-9 come from that build, which has not yet been repeated from a clean checkout.
+Since release 1.0 the top's flow has a threshold swap stage after its ECO route (`runs/top_swap.rst`), which repairs the last setup, hold and slew misses by cells of another threshold flavour, whose layout is the same, so that no wire changes. On clean-3's ECO database (top-swap-2, commit 4d6a589) the top's sign-off (top-signoff-13) meets func setup (+5.4 ps at SS) and hold at every corner in func (+2.4 ps at FF), passes LVS, and leaves slew (24 pins at SS), the shift hold 'tool:' row and the two transmit view checks open (its verdict was FAIL only on two pending rows under which nothing failed any more, which are removed; `--only slack` then gives slack OPEN, top-slack-13); rows that name top-signoff-13 or flat-routed-9 come from that build, which has not yet been repeated from a clean checkout.
 
 ## Targets and results
 
@@ -47,7 +47,7 @@ Open at the top in release 1.0, each with its best figure, cause and attempts in
 - shift hold at the partitions' rx_data pins through the partition's view, a 'tool:' row (the command counts the shift budget from the pin); flat timing reads −11.4 ps at SS and −16.1 ps at FF, a real miss at the partition's rx capture;
 - the transmit arcs (constrained and exceptions items): the flow's view has none, and the hand-off views carry them through an internal pin that the command, which reads the pins from the database, does not see (tx-view-1); flat timing judges the window;
 - tx_fclk insertion (759.3 to 803.3 ps at SS against 700 ps) and core_clk insertion and skew across the hierarchy (618.6 ps and 121.1 ps of skew at SS, 111.1 ps at FF), with the trunk at 316 to 328 ps to the taps on extracted wire, which the kit's extraction rules take at the minimum width's resistance whatever the rule's width;
-- the own scripts flat-timing, port-report and clock-report, which fail on the misses above (flat-routed-8);
+- the own scripts flat-timing, port-report and clock-report, which fail on the misses above (flat-routed-8, and flat-routed-9 after the threshold swaps, where clock-slew, vt-share, floorplan-report and ir-split pass);
 - detailed placement does not repeat exactly between builds: clean-3's placement differs from the working build's in 947 of 64,344 instances with the same inputs and thread count, so the top's figures move between builds (by 25.8 ps of setup between top-signoff-9 and top-signoff-10).
 
 ## How the layout came about
