@@ -77,7 +77,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/aizpute_nhc.toml --only lock,design,bench,mutants`, the same command with `--only coverage`, the allocation timing check (`make allocation-check`), the partition flow through placement with its constraint checks, the floorplan and scan check of the placed partition, and `signoff run --early` on the placed partition and on the synthesized top. It took 755 s in a fresh clone with an empty HOME at commit 5729331 (900 s at 759ba41), of which the allocation timing check takes a little over one minute.
+It runs `signoff run signoff/aizpute_nhc.toml --only lock,design,bench,mutants`, the same command with `--only coverage`, the allocation timing check (`make allocation-check`), the partition flow through placement with its constraint checks, the floorplan and scan check of the placed partition, and `signoff run --early` on the placed partition and on the synthesized top. It took 730 s in a fresh clone with an empty HOME at commit 6cd6389 (755 s at 5729331, 900 s at 759ba41), of which the allocation timing check takes a little over one minute.
 
 Other targets:
 
