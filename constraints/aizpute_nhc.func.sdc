@@ -8,11 +8,38 @@ foreach port $ports {
   create_clock -name p${port}_rx_fclk -period 2000 [get_ports p${port}_rx_fclk]
 }
 
+# A partition seen through a timing view with the transmit arcs, which run
+# from core_clk to tx_fclk and from tx_fclk to the bus.
+proc transmit_arcs {name} {
+  set cell [get_cells -quiet $name]
+  if {![llength $cell] || [get_property $cell is_hierarchical]} {
+    return 0
+  }
+  set from [get_pins -quiet $name/core_clk]
+  set to [get_pins -quiet $name/tx_fclk]
+  if {![llength $from] || ![llength $to]} {
+    return 0
+  }
+  return [llength [get_timing_edges -from $from -to $to]]
+}
+
 # Each partition divides core_clk by two and forwards the result on its
-# tx_fclk pin. The partition's timing view carries that path, so the forwarded
-# clock is created on the top's output pin with core_clk as its source.
+# tx_fclk pin. Through the partition's timing view, which carries the path
+# from core_clk to tx_fclk and the bus's arcs from tx_fclk, the forwarded
+# clock is created on that pin (pN_part_tx_fclk), and the top's forwarded clock
+# from it, so that the bus is timed against the clock that it leaves with.
+# Where the partition is its netlist (flat timing), the divider itself is
+# there, and the forwarded clock is created on the top's pin with core_clk as
+# its source, as it is where the view lacks those arcs (a clock on the pin
+# would then have no path from core_clk, on which the timer was seen to spin
+# for an hour instead of seconds).
 foreach port $ports {
-  create_generated_clock -name p${port}_tx_fclk -source [get_ports core_clk] -divide_by 2 [get_ports p${port}_tx_fclk]
+  if {[transmit_arcs u_port${port}]} {
+    create_generated_clock -name p${port}_part_tx_fclk -source [get_ports core_clk] -divide_by 2 [get_pins u_port${port}/tx_fclk]
+    create_generated_clock -name p${port}_tx_fclk -source [get_pins u_port${port}/tx_fclk] -divide_by 1 [get_ports p${port}_tx_fclk]
+  } else {
+    create_generated_clock -name p${port}_tx_fclk -source [get_ports core_clk] -divide_by 2 [get_ports p${port}_tx_fclk]
+  }
 }
 
 # the functional mode holds scan and test off
@@ -66,8 +93,8 @@ foreach port $ports {
   set tx_outputs [get_ports p${port}_tx_data[*]]
   set_output_delay -clock p${port}_tx_fclk -max -100 $tx_outputs
   set_output_delay -clock p${port}_tx_fclk -min 100 $tx_outputs
-  # Data and clock leave on the same tx_clk edge, which the partition's view
-  # shows as a core_clk edge, so the check is moved to that launching edge.
+  # Data and clock leave the partition on the same tx_clk edge, so the check
+  # is on that edge and not on the next one.
   set_multicycle_path 0 -setup -start -to $tx_outputs
   set_multicycle_path -1 -hold -start -to $tx_outputs
 }

@@ -8,10 +8,33 @@ foreach port $ports {
   create_clock -name p${port}_rx_fclk -period 10000 [get_ports p${port}_rx_fclk]
 }
 
+# A partition seen through a timing view with the transmit arcs, which run
+# from core_clk to tx_fclk and from tx_fclk to the bus.
+proc transmit_arcs {name} {
+  set cell [get_cells -quiet $name]
+  if {![llength $cell] || [get_property $cell is_hierarchical]} {
+    return 0
+  }
+  set from [get_pins -quiet $name/core_clk]
+  set to [get_pins -quiet $name/tx_fclk]
+  if {![llength $from] || ![llength $to]} {
+    return 0
+  }
+  return [llength [get_timing_edges -from $from -to $to]]
+}
+
 # test_mode selects core_clk through each partition's divider bypass, so the
-# forwarded clocks follow core_clk undivided
+# forwarded clocks follow core_clk undivided. Through the partition's timing
+# view with the transmit arcs the clock is created on its tx_fclk pin
+# (pN_part_tx_fclk), and the top's forwarded clock from it; flat, or through a
+# view without those arcs, on the top's pin with core_clk as its source.
 foreach port $ports {
-  create_generated_clock -name p${port}_tx_fclk -source [get_ports core_clk] -divide_by 1 [get_ports p${port}_tx_fclk]
+  if {[transmit_arcs u_port${port}]} {
+    create_generated_clock -name p${port}_part_tx_fclk -source [get_ports core_clk] -divide_by 1 [get_pins u_port${port}/tx_fclk]
+    create_generated_clock -name p${port}_tx_fclk -source [get_pins u_port${port}/tx_fclk] -divide_by 1 [get_ports p${port}_tx_fclk]
+  } else {
+    create_generated_clock -name p${port}_tx_fclk -source [get_ports core_clk] -divide_by 1 [get_ports p${port}_tx_fclk]
+  }
 }
 
 # the shift mode holds scan and test on

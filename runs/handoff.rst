@@ -173,6 +173,23 @@ Every session logs ``STA-1062 generated clock pN_tx_fclk source pin pN_tx_fclk m
 A view with no internal pin was tried on a toy cell in OpenSTA: a combinational arc from the clock input to the forwarded clock output, and rising_edge arcs from that output to the data outputs (OpenSTA warns ``timing group from output port`` and keeps them), with a generated clock divided by two created on the cell's forwarded clock pin and the port's forwarded clock generated from that pin. It timed the data against the forwarded clock, negative arc delays included (data leaving the partition 20.5 ps before tx_fclk at SS, as at tx_data[1] of this view). For the top this needs a clock on each partition's tx_fclk pin and the port's clock generated from it in the top's constraints, which the flow reads as well, so it is left for a later change of the constraints together with the views; it was not run on the top.
 
 
+Transmit arcs on the partition's pins (tx-view-2)
+-------------------------------------------------
+
+The flow's own views now carry the transmit arcs in the form of the toy cell above, with no internal pin. The views stage of a level that forwards clocks (``VIEW_ARCS_GROUPS`` in the partition's configuration) measures the arcs in each corner's session after ``write_timing_model``, with the measurement of the hand-off views (now ``flow/common/tx_arcs.tcl``, which ``flow/handoff/view.tcl`` sources too), and ``flow/py/view_arcs.py --form pins`` adds them to the model: tx_fclk gets a combinational arc from core_clk that holds the whole insertion, divider path included (391.6 ps at SS at the smallest load), and every output that the tx_clk tree launches (tx_data and the tx_clk chain's scan_out[1]) gets a rising_edge arc from the tx_fclk pin itself, whose delay is the output's arrival less tx_fclk's at the same load, so negative where the data leaves before its clock (-20.5 ps at tx_data[1]). The five bits that the partition ties low (tx_data[134] to [138]) carry their constant as their function. The top's constraints create each partition's forwarded clock on its tx_fclk pin (``pN_part_tx_fclk``, divided by two in func and by one in shift, inside the specification's ``p*_tx_fclk`` clocks) and the top's forwarded clock ``pN_tx_fclk`` from that pin; where the partition is its netlist (flat timing) the old definition on the top's pin stays, since the divider itself is there. Derates apply to the arcs as to any cell arc, so the late derate makes a negative data arc 5% earlier, about 1 ps.
+
+The views stage was run in a scratch folder on the working build's partition (clean-3's layout): its 2,058 arcs in each corner equal handoff-3's arc tables to the last digit, and its models equal the flow's views but for their comment and date. A cut arc table (``no closing 'end' line``) and one without the forwarded clock's rows (``a group without its forwarded clock``) each stop ``view_arcs.py --form pins`` with exit 1.
+
+``signoff run`` (1.6d, ``-j 4``) was then run on top-swap-2's top (the layout of top-signoff-13) with a copy of ``signoff/aizpute_nhc.toml`` that names these views and the new constraints:
+
+- ``--only timing``: clocks 16 of 16 and corners, parasitics pass; slack and electrical as in top-signoff-13 (33 of 36 slack items, only the shift hold 'tool:' row failing; slew 24, 27 and 35 pins). Its sdc item failed on the first name of the partition's clock, ``pN_tx_clk``, whose 2 ns period the limits give only to ``p*_tx_fclk``, and the constraint files were edited while its sessions ran, so its exceptions item is not used.
+- ``--only slack,sdc,constrained,exceptions`` after the rename: sdc 31 of 31; constrained and exceptions fail only on their pending rows, under which nothing fails any more (no unconstrained endpoint, no unclocked partition pin, and all 28 exceptions, the four tx_data multicycles among them, match paths); slack 33 of 36 as before, with setup +5.4 ps at SS.
+- ``--only crossings,macros``: macros 11 of 11; crossings fails on the entry for the partitions' scan_out pins, which now matches nothing, since scan_out[1], the only chain output without an arc before, is timed from tx_fclk; the entry is removed, and the tx_data entry now covers the five tied-low bits, which still show as unclocked sources.
+
+The first form of the constraints created the clock on the partition's pin wherever the partition was a cell. Through a view without the arcs (the flow's views of the working build, which the early run on the synthesized top and a session on the routed top read) each timing session then ran for over 40 minutes without a line of output, where the former constraints took 7.5 s and the views with the arcs 7.8 s in the same early session; a clock on the pin with no path from core_clk sends the timer into that search. The constraints now create the clock on the pin only where the view has the arc from core_clk to tx_fclk (``transmit_arcs`` in the constraints), and otherwise keep the former definition: 10.5 s through the old view and 10.0 s through the new one, the new clocks present only in the second.
+
+In an OpenSTA session on the same top with the same views and constraints at SS, every timed tx_data output of the eight ports meets the window with at least 45.8 ps of setup and 44.9 ps of hold slack after uncertainty (p0_tx_data[12] and p0_tx_data[2]): data leaves each partition about 40 ps before tx_fclk and passes one output buffer, which the clock's path passes too. The rows ``aizpute_nhc:constrained:*``, ``aizpute_nhc:exceptions:paths`` and ``top_tx_view`` are removed from ``signoff/pending``. These runs used the new views and constraints on a top built with the old ones; the top built with them comes from the next ``make signoff`` (the top's placement reads its constraints). The hand-off views keep their internal pin, and the hand-off has not been run again with the new top constraints.
+
 Hand-off of release 1.0 (handoff-3)
 -----------------------------------
 

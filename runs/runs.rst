@@ -169,6 +169,7 @@ top-swap-2                   aizpute_nhc  6_4_swap   +3.1      0            +2.4
 top-signoff-13               aizpute_nhc  sign-off   +5.4      0            -178.1    —         0     top-swap-2's top: FAIL only on 2 stale pending rows, 27 pass; func setup +5.4 SS, FF hold +2.4; LVS, DRC pass; slew 24/27/35; shift 'tool:' row unchanged
 top-slack-13                 aizpute_nhc  sign-off   +5.4      —            -178.1    —         —     signoff --only slack on top-signoff-13's top with the pending rows renewed: slack OPEN, only the shift 'tool:' row fails
 flat-routed-9                both         flat       -6.1      —            -16.1     —         —     own scripts on top-signoff-13's exports: func SS setup -6.1 (2), FF hold -8.1 (7); tx_fclk 759.3-803.3 SS; core_clk 618.6, skew 121.1/111.1
+tx-view-2                    aizpute_nhc  sign-off   +5.4      —            -178.1    —         —     signoff --only timing, then slack,sdc,constrained,exceptions, on top-swap-2's top with the pins-form views and the new constraints: constrained and exceptions pass but for their stale pending rows, sdc 31/31, clocks 16/16
 ============================ ============ ========== ========= ============ ========= ========= ===== ================================
 
 Records of the runs that decided something:

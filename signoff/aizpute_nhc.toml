@@ -73,19 +73,15 @@ scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 reason = "the top's core and ring resets enter their domains through two-flop synchronizers"
 
-# The partition's view gives the forwarded bus and the chain outputs no arc,
-# so their pins show as unclocked sources; they run straight to the top's pins.
+# The partition's view times the forwarded bus from its tx_fclk pin, but five
+# bits of the bus (tx_data[134] to [138]) are tied low inside the partition,
+# so the view gives them a constant function and no arc, and their pins show
+# as unclocked sources; they run straight to the top's pins.
 [[crossing]]
 scheme = "other"
 from = ["u_port*.tx_data"]
 to = ["p*_tx_data"]
-reason = "forwarded bus from the partition's pin registers straight to the top's pins; its window against tx_fclk is judged by flat timing"
-
-[[crossing]]
-scheme = "other"
-from = ["u_port*.scan_out"]
-to = ["scan_out"]
-reason = "scan chain outputs of the partitions wired to the top's pins; they only shift"
+reason = "bits of the forwarded bus that the partition ties low, wired straight to the top's pins"
 
 # ring node 8's four-phase handshake, as in the partitions' nodes
 [[crossing]]

@@ -249,18 +249,29 @@ $(OUT)/6_final.gds: $(OUT)/stamps/6_gds
 	  --gds $(KIT_GDS) $(GDS_MACROS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@
 
 # timing views, one corner a session, and the abstract
+# A level that forwards clocks (VIEW_ARCS_GROUPS in its config) gets the
+# transmit arcs measured in the same session added to each view.
 $(OUT)/stamps/7_views: $(OUT)/6_final.odb FORCE
-	@$(STAMP) $@ --settings $(KIT_SETTINGS) FLOW_TIMING_TCL --tools openroad \
-	  --files $(OUT)/6_final.odb $(OUT)/6_final.spef $(COMMON_TCL) flow/common/views.tcl $(SDC_FUNC) $(FLOW_TIMING_TCL)
+	@$(STAMP) $@ --settings $(KIT_SETTINGS) FLOW_TIMING_TCL VIEW_ARCS_GROUPS --tools openroad \
+	  --files $(OUT)/6_final.odb $(OUT)/6_final.spef $(COMMON_TCL) flow/common/views.tcl $(SDC_FUNC) $(FLOW_TIMING_TCL) \
+	  $(if $(VIEW_ARCS_GROUPS),flow/common/tx_arcs.tcl flow/py/view_arcs.py)
+
+# $(call view_arcs,suffix)
+view_arcs = $(if $(VIEW_ARCS_GROUPS),@python3 flow/py/view_arcs.py --form pins --mode func \
+  --lib $(OUT)/$(DESIGN_NAME)_$(1).model.lib --arcs $(OUT)/$(DESIGN_NAME)_$(1).arcs.tsv --out $(OUT)/$(DESIGN_NAME)_$(1).lib \
+  >> $(OUT)/logs/7_views_$(1).log 2>&1 || { tail -3 $(OUT)/logs/7_views_$(1).log; exit 1; })
 
 $(OUT)/$(DESIGN_NAME)_ss.lib: $(OUT)/stamps/7_views
 	@FLOW_CORNER=slow VIEW_SUFFIX=ss $(RUN) $(OUT)/logs/7_views_ss.log -- $(OPENROAD) $(call stage_script,flow/common/views.tcl)
+	$(call view_arcs,ss)
 
 $(OUT)/$(DESIGN_NAME)_tt.lib: $(OUT)/stamps/7_views
 	@FLOW_CORNER=typical VIEW_SUFFIX=tt $(RUN) $(OUT)/logs/7_views_tt.log -- $(OPENROAD) $(call stage_script,flow/common/views.tcl)
+	$(call view_arcs,tt)
 
 $(OUT)/$(DESIGN_NAME)_ff.lib: $(OUT)/stamps/7_views
 	@FLOW_CORNER=fast VIEW_SUFFIX=ff $(RUN) $(OUT)/logs/7_views_ff.log -- $(OPENROAD) $(call stage_script,flow/common/views.tcl)
+	$(call view_arcs,ff)
 
 # checks that gate a landing; always run, since they judge the committed constraints
 ci-place: $(OUT)/4_place.odb

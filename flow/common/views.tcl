@@ -31,9 +31,29 @@ if {[info exists ::env(VIEW_DIR)]} {
   set views $::env(VIEW_DIR)
 }
 file mkdir $views
-write_timing_model -library_name $view_name -cell_name $::env(DESIGN_NAME) $views/$view_name.lib
+# A level that forwards a clock (VIEW_ARCS_GROUPS) gets its transmit arcs
+# measured here, and flow/py/view_arcs.py adds them to the model in the form
+# that a session on the layout can read (no internal pin).
+set model $views/$view_name.lib
+if {[info exists ::env(VIEW_ARCS_GROUPS)] && $::env(VIEW_ARCS_GROUPS) ne ""} {
+  set model $views/$view_name.model.lib
+}
+write_timing_model -library_name $view_name -cell_name $::env(DESIGN_NAME) $model
 
 # the abstract, once, from the slow session
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+}
+
+if {$model ne "$views/$view_name.lib"} {
+  proc tx_arcs_read_parasitics {} {
+    if {$::source eq "6_final"} {
+      read_spef $::out/6_final.spef
+    } else {
+      estimate_parasitics -global_routing
+    }
+  }
+  set ::env(VIEW_LIB) $model
+  set ::env(VIEW_ARCS) $views/$view_name.arcs.tsv
+  source flow/common/tx_arcs.tcl
 }

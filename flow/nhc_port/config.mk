@@ -4,6 +4,11 @@ SDC_FUNC ?= constraints/nhc_port.func.sdc
 SDC_SHIFT ?= constraints/nhc_port.shift.sdc
 export SDC_FUNC SDC_SHIFT
 export FLOW_TIMING_TCL := flow/nhc_port/timing.tcl
+# Timing views: the forwarded clock's arcs, which write_timing_model leaves
+# out, are measured in the views' sessions (flow/common/tx_arcs.tcl): the
+# tree's root (the divider bypass mux), the clock there, the forwarded clock
+# pin, and the outputs that the tree launches.
+export VIEW_ARCS_GROUPS := tx_clk_root u_tx_clock.u_bypass.u_mux/Y tx_clk tx_fclk {tx_data[*] scan_out[1]}
 
 # synthesis
 export SYNTH_VT := LVT RVT SLVT

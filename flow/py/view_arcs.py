@@ -1,6 +1,19 @@
 #!/usr/bin/env python3
-"""Add the transmit arcs measured by flow/handoff/view.tcl to the partition's
-timing view, which write_timing_model writes without them."""
+"""Add the transmit arcs measured by flow/handoff/view.tcl (or by the flow's
+views stage, flow/common/views.tcl) to a timing view, which write_timing_model
+writes without them.
+
+Two forms:
+- internal: each tx_clk root is an internal pin with an arc from core_clk,
+  and the forwarded clock and the outputs that its tree launches have arcs
+  from that pin (the hand-off views, for timing on a netlist).
+- pins: no internal pin, for a session that takes the block's pins from its
+  layout abstract: the forwarded clock gets a combinational arc from core_clk
+  (the whole insertion, root included), and every output that its tree
+  launches a rising_edge arc from the forwarded clock's own pin, whose delay is
+  the output's arrival less the forwarded clock's at the same load (negative
+  where the data leaves before its clock). The level above creates the divided
+  clock on the forwarded clock pin and times the bus against it."""
 
 import argparse
 import re
@@ -9,6 +22,8 @@ from pathlib import Path
 
 COMMENT = ("transmit arcs (tx_clk roots, forwarded clocks, tx_data) added by flow/py/view_arcs.py "
            "from arcs measured in flow/handoff/view.tcl")
+COMMENT_PINS = ("transmit arcs (forwarded clocks from core_clk, tx_data from the forwarded clock pin) "
+                "added by flow/py/view_arcs.py --form pins from arcs measured in the same session")
 
 
 class Broken(Exception):
@@ -94,6 +109,48 @@ def pin_timing(arcs, root, pin, index, kind):
             f"      }}\n")
 
 
+def forwarded_from_core(arcs, root, pin, index):
+    """Pins form: the forwarded clock's arc from core_clk, the root's part included."""
+    body = ""
+    for transition in ("rise", "fall"):
+        arc = arcs.get((root, pin, transition))
+        if arc is None:
+            return None
+        if arc["edge"] != transition:
+            raise Broken(f"{pin} {transition} is reached from a {arc['edge']} edge of {root}")
+        if sorted(arc["points"]) != index:
+            raise Broken(f"{pin} {transition} was measured at {sorted(arc['points'])} fF, not the view's {index}")
+        body += table(f"cell_{transition}", index, [arc["points"][load][0] for load in index])
+        body += table(f"{transition}_transition", index, [arc["points"][load][1] for load in index])
+    return (f"      timing() {{\n"
+            f"        related_pin : \"core_clk\";\n"
+            f"        timing_sense : positive_unate;\n"
+            f"        timing_type : combinational;\n"
+            f"{body}"
+            f"      }}\n")
+
+
+def launched_from_forwarded(arcs, root, forwarded, pin, index):
+    """Pins form: an output's rising_edge arc from the forwarded clock pin, or None."""
+    body = ""
+    clock = arcs[(root, forwarded, "rise")]["points"]
+    for transition in ("rise", "fall"):
+        arc = arcs.get((root, pin, transition))
+        if arc is None:
+            return None
+        if arc["edge"] != "rise":
+            raise Broken(f"{pin} {transition} is reached from a {arc['edge']} edge, not rise")
+        if sorted(arc["points"]) != index:
+            raise Broken(f"{pin} {transition} was measured at {sorted(arc['points'])} fF, not the view's {index}")
+        body += table(f"cell_{transition}", index, [arc["points"][load][0] - clock[load][0] for load in index])
+        body += table(f"{transition}_transition", index, [arc["points"][load][1] for load in index])
+    return (f"      timing() {{\n"
+            f"        related_pin : \"{forwarded}\";\n"
+            f"        timing_type : rising_edge;\n"
+            f"{body}"
+            f"      }}\n")
+
+
 def pin_span(text, name):
     """Start and end of the pin group of that name, and the end of its attribute lines."""
     match = re.search(r'^    pin\("' + re.escape(name) + r'"\) \{\n', text, re.M)
@@ -109,6 +166,7 @@ def main():
     parser.add_argument("--arcs", required=True, help="measured arcs of the same session")
     parser.add_argument("--mode", required=True, choices=["func", "shift"])
     parser.add_argument("--out", required=True)
+    parser.add_argument("--form", choices=["internal", "pins"], default="internal")
     args = parser.parse_args()
 
     text = Path(args.lib).read_text()
@@ -120,7 +178,8 @@ def main():
 
     if not re.search(r'comment\s*:\s*"";', text):
         raise Broken(f"{args.lib}: no empty library comment to fill")
-    text = re.sub(r'comment\s*:\s*"";', f'comment                        : "{COMMENT}";', text, count=1)
+    comment = COMMENT if args.form == "internal" else COMMENT_PINS
+    text = re.sub(r'comment\s*:\s*"";', f'comment                        : "{comment}";', text, count=1)
 
     groups = {}
     for group, pin, transition in arcs:
@@ -140,10 +199,14 @@ def main():
         start, end = pin_span(text, names["forwarded"])
         group = text[start:end]
         kept = group[:group.index("      timing() {")] if "      timing() {" in group else group[:-len("    }\n")]
-        forwarded = pin_timing(arcs, root, names["forwarded"], index, "combinational")
+        if args.form == "internal":
+            forwarded = pin_timing(arcs, root, names["forwarded"], index, "combinational")
+        else:
+            forwarded = forwarded_from_core(arcs, root, names["forwarded"], index)
         if forwarded is None:
             raise Broken(f"{names['forwarded']} is reached by no edge of {root}")
-        text = text[:start] + root_group(arcs, root) + kept + forwarded + "    }\n" + text[end:]
+        internal = root_group(arcs, root) if args.form == "internal" else ""
+        text = text[:start] + internal + kept + forwarded + "    }\n" + text[end:]
 
         # every output that the root's tree launches and an edge reaches
         timed = []
@@ -158,7 +221,10 @@ def main():
                 if re.search(r'related_pin : "(?!core_clk")', group):
                     raise Broken(f"{name} already has an arc from another pin than core_clk")
                 group = group[:group.index("      timing() {")] + "    }\n"
-            launched = pin_timing(arcs, root, name, index, "rising_edge")
+            if args.form == "internal":
+                launched = pin_timing(arcs, root, name, index, "rising_edge")
+            else:
+                launched = launched_from_forwarded(arcs, root, names["forwarded"], name, index)
             if launched is None:
                 # a constant output says so, so that the level above takes it as one
                 if name in constants:

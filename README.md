@@ -6,7 +6,7 @@ Aizpute-NHC is the eight-drive NVMe host controller and stream buffer on the rec
 
 The design is **not signed off**. This is release 1.0 (`runs/make_signoff.rst`, "On the present flow"). It rests on run clean-3, a `make signoff` from a fresh clone at commit 4c6466e with an empty HOME, whose constraints and settings are those of this release (the flow's later changes add ECO rounds and a guard to the held route, which these settings do not use, and `make` finds clean-3's stages current): the partition gives `SIGNOFF PASS` (28 checks, the figures of port-signoff-18 on port-route-6), and the top does not. The top's sign-off in that run (top-signoff-10) passes 26 checks and leaves slack, slew and the two transmit view checks open under their pending rows; its `record` check failed only because its setup figure had improved by 25.8 ps on the recorded one, and the record was renewed from that layout with `signoff run --only slack --record`. Scan shift, four-state reset and planted-fault simulations pass at both levels, and four of the project's seven own scripts pass (flat-routed-8). `make` in a checkout of this release finds clean-3's databases current by their stamps. Every figure below comes from clean-3 unless its row names another run.
 
-Since release 1.0 the top's flow has a threshold swap stage after its ECO route (`runs/top_swap.rst`), which repairs the last setup, hold and slew misses by cells of another threshold flavour, whose layout is the same, so that no wire changes. On clean-3's ECO database (top-swap-2, commit 4d6a589) the top's sign-off (top-signoff-13) meets func setup (+5.4 ps at SS) and hold at every corner in func (+2.4 ps at FF), passes LVS, and leaves slew (24 pins at SS), the shift hold 'tool:' row and the two transmit view checks open (its verdict was FAIL only on two pending rows under which nothing failed any more, which are removed; `--only slack` then gives slack OPEN, top-slack-13); rows that name top-signoff-13 or flat-routed-9 come from that build, which has not yet been repeated from a clean checkout.
+Since release 1.0 the top's flow has a threshold swap stage after its ECO route (`runs/top_swap.rst`), which repairs the last setup, hold and slew misses by cells of another threshold flavour, whose layout is the same, so that no wire changes. On clean-3's ECO database (top-swap-2, commit 4d6a589) the top's sign-off (top-signoff-13) meets func setup (+5.4 ps at SS) and hold at every corner in func (+2.4 ps at FF), passes LVS, and leaves slew (24 pins at SS), the shift hold 'tool:' row and the two transmit view checks open (its verdict was FAIL only on two pending rows under which nothing failed any more, which are removed; `--only slack` then gives slack OPEN, top-slack-13); rows that name top-signoff-13 or flat-routed-9 come from that build, which has not yet been repeated from a clean checkout. The two transmit view checks pass since the partition's views carry the transmit arcs on its pins and the top's constraints create the forwarded clock on those pins (tx-view-2, run with the new views and constraints on that same top; the top's placement reads its constraints, so the next `make signoff` rebuilds the top).
 
 ## Targets and results
 
@@ -19,7 +19,7 @@ Figures are at ASAP7 SS (0.63 V, 100 C) with 5% derates and the specification's 
 | Partition setup at 1.0 GHz | slack ≥ 0 | +12.3 ps at SS, +22.0 ps at TT and +25.7 ps at FF | clean-3 (partition sign-off, as port-signoff-18), port-signoff-14 |
 | Top setup at 1.0 GHz | slack ≥ 0 | +5.4 ps at SS, +168.8 ps at TT and +247.1 ps at FF after the threshold swaps; flat timing −6.1 ps at 2 endpoints across a partition's boundary (return relay 7 into u_port7, scan_in[25] into u_port6); before the swaps −6.4 ps at SS (13 endpoints, top-signoff-10) | top-signoff-13, flat-routed-9 |
 | Hold | slack ≥ 0, SS and FF | partition +7.6 ps at SS and +1.3 ps at FF in both modes; top func +8.7 ps at SS, +7.2 ps at TT and +2.4 ps at FF after the threshold swaps (−1.1 ps at FF before, top-signoff-10); flat timing −8.1 ps at FF (7 endpoints: scan_in[0] into u_port0, the ring between partitions); top shift −178.1 ps at the partitions' rx_data pins, where the command counts the budget from the pin since it leaves the partitions' registers out of the mean arrival (a pending row starting 'tool:', the same when tried again with signoff 1.6d), and flat timing, which stands in, reads −11.4 ps at SS and −16.1 ps at FF there | port-signoff-14, top-signoff-13, flat-routed-9, handoff-1 |
-| tx window against tx_fclk | lead ≤ 90 ps, lag ≤ 40 ps | all eight ports pass at SS and FF, tightest lead margin 4.5 ps and lag margin 9.4 ps at SS | flat-routed-8 (port-report) |
+| tx window against tx_fclk | lead ≤ 90 ps, lag ≤ 40 ps | all eight ports pass at SS and FF, tightest lead margin 4.5 ps and lag margin 9.4 ps at SS; through the views at the top (±100 ps at the pins against tx_fclk) every output passes with at least 45.8 ps of setup and 44.9 ps of hold slack at SS | flat-routed-8 (port-report), tx-view-2 |
 | tx_fclk insertion from the core_clk pin | ≤ 700 ps | 759.3 to 803.3 ps at SS and 520.9 to 565.7 ps at FF, so every port misses at SS; the trunk alone takes 316 to 328 ps on extracted wire | flat-routed-8 (port-report) |
 | core_clk skew and insertion | 100 ps, 600 ps | 121.1 ps and 618.6 ps at SS across all levels, 111.1 ps of skew at FF; before 143.0 ps, 641.6 ps and 119.2 ps (flat-routed-7) | flat-routed-8 (clock-report) |
 | rx_fclk insertion and skew per port | 350 ps, 80 ps | 225.7 ps and 15.8 ps at SS on every port | flat-routed-8 (port-report) |
@@ -38,14 +38,13 @@ Figures are at ASAP7 SS (0.63 V, 100 C) with 5% derates and the specification's 
 
 ## Closed and open
 
-Closed at both levels: DRC, LVS (metal traced to the cells' pins), routing, equivalence, gate-level simulation, levels, IR drop, power, coverage, mutants, crossings, port skew, clock pin slew, channels, SLVT share, utilization, and scan shift, reset and fault simulation. The partition is signed off from a clean checkout (clean-3). At the top the rx and tx windows pass on every port in flat timing.
+Closed at both levels: DRC, LVS (metal traced to the cells' pins), routing, equivalence, gate-level simulation, levels, IR drop, power, coverage, mutants, crossings, port skew, clock pin slew, channels, SLVT share, utilization, and scan shift, reset and fault simulation. The partition is signed off from a clean checkout (clean-3). At the top the rx and tx windows pass on every port in flat timing. Since release 1.0 the partition's flow views carry the transmit arcs on its own pins (tx_fclk from core_clk, and the bus from tx_fclk), and the top's constraints create the forwarded clock on each partition's tx_fclk pin, so the top's sign-off times the transmit window through the views: its constrained and exceptions items pass with them on the top of top-signoff-13 (tx-view-2, `runs/handoff.rst`), every tx_data output with at least 45.8 ps of setup and 44.9 ps of hold slack at SS.
 
 Open at the top in release 1.0, each with its best figure, cause and attempts in `signoff/pending` and `runs/top_closure.rst`:
 
 - setup and func hold are met by the top's sign-off after the threshold swaps (top-signoff-13), but flat timing of both levels still misses where paths cross a partition's boundary: −6.1 ps of setup at 2 endpoints and −8.1 ps of hold at FF at 7 (flat-routed-9), which the swaps, timing the partitions by their views, do not see. Before the swaps: −6.4 ps at 13 endpoints and −1.1 ps at 4 (top-signoff-10), after an ECO stage whose full route moves what its sessions met;
 - slew, 24 pins over 320 ps at SS (27 at TT, 35 at FF), on nets whose drivers are at SLVT already: two scan enable nets of 53 and 55 pins and 14 lane wires, which need a buffer and a route of those nets alone;
 - shift hold at the partitions' rx_data pins through the partition's view, a 'tool:' row (the command counts the shift budget from the pin); flat timing reads −11.4 ps at SS and −16.1 ps at FF, a real miss at the partition's rx capture;
-- the transmit arcs (constrained and exceptions items): the flow's view has none, and the hand-off views carry them through an internal pin that the command, which reads the pins from the database, does not see (tx-view-1); flat timing judges the window;
 - tx_fclk insertion (759.3 to 803.3 ps at SS against 700 ps) and core_clk insertion and skew across the hierarchy (618.6 ps and 121.1 ps of skew at SS, 111.1 ps at FF), with the trunk at 316 to 328 ps to the taps on extracted wire, which the kit's extraction rules take at the minimum width's resistance whatever the rule's width;
 - the own scripts flat-timing, port-report and clock-report, which fail on the misses above (flat-routed-8, and flat-routed-9 after the threshold swaps, where clock-slew, vt-share, floorplan-report and ir-split pass);
 - detailed placement does not repeat exactly between builds: clean-3's placement differs from the working build's in 947 of 64,344 instances with the same inputs and thread count, so the top's figures move between builds (by 25.8 ps of setup between top-signoff-9 and top-signoff-10).
