@@ -1,6 +1,6 @@
 PARTITION := nhc_port
 TOP := aizpute_nhc
-STAGES := synth floorplan pdn place cts route eco swap final gds views ci-place
+STAGES := synth floorplan pdn place cts route eco swap slew final gds views ci-place
 FLOW := $(MAKE) --no-print-directory -f flow/common/flow.mk
 
 .PHONY: all synth floorplan pdn place ci-place

@@ -123,3 +123,21 @@ clock-report          core_clk at the registers of all levels 497.5 to 618.6 ps 
 
 So clean-3 is the ``make signoff`` from a clean checkout on which release 1.0 rests: the partition SIGNOFF PASS, the top not signed off (top-signoff-10, FAIL on the record check alone, OPEN otherwise), scan, reset and fault runs PASS at both levels, and four of the seven own scripts passing.
 
+
+At commit 677db8f (clean-4)
+---------------------------
+
+``make signoff`` in a fresh clone at 677db8f (the transmit arcs of tx-view-2) with an empty HOME. A first start at 433651c was stopped after the partition's GDS and views, and the second start at 677db8f took those stages as current (only the views were made again, with the arcs). Its top route was killed once by the kernel for want of memory (the clone's runs and scratch runs beside it), and ``make signoff`` was started again, which resumed the top at its route stage. Results of the last start (logs in the clone's ``build/signoff_all``):
+
+============================== ==================================================================================================
+Step                           Result
+============================== ==================================================================================================
+partition sign-off             PASS (23 min)
+partition scan, reset, faults  PASS
+top to GDS                     PASS (135 min, from the route stage, threshold swaps included)
+top sign-off (66 min)          FAIL, 27 checks pass: constrained, exceptions and sdc pass with the transmit arcs, as do routing, DRC and LVS; func setup +7.5 ps at SS; fails on func hold at FF (-3.0 ps at one endpoint, ``gen_port_slice[4].u_slice.rd_data[63]`` into ``u_ingest.pin_data_q[246]`` SI, a scan hop), on clock pin slew at TT (119.9 ps at 2 of 6,599 pins against 60 ps, ``gen_port_slice[5].u_slice.rd_data[55]`` CLK), and on record (timed_endpoints 43,164 against 40,924, excepted_endpoints 2,716 against 476, which the transmit constraints move); slew 17, 7 and 18 pins at SS, TT and FF under its pending row; the shift hold 'tool:' row as before; power 219.2 mW
+top scan shift and reset runs  PASS (106 min)
+own scripts                    ir-split passes (0.27% partition, 0.80% top, 1.07% in all); flat-timing, port-report and clock-report fail, as in flat-routed-9
+============================== ==================================================================================================
+
+The top's placement differs from clean-3's (the detailed placement does not repeat exactly between builds), so its swaps met setup and left one FF hold endpoint and two clock pins that clean-3's top did not have. These are listed in ``signoff/pending``.

@@ -170,6 +170,9 @@ top-signoff-13               aizpute_nhc  sign-off   +5.4      0            -178
 top-slack-13                 aizpute_nhc  sign-off   +5.4      —            -178.1    —         —     signoff --only slack on top-signoff-13's top with the pending rows renewed: slack OPEN, only the shift 'tool:' row fails
 flat-routed-9                both         flat       -6.1      —            -16.1     —         —     own scripts on top-signoff-13's exports: func SS setup -6.1 (2), FF hold -8.1 (7); tx_fclk 759.3-803.3 SS; core_clk 618.6, skew 121.1/111.1
 tx-view-2                    aizpute_nhc  sign-off   +5.4      —            -178.1    —         —     signoff --only timing, then slack,sdc,constrained,exceptions, on top-swap-2's top with the pins-form views and the new constraints: constrained and exceptions pass but for their stale pending rows, sdc 31/31, clocks 16/16
+slew-1                       aizpute_nhc  6_5_slew   +5.5      —            -178.1    —         42    scratch slew stage on top-swap-2's top, target 310 ps: 52 buffers, 96 nets routed beside the rest held; slew 1 pin at SS; routing check 42 spacing violations
+slew-2                       aizpute_nhc  sign-off   +5.5      —            -178.1    —         29    as slew-1 with the ring_clk net buffered: slew passes everywhere, LVS passes; routing and DRC fail (29 spacing violations between new and held wires)
+clean-4                      both         sign-off   +7.5      —            -178.1    —         0     make signoff at 677db8f in a fresh clone (top resumed after an out-of-memory kill of its route): partition PASS; top 27 pass, FAIL on FF hold -3.0 ps (1), clock pin slew 119.9 ps at TT (2 pins), record; slew 17/7/18
 ============================ ============ ========== ========= ============ ========= ========= ===== ================================
 
 Records of the runs that decided something:

@@ -169,6 +169,23 @@ export SWAP_HOLD_TARGET_PS := 2
 export SWAP_SETUP_MARGIN_PS := 5
 export SWAP_HOLD_MARGIN_PS := 5
 
+# Buffers for the last slew misses after the swaps (stage 6_5_slew,
+# flow/common/eco_slew.tcl, flow/py/slew_buffers.py): the pins left over the
+# libraries' 320 ps sit at the far ends of long wires whose drivers are at
+# SLVT already (lane hops and two scan enable nets of 53 and 55 pins,
+# top-signoff-13). With SLEW_TARGET_PS set, every net with a pin over it at
+# either corner gets a buffer halfway along, or one for each group of at most
+# SLEW_GROUP sinks, and only the changed nets are routed, beside every other
+# wire held. The stage is left out here: on clean-3's top it closed slew at
+# every corner (slew-2), but the router, which takes the held wires as special
+# wires, left 29 corner-to-corner and end-of-line spacing violations against
+# them that it did not count, and sign-off's routing and DRC checks failed on
+# them (runs/top_slew.rst). make slew-aizpute_nhc SLEW_TARGET_PS=310 runs it.
+export SLEW_BUFFER := BUFx12f_ASAP7_75t_SL
+export SLEW_GROUP := 20
+export SLEW_ROUTE_THREADS := 8
+export SLEW_ROUTE_ITERATIONS := 64
+
 # GDS: the kit's fakeram has an abstract only
 export GDS_MACROS = $(PARTITION_VIEWS)/6_final.gds
 export GDS_ALLOW_EMPTY := fakeram7_.*

@@ -32,7 +32,7 @@ KIT_SETTINGS := DESIGN_ KIT_
 stage_script = $(shell mkdir -p $(OUT)/scripts && cp $(1) $(OUT)/scripts/ && echo $(OUT)/scripts/$(notdir $(1)))
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place cts route eco swap final gds views ci-place FORCE
+.PHONY: synth floorplan pdn place cts route eco swap slew final gds views ci-place FORCE
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
@@ -41,7 +41,8 @@ place: $(OUT)/4_place.odb
 cts: $(OUT)/5_cts.odb
 route: $(OUT)/6_2_route.odb
 eco: $(OUT)/6_3_eco.odb
-swap: $(OUT)/$(FINAL_IN).odb
+swap: $(OUT)/$(SWAP_OUT).odb
+slew: $(OUT)/$(FINAL_IN).odb
 final: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
 views: $(OUT)/$(DESIGN_NAME)_ss.lib $(OUT)/$(DESIGN_NAME)_tt.lib $(OUT)/$(DESIGN_NAME)_ff.lib
@@ -210,7 +211,8 @@ $(OUT)/6_3_eco.odb: $(OUT)/stamps/6_eco
 # extracts from the routed layout first. A swap changes no wire, so nothing is routed again. With no
 # session listed the stage is left out and the final stage takes the ECO's
 # database.
-FINAL_IN := $(if $(strip $(SWAP_SESSIONS)),6_4_swap,6_3_eco)
+SWAP_OUT := $(if $(strip $(SWAP_SESSIONS)),6_4_swap,6_3_eco)
+FINAL_IN := $(if $(strip $(SLEW_TARGET_PS)),6_5_slew,$(SWAP_OUT))
 export FINAL_IN
 $(OUT)/stamps/6_swap: $(OUT)/6_3_eco.odb FORCE
 	@$(STAMP) $@ --settings $(KIT_SETTINGS) SWAP_ FLOW_TIMING_TCL --tools openroad \
@@ -229,6 +231,51 @@ $(OUT)/6_4_swap.odb: $(OUT)/stamps/6_swap
 	  $(RUN) $(OUT)/logs/6_swap.$$count.$$mode.log -- $(OPENROAD) $(call stage_script,flow/common/eco_swap.tcl); \
 	  input=6_4_swap; \
 	done
+
+# Buffers for the last slew misses (SLEW_TARGET_PS set), after the threshold
+# swaps, whose parasitics it reads: a session lists the nets with a pin over
+# the target at either corner (flow/common/eco_slew.tcl), each gets a buffer
+# halfway along or one for each group of its sinks (flow/py/slew_buffers.py),
+# the gaps are filled again, and the changed nets alone are routed beside
+# every other wire held (flow/py/held_route.py hold, flow/common/slew_route.tcl).
+# Their wires go back into the full layout through DEF
+# (flow/py/def_splice.py), which keeps the router's patches that the Python
+# wire decoder cannot copy. A route left with violations stops the stage.
+SLEW_FILES := flow/common/eco_slew.tcl flow/py/slew_buffers.py flow/common/slew_fill.tcl flow/py/held_route.py \
+  flow/common/slew_route.tcl flow/common/write_def.tcl flow/py/def_splice.py flow/common/slew_read.tcl
+$(OUT)/stamps/6_slew: $(OUT)/$(SWAP_OUT).odb FORCE
+	@test "$(SWAP_OUT)" = 6_4_swap || { echo "6_slew: the slew stage reads the threshold swap stage's parasitics, so SWAP_SESSIONS must be set" >&2; exit 1; }
+	@$(STAMP) $@ --settings $(KIT_SETTINGS) SLEW_ ROUTE_ --tools openroad \
+	  --files $(OUT)/6_4_swap.odb $(OUT)/6_4_swap.routed.spef $(COMMON_TCL) $(MACRO_VIEWS) $(SLEW_FILES) $(SDC_FUNC)
+
+$(OUT)/6_5_slew.odb: $(OUT)/stamps/6_slew
+	@set -e; \
+	SLEW_IN=6_4_swap SLEW_SPEF=$(OUT)/6_4_swap.routed.spef SLEW_SDC=$(SDC_FUNC) SLEW_NETS=$(OUT)/6_5_slew.nets.tsv \
+	  $(RUN) $(OUT)/logs/6_slew.list.log -- $(OPENROAD) $(call stage_script,flow/common/eco_slew.tcl); \
+	$(RUN) $(OUT)/logs/6_slew.buffers.log -- openroad -python -no_init -no_splash -exit flow/py/slew_buffers.py \
+	  $(OUT)/6_4_swap.odb $(OUT)/6_5_slew.nets.tsv $(OUT)/6_5_slew_buffered.odb $(OUT)/6_5_slew.changed \
+	  --master $(SLEW_BUFFER) --group $(SLEW_GROUP) --fill-cells "$(KIT_FILL_CELLS)"; \
+	SLEW_FILL_IN=6_5_slew_buffered SLEW_FILL_OUT=6_5_slew_filled \
+	  $(RUN) $(OUT)/logs/6_slew.fill.log -- $(OPENROAD) $(call stage_script,flow/common/slew_fill.tcl); \
+	$(RUN) $(OUT)/logs/6_slew.hold.log -- openroad -python -no_init -no_splash -exit flow/py/held_route.py hold \
+	  $(OUT)/6_5_slew_filled.odb $(OUT)/6_5_slew_held.def $(OUT)/6_5_slew_held.nets --main $(OUT)/6_5_slew_held_main.odb; \
+	sort $(OUT)/6_5_slew_held.nets > $(OUT)/6_5_slew_held.sorted; sort $(OUT)/6_5_slew.changed > $(OUT)/6_5_slew.sorted; \
+	cmp -s $(OUT)/6_5_slew_held.sorted $(OUT)/6_5_slew.sorted || { echo "6_slew: the nets left to route are not the changed nets" >&2; exit 1; }; \
+	SLEW_HELD_DEF=$(OUT)/6_5_slew_held.def SLEW_ROUTED_ODB=$(OUT)/6_5_slew_routed.odb SLEW_ROUTED_DEF=$(OUT)/6_5_slew_routed.def \
+	  $(RUN) $(OUT)/logs/6_slew.route.log -- openroad -no_init -no_splash -exit -threads $(SLEW_ROUTE_THREADS) \
+	  $(call stage_script,flow/common/slew_route.tcl); \
+	violations=$$(grep -c '^violation type' $(OUT)/reports/6_5_slew.drc.rpt || true); \
+	echo "6_slew: the route of the changed nets left $$violations violations"; \
+	test "$$violations" -eq 0 || exit 1; \
+	WRITE_DEF_IN=$(OUT)/6_5_slew_filled.odb WRITE_DEF_OUT=$(OUT)/6_5_slew_main.def \
+	  $(RUN) $(OUT)/logs/6_slew.write_def.log -- $(OPENROAD) $(call stage_script,flow/common/write_def.tcl); \
+	python3 flow/py/def_splice.py merge $(OUT)/6_5_slew_main.def $(OUT)/6_5_slew_routed.def $(OUT)/6_5_slew.changed $(OUT)/6_5_slew_merged.def; \
+	SLEW_MERGED_DEF=$(OUT)/6_5_slew_merged.def SLEW_MERGED_ODB=$(OUT)/6_5_slew_merged.odb \
+	  $(RUN) $(OUT)/logs/6_slew.read.log -- $(OPENROAD) $(call stage_script,flow/common/slew_read.tcl); \
+	$(RUN) $(OUT)/logs/6_slew.check.log -- openroad -python -no_init -no_splash -exit flow/py/def_splice.py check \
+	  $(OUT)/6_5_slew_filled.odb $(OUT)/6_5_slew_routed.odb $(OUT)/6_5_slew_merged.odb $(OUT)/6_5_slew.changed $@; \
+	rm -f $(OUT)/6_5_slew_held.def $(OUT)/6_5_slew_main.def $(OUT)/6_5_slew_merged.def $(OUT)/6_5_slew_routed.def \
+	  $(OUT)/6_5_slew_held_main.odb $(OUT)/6_5_slew_merged.odb
 
 # final database, netlists, DEF and extracted parasitics
 $(OUT)/stamps/6_final: $(OUT)/$(FINAL_IN).odb FORCE

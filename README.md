@@ -8,6 +8,8 @@ The design is **not signed off**. This is release 1.0 (`runs/make_signoff.rst`, 
 
 Since release 1.0 the top's flow has a threshold swap stage after its ECO route (`runs/top_swap.rst`), which repairs the last setup, hold and slew misses by cells of another threshold flavour, whose layout is the same, so that no wire changes. On clean-3's ECO database (top-swap-2, commit 4d6a589) the top's sign-off (top-signoff-13) meets func setup (+5.4 ps at SS) and hold at every corner in func (+2.4 ps at FF), passes LVS, and leaves slew (24 pins at SS), the shift hold 'tool:' row and the two transmit view checks open (its verdict was FAIL only on two pending rows under which nothing failed any more, which are removed; `--only slack` then gives slack OPEN, top-slack-13); rows that name top-signoff-13 or flat-routed-9 come from that build, which has not yet been repeated from a clean checkout. The two transmit view checks pass since the partition's views carry the transmit arcs on its pins and the top's constraints create the forwarded clock on those pins (tx-view-2, run with the new views and constraints on that same top; the top's placement reads its constraints, so the next `make signoff` rebuilds the top).
 
+At commit 677db8f a `make signoff` from a fresh clone (clean-4, `runs/make_signoff.rst`) gave the partition `SIGNOFF PASS` and the top 27 passing checks with constrained, exceptions, sdc, routing, DRC and LVS among them and func setup +7.5 ps at SS; the top failed on one FF hold endpoint (−3.0 ps), clock pin slew at 2 pins at TT (119.9 ps), and the record check, whose endpoint counts the transmit constraints change; slew stays open at 17, 7 and 18 pins. A slew buffer stage (`runs/top_slew.rst`) closed slew on clean-3's top but left 29 spacing violations where its wires meet held ones, so it is left out of the configuration.
+
 ## Targets and results
 
 Figures are at ASAP7 SS (0.63 V, 100 C) with 5% derates and the specification's uncertainties unless a row names another corner. Sign-off and flat figures come from extracted parasitics, the others are estimates from placement, the tree or global routing. The fakeram view is typical only, so top figures that involve a bank are estimates. Run names refer to `runs/runs.rst`.
