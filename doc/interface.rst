@@ -254,14 +254,14 @@ completion queue    cq_base               QUEUE_ENTRIES x 16 bytes (512 bytes)
 data                data_base             32 x 8 KiB (256 KiB), bank ``b`` at offset ``b * 8192``
 =================== ===================== ===================================================
 
-A read must lie within the submission window, or within one bank of the data window, else it is answered with unsupported request. A read that lies in both the submission window and the data window, which only overlapping bases allow, is served from the submission window. A read of the submission window may cover several entries. A read of a bank that the port does not own (no slot of the port holds it, in any state) is answered with unsupported request and never reaches the crossbar. Byte enables of a read are not used: whole DWs are returned.
+A read must lie within the submission window, or within one bank of the data window, else it is answered with unsupported request. A read that lies in both the submission window and the data window, which only overlapping bases allow, is served from the submission window. A read of the submission window may cover several entries. A read of a bank that the port does not own (no slot of the port holds it, in any state) is answered with unsupported request and never reaches the crossbar. Whole DWs are returned, and the byte count and lower address of the completions follow the read's byte enables as the PCI Express Base Specification gives.
 
 Ownership is checked once, in the cycle in which the completion generator takes the read, and it follows the slots one cycle late. A read taken while a slot holds the bank is served in full even if the slot is freed meanwhile. Its words go on being read from the crossbar, and any word that the top drops because the bank has left the port (Read crossbar) is replaced in the completion by the last word that the port received. A drive reads a unit's data before it completes the write, so this happens only to a drive that reads a bank after its completion entry.
 
 Completions
 ~~~~~~~~~~~
 
-A served read is answered by one or more CplD TLPs, in address order. The first carries the bytes up to the next multiple of the maximum payload size (``max_payload``), each later one carries ``max_payload`` bytes, and the last the remainder. Each CplD carries the byte count still to be sent including its own payload, the lower address bits 6:0 of its first byte, and the completer ID from ``completer_id``. Completions of different reads are never interleaved. Reads are served in arrival order.
+A served read is answered by one or more CplD TLPs, in address order. The first carries the bytes up to the next multiple of the maximum payload size (``max_payload``), each later one carries ``max_payload`` bytes, and the last the remainder. Each CplD carries the byte count still to be sent up to the last enabled byte of the read, including its own payload, the lower address bits 6:0 of its first byte (the first enabled byte in the first CplD), and the completer ID from ``completer_id``. Every completion, the Cpl of a request answered with unsupported request included, carries the TC (DW0 22:20) and attr (DW0 13:12) of its request. Completions of different reads are never interleaved. Reads are served in arrival order.
 
 Doorbells
 ~~~~~~~~~

@@ -706,16 +706,19 @@ module aizpute_nhc
     assign rd_data[port] = slice_data | gen_relay[port].relay_data;
   end
 
-  // Every word reaches the partition exactly four cycles after its request
-  // leaves it, near bank or far, and the return bus is zero in every other
-  // cycle, while no register of the read path is in reset.
+  // A request returns its word exactly four cycles after it leaves the
+  // partition when its port owned the bank two cycles before it left, the
+  // copy that the bank's channel judges by, near bank or far, and returns
+  // nothing otherwise. The return bus is zero in every cycle without a word.
+  // The checks hold while no register of the read path is in reset.
   logic read_path_reset;
 
   assign read_path_reset = (|slice_reset) || (|port_slice_reset) || (|relay_reset);
 
   // The read path's registers start at any value, their reset registers
   // too, so the checks wait until a reset has reached the read path. The
-  // flag drives nothing but the checks and is removed by synthesis.
+  // flag and the owner copies drive nothing but the checks and are removed
+  // by synthesis.
   logic read_check_armed = 1'b0;
 
   always @(posedge core_clk) begin
@@ -723,10 +726,29 @@ module aizpute_nhc
   end
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : gen_read_check
+    logic [BANK_SPACE-1:0] owned;
+    logic [BANK_SPACE-1:0] owned_last;
+    logic [BANK_SPACE-1:0] owned_judged;
+    logic                  served;
+
+    always_comb begin
+      owned = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        owned[bank] = owner_valid[bank] && owner_port[bank] == PORT_WIDTH'(port);
+      end
+    end
+
+    always @(posedge core_clk) begin
+      owned_last <= owned;
+      owned_judged <= owned_last;
+    end
+
+    assign served = rd_req_valid[port] && owned_judged[rd_req_bank[port]];
+
     always @(posedge core_clk) begin
       if (read_check_armed && !read_path_reset && !$past(read_path_reset, 1) && !$past(read_path_reset, 2) &&
           !$past(read_path_reset, 3) && !$past(read_path_reset, 4) && !$past(read_path_reset, 5)) begin
-        read_latency : assert (rd_data_valid[port] == $past(rd_req_valid[port], 4));
+        read_latency : assert (rd_data_valid[port] == $past(served, 4));
         read_idle : assert (rd_data_valid[port] || rd_data[port] == '0);
       end
     end

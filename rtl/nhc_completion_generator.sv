@@ -47,6 +47,8 @@ module nhc_completion_generator
   } issue_state_t;
 
   typedef struct packed {
+    logic [2:0]  traffic_class;
+    logic [1:0]  attributes;
     logic [6:0]  lower_address;
     logic [7:0]  tag;
     logic [15:0] requester;
@@ -61,6 +63,11 @@ module nhc_completion_generator
   logic [4:0]    bank;
   logic [15:0]   requester;
   logic [7:0]    tag;
+  logic [2:0]    traffic_class;
+  logic [1:0]    attributes;
+  logic [1:0]    first_skip;
+  logic [1:0]    last_skip;
+  logic          first_completion;
   logic [11:0]   position;
   logic [10:0]   remaining;
   logic [7:0]    payload;
@@ -184,6 +191,18 @@ module nhc_completion_generator
       bank <= request.bank;
       requester <= request.requester;
       tag <= request.tag;
+      traffic_class <= request.traffic_class;
+      attributes <= request.attributes;
+      first_skip <= request.first_skip;
+      last_skip <= request.last_skip;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_read) begin
+      first_completion <= 1'b1;
+    end else if (allocate_header) begin
+      first_completion <= 1'b0;
     end
   end
 
@@ -232,13 +251,15 @@ module nhc_completion_generator
     header_token = '0;
     header_token.requester = requester;
     header_token.tag = tag;
+    header_token.traffic_class = traffic_class;
+    header_token.attributes = attributes;
     if (state == ISSUE_REJECT) begin
       header_token.unsupported = 1'b1;
       header_token.byte_count = 12'd4;
     end else begin
       header_token.length = payload;
-      header_token.byte_count = {remaining[9:0], 2'b00};
-      header_token.lower_address = {position[4:0], 2'b00};
+      header_token.byte_count = {remaining[9:0], 2'b00} - {10'd0, first_completion ? first_skip : 2'd0} - {10'd0, last_skip};
+      header_token.lower_address = {position[4:0], first_completion ? first_skip : 2'd0};
     end
   end
 
@@ -357,7 +378,7 @@ module nhc_completion_generator
     );
 
     always_ff @(posedge entry_clock[i]) begin
-      stored <= write_header ? {12'd0, header_token} : fill_word;
+      stored <= write_header ? WORD_WIDTH'(header_token) : fill_word;
     end
 
     assign entry_word[i] = stored;
@@ -376,7 +397,8 @@ module nhc_completion_generator
 
   always_comb begin
     if (head_header) begin
-      incoming[0] = {head_token.unsupported ? 3'b000 : 3'b010, 5'b01010, 14'd0, 2'b00, head_token.length};
+      incoming[0] = {head_token.unsupported ? 3'b000 : 3'b010, 5'b01010, 1'b0, head_token.traffic_class, 6'd0,
+                     head_token.attributes, 4'd0, head_token.length};
       incoming[1] = {completer_id, head_token.unsupported ? 3'b001 : 3'b000, 1'b0, head_token.byte_count};
       incoming[2] = {head_token.requester, head_token.tag, 1'b0, head_token.lower_address};
       incoming_count = 3'd3;

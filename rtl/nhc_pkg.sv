@@ -88,7 +88,9 @@ package nhc_pkg;
     REQUEST_DATA = 2'd2
   } request_kind_t;
 
-  // offset and length in DWs, the offset within the bank or the submission window
+  // offset and length in DWs, the offset within the bank or the submission
+  // window. The skips are the bytes that the byte enables leave out before the
+  // first and after the last enabled byte.
   typedef struct packed {
     request_kind_t kind;
     logic [4:0]    bank;
@@ -96,6 +98,10 @@ package nhc_pkg;
     logic [10:0]   length;
     logic [15:0]   requester;
     logic [7:0]    tag;
+    logic [2:0]    traffic_class;
+    logic [1:0]    attributes;
+    logic [1:0]    first_skip;
+    logic [1:0]    last_skip;
   } read_request_t;
 
 endpackage

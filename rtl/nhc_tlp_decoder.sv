@@ -50,6 +50,10 @@ module nhc_tlp_decoder
   logic        non_posted;
   logic [11:0] submission_end;
   logic [11:0] data_end;
+  logic [3:0]  first_enables;
+  logic [3:0]  last_enables;
+  logic [1:0]  first_skip;
+  logic [1:0]  last_skip;
 
   // decoded stage
   logic        decoded_valid;
@@ -75,6 +79,10 @@ module nhc_tlp_decoder
   logic [10:0] decoded_length;
   logic [15:0] decoded_requester;
   logic [7:0]  decoded_tag;
+  logic [2:0]  decoded_traffic_class;
+  logic [1:0]  decoded_attributes;
+  logic [1:0]  decoded_first_skip;
+  logic [1:0]  decoded_last_skip;
 
   // tlp state
   logic          discard;
@@ -144,6 +152,31 @@ module nhc_tlp_decoder
   assign submission_end = {3'd0, address_low[10:2]} + {1'b0, length};
   assign data_end = {1'b0, address_low[12:2]} + {1'b0, length};
 
+  // byte enables of a read: a single DW takes both ends from the first DW's
+  assign first_enables = beat.data[35:32];
+  assign last_enables = length == 11'd1 ? beat.data[35:32] : beat.data[39:36];
+
+  always_comb begin
+    casez (first_enables)
+      4'b???1: first_skip = 2'd0;
+      4'b??10: first_skip = 2'd1;
+      4'b?100: first_skip = 2'd2;
+      4'b1000: first_skip = 2'd3;
+      default: first_skip = 2'd0;
+    endcase
+  end
+
+  // a one-DW read without enabled bytes still counts one byte
+  always_comb begin
+    casez (last_enables)
+      4'b1???: last_skip = 2'd0;
+      4'b01??: last_skip = 2'd1;
+      4'b001?: last_skip = 2'd2;
+      4'b0001: last_skip = 2'd3;
+      default: last_skip = length == 11'd1 ? 2'd3 : 2'd0;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       decoded_valid <= 1'b0;
@@ -176,6 +209,10 @@ module nhc_tlp_decoder
       decoded_length <= length;
       decoded_requester <= beat.data[63:48];
       decoded_tag <= beat.data[47:40];
+      decoded_traffic_class <= beat.data[22:20];
+      decoded_attributes <= beat.data[13:12];
+      decoded_first_skip <= first_skip;
+      decoded_last_skip <= last_skip;
     end
   end
 
@@ -205,6 +242,10 @@ module nhc_tlp_decoder
     current_request.length = decoded_length;
     current_request.requester = decoded_requester;
     current_request.tag = decoded_tag;
+    current_request.traffic_class = decoded_traffic_class;
+    current_request.attributes = decoded_attributes;
+    current_request.first_skip = decoded_first_skip;
+    current_request.last_skip = decoded_last_skip;
   end
 
   // a start beat inside a TLP ends the old one unseen

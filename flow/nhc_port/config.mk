@@ -71,7 +71,7 @@ export ROUTE_HOLD_MARGIN_PS := 8
 export ROUTE_CORNERS := slow fast
 export ROUTE_FREE_PORTS := scan_en
 export ROUTE_CORNERS_TCL := flow/nhc_port/route_corners.tcl
-export ROUTE_THREADS := 8
+export ROUTE_THREADS := 12
 
 # ECO sessions on the routed database (corner:mode, or corner:mode:setup;
 # slow+fast loads both corners); none skips the stage. The route stage's
