@@ -65,7 +65,7 @@ pN_tx_fclk   500 MHz   output, core_clk / 2 south      M5    centre of port N's 
                        in partition N                        147.744 N um
 ============ ========= ==================== ========== ===== ================================================= ==============
 
-The uncertainties are the Specification's, and the jitter of each source must fit within them. core_clk must run during every reset, because every reset is synchronized on it and the tx divider runs from it. pN_tx_fclk runs whenever core_clk runs, also in reset. It is taken from a leaf of the partition's tx_clk tree and leaves with the tx data, which change on its rising edge. After a core reset ends, the divider is loaded once to fix its phase, and that stretches one low phase of pN_tx_fclk to 2 ns.
+The uncertainties are the Specification's, and the jitter of each source must fit within them. core_clk must run during every reset, because every reset is synchronized on it and the tx divider runs from it. pN_tx_fclk runs whenever core_clk runs, also in reset. It is taken from a leaf of the partition's tx_clk tree and leaves with the tx data, which change on its rising edge. After a core reset ends, the divider is loaded once to fix its phase, which stretches one low phase of pN_tx_fclk to 2 ns when the divider had the other phase.
 
 The clock trees are the block's own. core_clk enters at the north centre, runs down a hand-placed trunk to a tap above each partition and feeds the partition's pin and the top's registers and banks in that slice. Each pN_rx_fclk has its own tree from its pin to the capture registers, and ring_clk runs along the strip from the west edge. The measured trees of the first pass are:
 
@@ -312,12 +312,12 @@ Ingest may start before the drives are enabled. Units then wait in their banks, 
 Ring master
 -----------
 
-The ring master must send one packet at a time and wait for it to come out at ``ring_out_*`` before it sends the next. A packet that comes out with ``done`` at 0 found its node busy or found no node of that number, and must be sent again. A ring reset loses a packet in flight, which must also be sent again. An access that a core reset cuts short is made again by the node after the reset, and since register writes are idempotent this has the same effect.
+The ring master must send one packet at a time and wait for it to come out at ``ring_out_*`` before it sends the next. A packet that comes out with ``done`` at 0 found its node busy or found no node of that number, and must be sent again. A ring reset loses a packet in flight, which must also be sent again. A write that its node made before a core reset acts is cleared by the reset even if its packet comes out after it. Only an access that the reset cuts short is made again by the node, after the reset.
 
 Recovery
 --------
 
-After a receive reset of port N alone, ``status.halted`` is set, and the port takes no descriptors, rings no doorbell and ignores completion entries. Its slots, banks and registers are kept. Software deletes and creates both queues on the drive again and then writes ``control.enable`` to 0 and back to 1, after the receive reset has ended. The kept units are resubmitted with new command IDs, so a unit can be written twice to the same LBA with the same data.
+After a receive reset of port N alone, ``status.halted`` is set, and the port takes no descriptors and no further doorbells, and ignores completion entries. Its slots, banks and registers are kept. Software deletes and creates both queues on the drive again and then writes ``control.enable`` to 0 and back to 1, after the receive reset has ended. The kept units are resubmitted with new command IDs, so a unit can be written twice to the same LBA with the same data.
 
 A core reset clears the pool, the slots and every register, and leaves every port disabled. The units held in the pool are lost. The drives can still hold commands from before the reset, so every port's queues are deleted and created again, and the setup above is repeated.
 
@@ -338,8 +338,8 @@ receive buses                Each controller launches pN_rx_data on the rising e
 transmit buses               Each controller samples pN_tx_data on the falling edge of pN_tx_fclk with 0.6 ns setup and
                              0.3 ns hold. With every bit within 100 ps of the clock at the block's pins, this leaves 300 ps
                              of setup and 600 ps of hold margin for the chip's routing mismatch and the clock's duty-cycle
-                             error, which no run has measured. The controller must accept one 2 ns low phase of pN_tx_fclk
-                             after each core reset.
+                             error, which no run has measured. The controller must accept a 2 ns low phase of pN_tx_fclk
+                             after a core reset.
 controller stream rules      After the block's rx ready (tx_data bit 133) falls at the block's pins, the controller sends at
                              most 4 further valid beats. It takes up to 6 further tx beats after it lowers its own ready in
                              the rx sideband. It sends parity and its ready bit on every beat, idle or not. It discards a TLP

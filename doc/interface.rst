@@ -90,7 +90,7 @@ The source may raise and drop ``ingest_valid`` in any cycle, and ``ingest_data``
 - a unit is about to start and no bank is free, in which case up to three beats of that unit can be taken before ready falls, and they wait in the skid buffer until a bank is free;
 - the skid buffer is full (never in normal operation, because the bank write path takes one beat every cycle).
 
-With a bank free at every unit boundary the block takes one beat in every cycle. ``stall_cycles`` counts the cycles out of reset in which ``ingest_valid`` is 1 and ``ingest_ready`` is 0.
+With a bank free at every unit boundary the block takes one beat in every cycle. ``stall_cycles`` counts the cycles in which ``ingest_valid`` is 1 and ``ingest_ready`` is 0, except the cycles in which the core reset holds ``ingest_ready`` at 0, up to its first rise after the release.
 
 Stripe allocation
 -----------------
@@ -182,7 +182,7 @@ DW ``i`` of the beat is bits ``32i+31 : 32i``. A TLP's DW ``n`` is in beat ``n/4
 Receive (rx) bus
 ~~~~~~~~~~~~~~~~
 
-``rx_data`` is launched by the controller on the rising edge of ``rx_fclk`` and captured by the block on the next rising edge, with an input delay of 0.5 ns minimum and 1.0 ns maximum from the rx_fclk edge at the pin. One beat is carried in every rx_fclk cycle in which ``valid`` is 1. A beat with a parity error is counted (``count_parity``), and the TLP that contains it is dropped, up to the next start beat. A beat that arrives while the receive FIFO is full, which only a controller that breaks the ready latency can cause, is lost. The TLP that contained it is then dropped up to the next start beat without being counted.
+``rx_data`` is launched by the controller on the rising edge of ``rx_fclk`` and captured by the block on the next rising edge, with an input delay of 0.5 ns minimum and 1.0 ns maximum from the rx_fclk edge at the pin. One beat is carried in every rx_fclk cycle in which ``valid`` is 1. The beats of a received TLP may be separated by idle beats. A beat with a parity error, idle beats included, is counted (``count_parity``), and the TLP that contains it or that it falls inside is dropped, up to the next start beat. A beat that arrives while the receive FIFO is full, which only a controller that breaks the ready latency can cause, is lost. The TLP that contained it is then dropped up to the next start beat without being counted.
 
 Transmit (tx) bus
 ~~~~~~~~~~~~~~~~~
@@ -271,7 +271,7 @@ A doorbell is an MWr of one DW (first DW BE 1111, last DW BE 0000) with the requ
 Transmit order
 ~~~~~~~~~~~~~~
 
-Doorbells may pass completions, and completions never pass doorbells that were queued before them. TLPs are sent whole, without gaps between the beats of one TLP except those that the tx ready forces.
+At each TLP boundary a pending doorbell is sent ahead of the queued completions. TLPs are sent whole, without gaps between the beats of one TLP except those that the tx ready forces.
 
 NVMe queues
 -----------
@@ -321,9 +321,9 @@ A completion entry that is not 4 DWs long is dropped and counted in ``count_unsu
 Enable, halt and restart
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``control.enable`` starts at 0. Software sets it once both queues exist on the drive. While enabled and not halted the port drives ``unit_enable`` to 1 and takes descriptors. On a rising edge of ``control.enable`` the SQ tail and CQ head go to 0, the expected phase to 1, ``status.halted`` to 0, and every busy slot that is not failed is resubmitted in slot order, with a new generation. Reads of the data window and of the submission window are served whether the port is enabled or not. While the port is disabled or halted, completion entries change nothing and are counted in ``count_stale``, and no doorbell is sent.
+``control.enable`` starts at 0. Software sets it once both queues exist on the drive. While enabled and not halted the port drives ``unit_enable`` to 1 and takes descriptors. On a rising edge of ``control.enable`` the SQ tail and CQ head go to 0, the expected phase to 1, ``status.halted`` to 0, and every busy slot that is not failed is resubmitted in slot order, with a new generation. Reads of the data window and of the submission window are served whether the port is enabled or not. While the port is disabled or halted, completion entries change nothing and are counted in ``count_stale``. A doorbell that the transmit assembler took before the port was halted or disabled is still sent, and no further doorbell is taken.
 
-A reset of the port's receive path alone (``rx_rst_n``) sets ``status.halted``, because completions and requests in flight are lost. A halted or disabled port drops ``unit_enable``. A descriptor that still arrives takes a slot and is submitted when the port is next enabled. A halted port rings no doorbell and ignores completion entries. Its slots and banks are kept. Software recovers it by deleting and creating both queues on the drive, then writing ``control.enable`` to 0 and back to 1, which resubmits the kept units.
+A reset of the port's receive path alone (``rx_rst_n``) sets ``status.halted``, because completions and requests in flight are lost. A receive reset that is still held when a core reset ends sets ``status.halted``. A halted or disabled port drops ``unit_enable``. A descriptor that still arrives takes a slot and is submitted when the port is next enabled. A halted port keeps its slots and banks. Software recovers it by deleting and creating both queues on the drive, then writing ``control.enable`` to 0 and back to 1, which resubmits the kept units.
 
 Where requests meet on one slot, one SQ entry or the bank-free output, the outcomes are:
 
@@ -363,7 +363,7 @@ The register ring is a chain of nodes: the top's node 8 at the west end, then pa
 
 The ring master must wait for each packet to come out before sending the next. If it does not, a packet for a node that is busy passes through with ``done`` at 0, and a served packet waits in its node until the ring slot behind it is empty.
 
-A write to a read-only register changes nothing and is not an error. The ring takes packets from the fourth ring_clk edge after ``ring_rst_n`` is released, and ``ring_out_valid`` is 0 while the ring is in reset. Register writes are idempotent, so an access that a core reset cuts short and that the node makes again after the reset has the same effect. Registers keep their values through a ring reset, and return to their reset values on a core reset. A ring reset loses a packet that a node holds, but the node's access may already have been made in the core domain, so a write that is sent again has the same effect. Counters are 32 bits, wrap, and are cleared only by a core reset. A counter read returns every event up to two core_clk cycles before the cycle in which the node makes the access. ``count_unsupported`` counts two events in a cycle in which the decoder and the completion generator each report one. Reading has no side effect.
+A write to a read-only register changes nothing and is not an error. The ring takes packets from the fourth ring_clk edge after ``ring_rst_n`` is released, and ``ring_out_valid`` is 0 while the ring is in reset. A write that its node made before a core reset acts is cleared by the reset even if its packet comes out after it. Only an access that the reset cuts short is made again, after the reset. Registers keep their values through a ring reset, and return to their reset values on a core reset. A ring reset loses a packet that a node holds, but the node's access may already have been made in the core domain, so a write that is sent again has the same effect. Counters are 32 bits, wrap, and are cleared only by a core reset. A counter read returns every event up to two core_clk cycles before the cycle in which the node makes the access. ``count_unsupported`` counts two events in a cycle in which the decoder and the completion generator each report one. Reading has no side effect.
 
 Partition registers (nodes 0 to 7)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -418,22 +418,22 @@ Register                                       Read by the logic
 Top registers (node 8)
 ~~~~~~~~~~~~~~~~~~~~~~
 
-======== =============== ===== ========= ==============================================================
+======== =============== ===== ========= ========================================================================================================
 Addr     Name            Acc   Reset     Fields
-======== =============== ===== ========= ==============================================================
+======== =============== ===== ========= ========================================================================================================
 00h      id              R     —         7:0 NUM_BANKS, 15:8 NUM_PORTS
 01h      unit_blocks     RW    16        15:0 LBA increment of one unit
 02h      status          R     0         0 a completed unit is waiting for a drive, 1 ingest stalled for a bank since reset
 03h      free_banks      R     NUM_BANKS 5:0 banks in the pool
-04h      units_lo        R     0         units started, bits 31:0 (the next sequence number)
-05h      units_hi        R     0         units started, bits 47:32
-06h      stall_cycles    R     0         cycles with ingest_valid at 1 and ingest_ready at 0
+04h      units_lo        R     0         units that have taken a bank, bits 31:0 (the next sequence number)
+05h      units_hi        R     0         units that have taken a bank, bits 47:32
+06h      stall_cycles    R     0         cycles with ingest_valid at 1 and ingest_ready at 0, except while the core reset holds ingest_ready at 0
 08h+2d   lba_base_lo(d)  RW    0         drive d's next LBA, bits 31:0
 09h+2d   lba_base_hi(d)  RW    0         drive d's next LBA, bits 47:32
 18h+d    drive_limit(d)  RW    4         4:0 most units drive d may hold, 1 to 16 (0 is taken as 1, above 16 as 16)
 20h+d    drive_units(d)  R     0         4:0 units drive d holds
 28h+b/8  owner(b)        R     0         4 bits a bank (b%8 gives the nibble): 3 valid, 2:0 port
-======== =============== ===== ========= ==============================================================
+======== =============== ===== ========= ========================================================================================================
 
 Writing ``lba_base_lo(d)`` or ``lba_base_hi(d)`` sets that half of the drive's next LBA, which reads back as it grows, and Stripe allocation gives the outcome of a write that meets a descriptor for the drive. ``drive_limit`` reads back the clamped value. ``units_lo``, ``units_hi``, ``free_banks``, ``drive_units``, ``owner`` and the next LBA read back up to two cycles after the event that changes them. ``units_lo`` and ``units_hi`` are not read together, so software reads high, low and high again.
 
@@ -455,9 +455,9 @@ The clocks of different pins are asynchronous to each other. tx_clk is related t
 Resets
 ------
 
-Every clock domain has its own reset. Each reset pin is synchronized in every domain that it clears by two flip-flops, and both its assertion and its release act at a clock edge of that domain. No port takes a transfer while the logic behind it is in reset. Each handshake output is driven by a register that goes to 0 at the first edge at which the synchronized reset is seen, and the logic behind it is held in reset from the following edge, so that a transfer accepted at that edge is dropped by the reset rather than taken in it. Because the synchronizer takes two edges, a transfer can still complete at the first three edges after the reset pin falls. Such a transfer is dropped by the reset. Handshake outputs reach 0 within these bounds after their reset pin falls: ``ingest_ready`` and ``ring_out_valid`` by the third edge of their own clock, tx valid by the fourth tx_clk edge after ``core_rst_n`` falls, and the rx ready bit in ``tx_data`` by the seventh tx_clk edge after ``rx_rst_n`` or ``core_rst_n`` falls, because it crosses from the rx_fclk domain. The tx_clk divider is never reset, but it is loaded once in the first core_clk cycle after a core reset ends, so that its phase is known, which stretches one low phase of ``tx_fclk``. Outputs of the tx domain change only at tx_clk edges, also on reset.
+Every clock domain has its own reset. Each reset pin is synchronized in every domain that it clears by two flip-flops, and both its assertion and its release act at a clock edge of that domain. No port takes a transfer while the logic behind it is in reset. Each handshake output is driven by a register that goes to 0 at the first edge at which the synchronized reset is seen, and the logic behind it is held in reset from the following edge, so that a transfer accepted at that edge is dropped by the reset rather than taken in it. Because the synchronizer takes two edges, a transfer can still complete at the first three edges after the reset pin falls. Such a transfer is dropped by the reset. Handshake outputs reach 0 within these bounds after their reset pin falls: ``ingest_ready`` and ``ring_out_valid`` by the third edge of their own clock, tx valid by the fourth tx_clk edge after ``core_rst_n`` falls, and the rx ready bit in ``tx_data`` by the seventh tx_clk edge after ``rx_rst_n`` or ``core_rst_n`` falls, because it crosses from the rx_fclk domain. The tx_clk divider is never reset, but it is loaded once in the first core_clk cycle after a core reset ends, so that its phase is known, which stretches one low phase of ``tx_fclk`` to 2 ns when the divider had the other phase. Outputs of the tx domain change only at tx_clk edges, also on reset.
 
-A TLP that is being sent on tx when ``core_rst_n`` falls can stop without its end beat. Its beats before the fourth tx_clk edge follow the usual rules, including gaps that the tx ready forces. The controller must discard a TLP whose end beat has not been sent before that edge, and the first valid beat after the reset is a start beat.
+A TLP that is being sent on tx when ``core_rst_n`` falls can stop without its end beat. It can stop at any tx_clk edge up to the fourth and is never continued. The beats sent before it stops follow the usual rules, including gaps that the tx ready forces. The controller must discard a TLP whose end beat has not been sent by the fourth edge, and the first valid beat after the reset is a start beat.
 
 ============ ===================================== ================================================================================
 Reset        Minimum length                        What it clears
