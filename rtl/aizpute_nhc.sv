@@ -729,7 +729,7 @@ module aizpute_nhc
     logic [BANK_SPACE-1:0] owned;
     logic [BANK_SPACE-1:0] owned_last;
     logic [BANK_SPACE-1:0] owned_judged;
-    logic                  served;
+    logic [3:0]            served;
 
     always_comb begin
       owned = '0;
@@ -741,14 +741,13 @@ module aizpute_nhc
     always @(posedge core_clk) begin
       owned_last <= owned;
       owned_judged <= owned_last;
+      served <= {served[2:0], rd_req_valid[port] && owned_judged[rd_req_bank[port]]};
     end
-
-    assign served = rd_req_valid[port] && owned_judged[rd_req_bank[port]];
 
     always @(posedge core_clk) begin
       if (read_check_armed && !read_path_reset && !$past(read_path_reset, 1) && !$past(read_path_reset, 2) &&
           !$past(read_path_reset, 3) && !$past(read_path_reset, 4) && !$past(read_path_reset, 5)) begin
-        read_latency : assert (rd_data_valid[port] == $past(served, 4));
+        read_latency : assert (rd_data_valid[port] == served[3]);
         read_idle : assert (rd_data_valid[port] || rd_data[port] == '0);
       end
     end
