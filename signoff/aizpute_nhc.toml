@@ -79,8 +79,8 @@ reason = "the top's core and ring resets enter their domains through two-flop sy
 # as unclocked sources; they run straight to the top's pins.
 [[crossing]]
 scheme = "other"
-from = ["u_port*.tx_data"]
-to = ["p*_tx_data"]
+from = ["u_port*.tx_data[134]", "u_port*.tx_data[135]", "u_port*.tx_data[136]", "u_port*.tx_data[137]", "u_port*.tx_data[138]"]
+to = ["p*_tx_data[134]", "p*_tx_data[135]", "p*_tx_data[136]", "p*_tx_data[137]", "p*_tx_data[138]"]
 reason = "bits of the forwarded bus that the partition ties low, wired straight to the top's pins"
 
 # ring node 8's four-phase handshake, as in the partitions' nodes
