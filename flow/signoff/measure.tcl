@@ -164,6 +164,36 @@ foreach side {max min} check {setup hold} {
 }
 record worst {check slack_ps from to startpoint endpoint} $rows
 
+# every endpoint that misses hold, by its worst path
+set rows {}
+foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  set slack [get_property $end slack]
+  if {$slack >= 0} continue
+  lappend rows [list [get_full_name [get_property $end startpoint]] \
+    [get_full_name [get_property $end endpoint]] [user_ps $slack]]
+}
+record hold_misses {startpoint endpoint slack_ps} $rows
+
+# Hold of the rx capture paths, the worst path into each endpoint that an
+# rx_data pin reaches. Other startpoints in the endpoint's fanin are counted,
+# so that an endpoint that other paths reach too is judged with the rest.
+set rows {}
+set rx_data [get_ports -quiet {p*_rx_data[*]}]
+if {[llength $rx_data]} {
+  foreach end [find_timing_paths -from $rx_data -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+    set finish [get_property $end endpoint]
+    set others 0
+    foreach start [get_fanin -to $finish -startpoints_only -flat] {
+      if {![regexp {^p\d+_rx_data\[\d+\]$} [get_full_name $start]]} {
+        incr others
+      }
+    }
+    lappend rows [list [get_full_name [get_property $end startpoint]] [get_full_name $finish] \
+      [user_ps [get_property $end slack]] $others]
+  }
+}
+record rx_hold {startpoint endpoint slack_ps other_startpoints} $rows
+
 # Worst paths across a partition boundary, searched through the partitions'
 # inputs and through their outputs apart, so that the paths of one direction
 # cannot crowd out those of the other.
