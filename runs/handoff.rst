@@ -207,3 +207,10 @@ shift FF   hold WNS     -16.1    -112.2   -96.0
 ========== ============ ======== ======== ===============
 
 The views agree with sign-off's figures of top-signoff-10 (-6.4 and -1.1 ps). The func FF hold through the views is 7.0 ps better than flat, since the worst flat paths lie inside the partitions (scan_in[0] into u_port0, ring paths between partitions). ``view_compare`` fails on 98 window figures against its 5 ps tolerance, for the causes given under handoff-1, and the shift hold keeps the difference of the budget counted from the pin. The per-port report passes every port's rx and tx windows (tightest lead margin 4.5 ps at SS) and fails tx_fclk insertion on all eight ports (759.3 to 803.3 ps at SS), so ``port_report`` fails, as in flat-routed-8.
+
+Transmit crossing entry on the tied bits (crossings-narrow-1)
+-------------------------------------------------------------
+
+The top's crossing entry of scheme "other" for the transmit bus took every bit of ``u_port*.tx_data`` into ``p*_tx_data``, while only the five bits that the partition ties low (tx_data[134] to [138]) lack an arc in the view. An entry of that scheme is accepted on its reason, so a view that lost its transmit arcs, as in tx-view-1, would have let the 139 live bits of each bus pass the crossings check unclocked. The entry now names ``u_port*.tx_data[134]`` to ``[138]`` and ``p*_tx_data[134]`` to ``[138]`` bit by bit, so that it names nothing else, and ``signoff validate`` reads the configuration.
+
+The crossings check searches the final netlist, which it takes from the top's routed database, with each partition by its Liberty view. ``signoff run signoff/aizpute_nhc.toml --only crossings`` (1.6d) could not run on this machine, where neither exists: ``error run: corner SS: there is no file build/nhc_port/nhc_port_ss.lib``, SIGNOFF FAIL. The narrowed entry is therefore first judged by the next ``make signoff``.

@@ -173,6 +173,8 @@ tx-view-2                    aizpute_nhc  sign-off   +5.4      —            -1
 slew-1                       aizpute_nhc  6_5_slew   +5.5      —            -178.1    —         42    scratch slew stage on top-swap-2's top, target 310 ps: 52 buffers, 96 nets routed beside the rest held; slew 1 pin at SS; routing check 42 spacing violations
 slew-2                       aizpute_nhc  sign-off   +5.5      —            -178.1    —         29    as slew-1 with the ring_clk net buffered: slew passes everywhere, LVS passes; routing and DRC fail (29 spacing violations between new and held wires)
 clean-4                      both         sign-off   +7.5      —            -178.1    —         0     make signoff at 677db8f in a fresh clone (top resumed after an out-of-memory kill of its route): partition PASS; top 27 pass, FAIL on FF hold -3.0 ps (1), clock pin slew 119.9 ps at TT (2 pins), record; slew 17/7/18
+flat-split-1                 both         script     —         —            —         —         —     flat_timing.py with shift hold split at the rx capture, on hand-written shift records: PASS when nothing misses; FAIL on one other endpoint (-3.0 ps at FF) and on rx capture alone; cannot run on a short miss record; not run on the design
+crossings-narrow-1           aizpute_nhc  sign-off   —         —            —         —         —     signoff --only crossings with the tx_data entry on bits 134 to 138: FAIL, could not run without the partition's views (no build/nhc_port/nhc_port_ss.lib on the machine)
 ============================ ============ ========== ========= ============ ========= ========= ===== ================================
 
 Records of the runs that decided something:

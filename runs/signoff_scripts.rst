@@ -7,7 +7,8 @@ The project's own sign-off scripts are the targets of ``flow/signoff.mk`` (``mak
 Target                       Measures                                                           Input
 ============================ ================================================================== ============================
 ``flat-timing``              setup and hold of the flat design in func and shift at SS and FF,   both netlists and parasitics
-                             worst paths, worst paths across partition boundaries
+                             shift hold at the rx_data capture paths apart from every other
+                             endpoint, worst paths, worst paths across partition boundaries
 ``port-report``              per port at SS and FF: rx window, rx_fclk insertion and skew,       flat sessions, func
                              tx window of every bit, tx_fclk insertion from the core_clk pin
 ``clock-report``             core_clk insertion and skew over the registers of both levels,      flat sessions, func
@@ -107,6 +108,8 @@ Script                Bad input                                                 
 flat session          the partition's budget Liberty view among the libraries       ``flat: a Liberty view of nhc_port is loaded``, exit 1
 ``flat_timing.py``    top placed without a tree                                      ``miss: func SS setup: WNS -11544.6 ps, 34081 endpoints``
 ``flat_timing.py``    a session's ``crossings.tsv`` without its last line           ``cannot run: ... has no closing 'end' line``
+``flat_timing.py``    shift session records with one scan hop missing hold at FF    ``miss: shift FF hold at other endpoints: WNS -3.0 ps``
+``flat_timing.py``    a miss record shorter than the session's summary count        ``cannot run: ... names 1 endpoints, ... counts 2``
 ``port_report.py``    top placed without a tree                                      ``tx_fclk insertion ... 10306.3 FAIL`` on port 0
 ``port_report.py``    no FF session                                                  ``cannot run: .../func_FF/summary.tsv is missing``
 ``clock_report.py``   top placed without a tree                                      ``insertion 15076.8 ps (limit 600)``, FAIL
@@ -271,3 +274,23 @@ ir-split           pass    partition 0.271%, top 0.831%, 1.103% together
 ================== ======= ==============================================================
 
 Against flat-routed-6, the skew at FF fell from 193.4 to 119.2 ps, with the north branch on trunk wire like the slices, and the latest register at SS moved from 626.5 to 641.6 ps; which branch holds it was not looked into in this run.
+
+
+Shift hold split at the rx capture (flat-split-1)
+-------------------------------------------------
+
+The signoff command's slack items go by mode and corner, so the pending row of the top's shift hold (``aizpute_nhc:slack:hold/shift/*``), whose reason is the rx_data budget counted from the pin, takes every shift hold endpoint of the top. Flat timing therefore judges the shift hold in two groups. Each flat session records every endpoint that misses hold (``hold_misses.tsv``, its worst path) and the worst hold path from each ``p*_rx_data`` pin (``rx_hold.tsv``) with the count of other startpoints in the fanin of its endpoint. ``flat_timing.py`` counts an endpoint in the rx_data capture group only where rx_data pins alone reach it, and prints a miss line for each group at each corner. Where the miss record names fewer or more endpoints than the summary's hold count, it cannot run.
+
+The session's records were tried in sta on a netlist of ten cells in the build folder (two rx_data capture flops, one flop that an rx_data pin and a core flop reach through a gate, two core flops and three buffered outputs), not on the design. Its seven hold misses matched the summary's count, and the mixed flop fell into the other group. The script then ran on records written by hand for the shift mode at SS and FF, eight ports of 144 rx_data capture endpoints each and 120,000 endpoints in all:
+
+================================================================ ===================================================================================== =======
+Records                                                          Output                                                                                Verdict
+================================================================ ===================================================================================== =======
+rx capture +5.0 ps at SS and +2.0 ps at FF, nothing else missing 1152 rx_data capture endpoints and 118848 others, none missing                        PASS
+as above, and one scan hop at -3.0 ps at FF                      ``miss: shift FF hold at other endpoints: WNS -3.0 ps, 1 endpoints``                  FAIL
+rx capture -11.4 ps at SS and -16.1 ps at FF, nothing else       a capture miss line at each corner (1152 of 1152 endpoints), none for other endpoints FAIL
+the scan hop records with a summary count of 2                   ``cannot run: ... names 1 endpoints, and the summary counts 2 hold misses``           FAIL
+================================================================ ===================================================================================== =======
+
+No figure here is measured on the design. The split has not yet run on flat sessions of the routed levels, since no routed database was on hand; its first figures come from the next ``make signoff``.
+

@@ -46,7 +46,7 @@ Open at the top in release 1.0, each with its best figure, cause and attempts in
 
 - setup and func hold are met by the top's sign-off after the threshold swaps (top-signoff-13), but flat timing of both levels still misses where paths cross a partition's boundary: −6.1 ps of setup at 2 endpoints and −8.1 ps of hold at FF at 7 (flat-routed-9), which the swaps, timing the partitions by their views, do not see. Before the swaps: −6.4 ps at 13 endpoints and −1.1 ps at 4 (top-signoff-10), after an ECO stage whose full route moves what its sessions met;
 - slew, 24 pins over 320 ps at SS (27 at TT, 35 at FF), on nets whose drivers are at SLVT already: two scan enable nets of 53 and 55 pins and 14 lane wires, which need a buffer and a route of those nets alone;
-- shift hold at the partitions' rx_data pins through the partition's view, a 'tool:' row (the command counts the shift budget from the pin); flat timing reads −11.4 ps at SS and −16.1 ps at FF, a real miss at the partition's rx capture;
+- shift hold at the partitions' rx_data pins through the partition's view, a 'tool:' row (the command counts the shift budget from the pin); flat timing reads −11.4 ps at SS and −16.1 ps at FF, a real miss at the partition's rx capture. The row's key takes every shift hold endpoint of the top, since the command's slack items go by mode and corner, so flat-timing reports the rx_data capture paths apart and fails on any other shift hold endpoint that misses (not yet run on the routed levels);
 - tx_fclk insertion (759.3 to 803.3 ps at SS against 700 ps) and core_clk insertion and skew across the hierarchy (618.6 ps and 121.1 ps of skew at SS, 111.1 ps at FF), with the trunk at 316 to 328 ps to the taps on extracted wire, which the kit's extraction rules take at the minimum width's resistance whatever the rule's width;
 - the own scripts flat-timing, port-report and clock-report, which fail on the misses above (flat-routed-8, and flat-routed-9 after the threshold swaps, where clock-slew, vt-share, floorplan-report and ir-split pass);
 - detailed placement does not repeat exactly between builds: clean-3's placement differs from the working build's in 947 of 64,344 instances with the same inputs and thread count, so the top's figures move between builds (by 25.8 ps of setup between top-signoff-9 and top-signoff-10).
