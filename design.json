@@ -147,12 +147,12 @@
       "+test=pause",
       "+test=reset_core",
       "+test=reset_rx",
-      "+test=reset_ring",
       "+test=reset_all +seed=1",
       "+test=reset_all +seed=2",
       "+test=ring",
       "+test=errors",
-      "+test=counters"
+      "+test=counters",
+      "+test=completions"
     ]
   },
   "spec": "doc/specification.rst",

@@ -20,7 +20,7 @@ First review
      - high
      - ASAP7 scan flops have no reset pin, so the logic sees core_rst_n only two or three edges after it falls. Meanwhile ingest_ready and the ring acknowledge stay high and beats are taken in reset. A divider held in reset stops tx_clk, so the tx flops never see their reset.
      - A two-flop reset synchronizer in every domain, outside the scan chains. Handshake outputs are registers that drop at the first edge at which the synchronized reset is seen, and the logic is reset one edge later (assertion is synchronized too since S5). The divider runs free, and the tx domain synchronizes core_rst_n on tx_clk.
-     - ``+test=reset_core``, ``reset_rx``, ``reset_ring``, ``reset_all`` (nothing accepted from the asserting edge on, an access in the first cycle after release), sign-off crossings and gate-level bench
+     - ``+test=reset_core``, ``reset_rx``, ``reset_all``, ``ring`` (its ring reset) (nothing accepted from the asserting edge on, an access in the first cycle after release), sign-off crossings and gate-level bench
      - bench runs pass; crossings and the gate-level bench pass in the partition's sign-off (port-signoff-2 on) and in the top's (top-signoff-2 to top-signoff-4)
    * - R2
      - high

@@ -336,11 +336,11 @@ Run                         Covers
 ``+test=pause``             a drive paused longer than the pool could absorb, ingest at one beat per cycle
 ``+test=reset_core``        core reset alone in mid-traffic, and an access in the first cycle after it
 ``+test=reset_rx``          one port's receive reset alone in mid-TLP, halt and restart
-``+test=reset_ring``        ring reset alone with a packet in flight
 ``+test=reset_all``         every reset together at the minimum length, from a random state
-``+test=ring``              register accesses through every node
+``+test=ring``              register accesses through every node, then a ring reset alone with a packet in flight
 ``+test=errors``            foreign bank, stale and mismatched completions, wrong phase, error status, retries, discard
 ``+test=counters``          ``count_parity`` of every port past its low 16 bits, then cleared by a core reset
+``+test=completions``       TC, attributes, byte count and lower address of every completion against its request, for every first DW byte enable at length 1 and for reads split by the payload size in both windows, then a read of a bank that its slot frees while the read is served
 =========================== ==========================================================================================
 
 The Stripe allocation timing of the Interface is judged in every core_clk cycle by an allocation checker, which reads the partitions' allocator pins and node 8's registers through probes bound into the design. The probes reach inside the design, so the sign-off testbench leaves them out. ``make allocation-check`` builds the testbench with them (``NHC_ALLOCATION_CHECK``) from the RTL and runs every run above that delivers descriptors, and CI runs it. In that build the pause run also writes ``lba_base``, ``unit_blocks`` and ``drive_limit`` in the cycles from ``d - 4`` to ``d + 1`` of its descriptors.

@@ -108,6 +108,14 @@ package nhc_bench_pkg;
     int unit_offset;
     bit abandoned;
     bit maybe_lost;
+    bit extra;
+    bit cut;
+    bit [2:0] tc;
+    bit [1:0] attr;
+    bit [3:0] first_be;
+    bit [3:0] last_be;
+    bit [31:0] low_half;
+    int replaced;
     realtime t_sent;
   } read_t;
 
@@ -462,6 +470,9 @@ package nhc_bench_pkg;
     bit wrong_phase_before [int];
     bit not_head_before [int];
     bit [14:0] status_for [int];
+    int late_read [int];
+    bit vary_fields;
+    int field_turn;
     int ordinal_of [longint];
     int new_units;
     longint parity_beats;
@@ -507,6 +518,9 @@ package nhc_bench_pkg;
     longint data_mismatches;
     longint ur_received;
     longint cpl_received;
+    longint cut_reads;
+    longint replaced_words;
+    bit [63:0] last_word;
 
     function new(int index);
       port = index;
@@ -529,6 +543,11 @@ package nhc_bench_pkg;
       hold_since = NEVER;
       urgent_deadline = 0.0;
       accept_nsid_zero = 0;
+      vary_fields = 0;
+      field_turn = 0;
+      cut_reads = 0;
+      replaced_words = 0;
+      last_word = '0;
       created = 0;
       foreach (tag_busy[i]) tag_busy[i] = 0;
       foreach (tag_dead[i]) tag_dead[i] = 0;
@@ -684,12 +703,35 @@ package nhc_bench_pkg;
       read.unit_offset = offset;
       read.abandoned = 0;
       read.maybe_lost = 0;
+      read.extra = 0;
+      read.cut = 0;
+      read.replaced = 0;
       read.t_sent = NEVER;
       sent_reads[8'(tag)] = read;
       tlp = plain(memory_read(address, bytes / 4, cfg[port].requester_id, 8'(tag)), TLP_READ);
       tlp.tag = 8'(tag);
+
+      // every TC and attribute value in turn, and byte enables that leave out leading and trailing bytes
+      if (vary_fields) begin
+        bit [3:0] leading [4] = '{4'hF, 4'hE, 4'hC, 4'h8};
+        bit [3:0] trailing [4] = '{4'hF, 4'h7, 4'h3, 4'h1};
+        tlp.dws[0] = with_class(tlp.dws[0], 3'(field_turn % 8), 2'(field_turn / 8 % 4));
+        if (bytes == 4) tlp.dws[1][7:0] = {4'h0, 4'(dice.range(0, 15))};
+        else tlp.dws[1][7:0] = {trailing[dice.range(0, 3)], leading[dice.range(0, 3)]};
+        field_turn++;
+      end
       reads_open++;
       if (kind == READ_SQ) sq_reads_open++;
+      return tlp;
+    endfunction
+
+    // a read of a command's unit beside the drive's own pass over it, which does not count towards the unit's data
+    function rx_tlp_t extra_read(int index, int offset, int bytes);
+      rx_tlp_t tlp;
+      bit [63:0] address;
+      address = offset < 4096 ? commands[index].prp1 + 64'(offset) : commands[index].prp2 + 64'(offset - 4096);
+      tlp = read_request(READ_DATA, address, bytes, commands[index].id, -1, commands[index].seq, offset);
+      sent_reads[tlp.tag].extra = 1;
       return tlp;
     endfunction
 
@@ -771,6 +813,10 @@ package nhc_bench_pkg;
             injected.push_back(completion_entry((cq_tail + 1) % QUEUE_ENTRIES, cq_tail == QUEUE_ENTRIES - 1 ? !cq_phase : cq_phase,
                                                 command.cid, 15'd0, -1, 0));
           end
+          if (late_read.exists(number)) begin
+            injected.push_back(extra_read(i, 0, late_read[number]));
+            late_read.delete(number);
+          end
           injected.push_back(completion_entry(cq_tail, cq_phase, command.cid, status, command.id, 1));
           advance_cq();
           tlp = injected.pop_front();
@@ -845,6 +891,7 @@ package nhc_bench_pkg;
             read = sent_reads[tlp.tag];
             sent_reads.delete(tlp.tag);
             read.t_sent = now;
+            request_fields(tlp, read);
             if (tlp.corrupt_beat >= 0 || (hold && !read.maybe_lost)) begin
               tag_dead[tlp.tag] = 1;
               release_read(read);
@@ -860,6 +907,7 @@ package nhc_bench_pkg;
             read.t_sent = now;
             read.abandoned = 0;
             read.maybe_lost = 0;
+            request_fields(tlp, read);
             pending_ur[tlp.tag] = read;
             ur_order.push_back(tlp.tag);
           end
@@ -868,6 +916,13 @@ package nhc_bench_pkg;
         TLP_COMPLETION_ENTRY: completion_sent(tlp, now);
         default: ;
       endcase
+    endfunction
+
+    function void request_fields(rx_tlp_t tlp, ref read_t read);
+      read.tc = tlp.dws[0][22:20];
+      read.attr = tlp.dws[0][13:12];
+      read.first_be = tlp.dws[1][3:0];
+      read.last_be = tlp.dws[1][7:4];
     endfunction
 
     function void completion_sent(rx_tlp_t tlp, realtime now);
@@ -885,6 +940,11 @@ package nhc_bench_pkg;
       if (index < 0) return;
       case (outcome)
         RETIRE_GOOD: begin
+          foreach (served[i])
+            if (served[i].kind == READ_DATA && served[i].command == commands[index].id) begin
+              served[i].cut = 1;
+              cut_reads++;
+            end
           completed_history.push_back(int'(tlp.cid));
           retired_banks.push_back(commands[index].bank);
           units_completed++;
@@ -988,8 +1048,7 @@ package nhc_bench_pkg;
       if (completer != cfg[port].completer_id || requester != cfg[port].requester_id || tlp[1][12] || tlp[2][7])
         fail($sformatf("port %0d: completion DW1 %08h DW2 %08h, expected completer %04h requester %04h", port, tlp[1], tlp[2],
                        cfg[port].completer_id, cfg[port].requester_id));
-      if ((tlp[0] & 32'h1FFF_FC00) != {3'b000, TYPE_COMPLETION, 24'd0})
-        fail($sformatf("port %0d: completion DW0 %08h has fields that must be 0", port, tlp[0]));
+      if (tlp_type(tlp[0]) != TYPE_COMPLETION) fail($sformatf("port %0d: completion DW0 %08h", port, tlp[0]));
       if (tag_dead[tag]) begin
         fail($sformatf("port %0d: completion for tag %0d, whose request was lost to a reset or must not be answered", port, tag));
         return;
@@ -997,6 +1056,9 @@ package nhc_bench_pkg;
       if (status == STATUS_UNSUPPORTED) begin
         ur_received++;
         if (with_data || byte_count != 4) fail($sformatf("port %0d: unsupported request completion with data or byte count %0d", port, byte_count));
+        if (pending_ur.exists(tag) && tlp[0] != completion_dw0(0, pending_ur[tag].tc, pending_ur[tag].attr, 0))
+          fail($sformatf("port %0d: unsupported request completion for tag %0d has DW0 %08h, expected %08h with the request's TC and attributes",
+                         port, tag, tlp[0], completion_dw0(0, pending_ur[tag].tc, pending_ur[tag].attr, 0)));
         if (served.size() > 0 && served[0].received > 0)
           fail($sformatf("port %0d: completion for tag %0d interleaved with the completions of tag %0d", port, tag, served[0].tag));
         if (pending_ur.exists(tag)) begin
@@ -1040,8 +1102,11 @@ package nhc_bench_pkg;
       int length;
       read_t read;
       read = served[0];
-      part = next_split(read.address, read.bytes, read.received, payload_bytes(cfg[port].payload_code));
+      part = next_split(read.address, read.bytes, read.received, payload_bytes(cfg[port].payload_code), read.first_be, read.last_be);
       length = tlp_length(tlp[0]);
+      if (tlp[0][31:10] != completion_dw0(1, read.tc, read.attr, length)[31:10])
+        fail($sformatf("port %0d: CplD of tag %0d at offset %0d has DW0 %08h, expected %08h with the request's TC and attributes", port,
+                       read.tag, read.received, tlp[0], completion_dw0(1, read.tc, read.attr, length)));
       if (length * 4 != part.bytes || byte_count != part.byte_count || lower != part.lower)
         fail($sformatf("port %0d: CplD of tag %0d at offset %0d has %0d bytes, byte count %0d, lower address %02h; expected %0d, %0d, %02h",
                        port, read.tag, read.received, length * 4, byte_count, lower, part.bytes, part.byte_count, part.lower));
@@ -1049,7 +1114,13 @@ package nhc_bench_pkg;
       if (length * 4 > read.bytes - read.received) length = (read.bytes - read.received) / 4;
       case (read.kind)
         READ_SQ: for (int k = 0; k < length; k++) sq_word(read, read.received / 4 + k, tlp[3 + k], now);
-        READ_DATA: for (int k = 0; k < length; k++) data_word(read, read.received / 4 + k, tlp[3 + k]);
+        READ_DATA: begin
+          for (int k = 0; k < length; k++) begin
+            if (read.cut) cut_word(read.received / 4 + k, tlp[3 + k]);
+            else data_word(read, read.received / 4 + k, tlp[3 + k]);
+          end
+          if (!read.cut) last_word = unit_word(data_seed, read.epoch, read.seq, (read.unit_offset + read.received + 4 * length - 4) / 8);
+        end
         default: ;
       endcase
       served[0].received += length * 4;
@@ -1057,7 +1128,7 @@ package nhc_bench_pkg;
         read = served.pop_front();
         tag_busy[read.tag] = 0;
         release_read(read);
-        if (read.kind == READ_DATA && !read.abandoned) begin
+        if (read.kind == READ_DATA && !read.abandoned && !read.extra) begin
           int index;
           index = find_command(read.command);
           if (index >= 0) begin
@@ -1083,6 +1154,36 @@ package nhc_bench_pkg;
                          read.address + 64'(4 * dword), value, expected));
         else if (data_mismatches == 5) fail($sformatf("port %0d: further data mismatches not printed", port));
       end
+    endfunction
+
+    // A read whose bank was freed while it was served. A word that the top drops is replaced by the last word that the port
+    // received. The run that frees a bank under a read hands out no bank meanwhile, so every word after a replaced one is
+    // replaced as well. Such a read starts on a 64-bit word.
+    function void cut_word(int dword, bit [31:0] value);
+      bit [63:0] word;
+      bit [63:0] expected;
+      if (dword % 2 == 0) begin
+        served[0].low_half = value;
+        return;
+      end
+      word = {value, served[0].low_half};
+      expected = unit_word(data_seed, served[0].epoch, served[0].seq, (served[0].unit_offset + 4 * dword) / 8);
+      bytes_checked += 8;
+      if (served[0].replaced > 0 || word != expected) begin
+        if (word == last_word) begin
+          served[0].replaced++;
+          replaced_words++;
+        end
+        else begin
+          data_mismatches++;
+          if (data_mismatches <= 4)
+            fail($sformatf("port %0d: unit %0d byte %0d, read while its bank was freed, reads %016h; expected %s", port, served[0].seq,
+                           served[0].unit_offset + 4 * dword - 4, word,
+                           served[0].replaced > 0 ? $sformatf("the last word received, %016h, behind a replaced word", last_word) :
+                           $sformatf("%016h or the last word received, %016h", expected, last_word)));
+        end
+      end
+      last_word = word;
     endfunction
 
     function void sq_word(read_t read, int dword, bit [31:0] value, realtime now);

@@ -134,6 +134,17 @@ package nhc_ref_model;
     return dw;
   endfunction
 
+  // traffic class and attributes of a request, which every completion of it carries
+  function automatic bit [31:0] with_class(bit [31:0] dw0, bit [2:0] tc, bit [1:0] attr);
+    dw0[22:20] = tc;
+    dw0[13:12] = attr;
+    return dw0;
+  endfunction
+
+  function automatic bit [31:0] completion_dw0(bit with_data, bit [2:0] tc, bit [1:0] attr, int length);
+    return with_class(header_dw0(with_data ? FMT_3DW_DATA : FMT_3DW, TYPE_COMPLETION, with_data ? length : 0, 0), tc, attr);
+  endfunction
+
   function automatic bit [2:0] tlp_fmt(bit [31:0] dw0);
     return dw0[31:29];
   endfunction
@@ -200,16 +211,35 @@ package nhc_ref_model;
     return 128 << (code == 3 ? 2 : code);
   endfunction
 
-  function automatic split_t next_split(bit [63:0] address, int total, int sent, int max_payload);
+  // first enabled byte of a read, from the start of its first DW
+  function automatic int first_enabled(bit [3:0] first_be);
+    for (int i = 0; i < 4; i++) if (first_be[i]) return i;
+    return 0;
+  endfunction
+
+  // byte after the last enabled byte of a read; a one-DW read with no byte enabled counts one byte
+  function automatic int enabled_end(int dwords, bit [3:0] first_be, bit [3:0] last_be);
+    bit [3:0] enables;
+    enables = dwords == 1 ? first_be : last_be;
+    for (int i = 3; i >= 0; i--) if (enables[i]) return 4 * (dwords - 1) + i + 1;
+    return 1;
+  endfunction
+
+  // Whole DWs are returned. The byte count runs from the completion's first enabled byte to the read's last enabled byte,
+  // and the lower address is that first enabled byte's, so only the read's first completion can start inside a DW.
+  function automatic split_t next_split(bit [63:0] address, int total, int sent, int max_payload, bit [3:0] first_be = 4'hF,
+                                        bit [3:0] last_be = 4'hF);
     split_t part;
     bit [63:0] first;
     int room;
+    int start;
     first = address + 64'(sent);
     room = sent == 0 ? max_payload - int'(first % 64'(max_payload)) : max_payload;
+    start = sent == 0 ? first_enabled(first_be) : sent;
     part.offset = sent;
     part.bytes = total - sent < room ? total - sent : room;
-    part.byte_count = (total - sent) % 4096;
-    part.lower = first[6:0];
+    part.byte_count = (enabled_end(total / 4, first_be, last_be) - start) % 4096;
+    part.lower = 7'(address + 64'(start));
     return part;
   endfunction
 

@@ -1093,6 +1093,102 @@ package nhc_test_pkg;
       for (int p = 0; p < NUM_PORTS; p++) ring.expect_value(p, REG_COUNT_PARITY, 32'd0, "count_parity after the core reset");
     endtask
 
+    // completion headers against their requests
+
+    function rx_tlp_t shaped(rx_tlp_t tlp, bit [2:0] tc, bit [1:0] attr, bit [3:0] first_be, bit [3:0] last_be);
+      tlp.dws[0] = with_class(tlp.dws[0], tc, attr);
+      tlp.dws[1][7:0] = {last_be, first_be};
+      return tlp;
+    endfunction
+
+    function void check_split(bit [63:0] address, int bytes, int sent, bit [3:0] first_be, bit [3:0] last_be, int byte_count, int lower);
+      split_t part;
+      part = next_split(address, bytes, sent, 128, first_be, last_be);
+      if (part.byte_count != byte_count || part.lower != 7'(lower))
+        fail($sformatf("model: %0d bytes at %0h with byte enables %b/%b give byte count %0d and lower address %02h at offset %0d, not %0d and %02h",
+                       bytes, address, last_be, first_be, part.byte_count, part.lower, sent, byte_count, lower));
+    endfunction
+
+    // one read of every first DW byte enable at length 1, and 186 DWs with the first two bytes left out
+    task byte_enable_reads(int p, int index);
+      for (int be = 0; be < 16; be++) begin
+        rx_tlp_t tlp;
+        if (index < 0) tlp = drive[p].read_request(READ_PROBE, cfg[p].sq_base + 64'h200 + 64'(12 * be), 4, -1, -1, -1, 0);
+        else tlp = drive[p].extra_read(index, 'h200 + 12 * be, 4);
+        drive[p].inject(shaped(tlp, 3'(be), 2'(be), 4'(be), 4'h0));
+      end
+      if (index < 0) drive[p].inject(shaped(drive[p].read_request(READ_PROBE, cfg[p].sq_base + 64'h104, 744, -1, -1, -1, 0), 3'd6, 2'b10,
+                                            4'b1100, 4'b1111));
+      else drive[p].inject(shaped(drive[p].extra_read(index, 'h104, 744), 3'd6, 2'b10, 4'b1100, 4'b1111));
+    endtask
+
+    task test_completions();
+      bit [NUM_PORTS-1:0] shaped_ports;
+      realtime deadline;
+
+      // the model against the byte count and lower address tables
+      check_split(64'h1000, 4, 0, 4'b1000, 4'b0000, 1, 3);
+      check_split(64'h1000, 4, 0, 4'b1001, 4'b0000, 4, 0);
+      check_split(64'h1000, 4, 0, 4'b0000, 4'b0000, 1, 0);
+      check_split(64'h1104, 744, 0, 4'b1100, 4'b1111, 742, 6);
+      check_split(64'h1104, 744, 124, 4'b1100, 4'b1111, 620, 0);
+      if (completion_dw0(1, 3'd0, 2'b01, 16) != 32'h4A00_1010) fail("model: the CplD of a 16-DW read with TC 0 and attr 01b");
+
+      // The drives' own reads take every TC and attribute value in turn and leave out leading and trailing bytes. Each drive
+      // takes one unit in each half of the run, so no bank goes back to a drive that still reads it.
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        plan_port(p, 0);
+        cfg[p].payload_code = p % 4;
+        drive[p].read_bytes = 0;
+        drive[p].fetch_max = 4;
+        drive[p].drain_ns = 800.0;
+        drive[p].vary_fields = 1;
+      end
+      bring_up(8'hFF);
+      ingest.target_units = NUM_PORTS;
+      ingest.valid_pct = 100;
+
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        // one submission entry with TC 0 and attributes 01b (DW0 0000_1010h)
+        drive[p].inject(shaped(drive[p].read_request(READ_PROBE, cfg[p].sq_base + 64'h40, 64, -1, -1, -1, 0), 3'd0, 2'b01, 4'hF, 4'hF));
+
+        // reads of the completion window, answered with unsupported request
+        for (int i = 0; i < 8; i++)
+          drive[p].inject(shaped(drive[p].probe(cfg[p].cq_base + 64'(16 * i), 4, 1), 3'(i), 2'(i + 1), 4'hF, 4'hF));
+        byte_enable_reads(p, -1);
+      end
+
+      // the same reads of each drive's bank while its slot holds it
+      shaped_ports = '0;
+      deadline = $realtime + 4000.0;
+      while (shaped_ports != '1 && $realtime < deadline) begin
+        #10.0;
+        for (int p = 0; p < NUM_PORTS; p++)
+          if (!shaped_ports[p] && drive[p].commands.size() > 0) begin
+            byte_enable_reads(p, 0);
+            shaped_ports[p] = 1'b1;
+          end
+      end
+      if (shaped_ports != '1) fail($sformatf("drives %b fetched no command", ~shaped_ports));
+      wait_settled(8000.0);
+
+      // Every drive reads 512 bytes of its second unit right ahead of the unit's good completion entry, so the slot frees the
+      // bank while the read is served.
+      for (int p = 0; p < NUM_PORTS; p++) drive[p].late_read[drive[p].new_units] = 512;
+      ingest.target_units = 2 * NUM_PORTS;
+      wait_accepted(2 * NUM_PORTS, 4000.0);
+      wait_settled(8000.0);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (drive[p].cut_reads != 1) fail($sformatf("drive %0d had %0d reads in service at a good completion entry, the run needs 1", p, drive[p].cut_reads));
+        else if (drive[p].replaced_words == 0) fail($sformatf("port %0d: the bank was freed after every word of the read had been served", p));
+      end
+      note($sformatf("words replaced after the bank was freed: %0d %0d %0d %0d %0d %0d %0d %0d", drive[0].replaced_words,
+                     drive[1].replaced_words, drive[2].replaced_words, drive[3].replaced_words, drive[4].replaced_words,
+                     drive[5].replaced_words, drive[6].replaced_words, drive[7].replaced_words));
+      collect_complaints();
+      report_traffic();
+    endtask
+
     // error cases
 
     // non-posted requests other than memory reads: I/O, type 1 configuration, locked read and the three atomic operations
@@ -1403,9 +1499,12 @@ package nhc_test_pkg;
         "pause": test_pause();
         "reset_core": test_reset_core();
         "reset_rx": test_reset_rx();
-        "reset_ring": test_reset_ring();
         "reset_all": test_reset_all();
-        "ring": test_ring();
+        "ring": begin
+          test_ring();
+          test_reset_ring();
+        end
+        "completions": test_completions();
         "counters": test_counters();
         "errors": test_errors();
         default: fail($sformatf("unknown test %s", test));

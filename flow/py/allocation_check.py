@@ -21,8 +21,8 @@ CELLS = Path("tests/cases/asap7_rtl_cells.sv")
 BANK_MODEL = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/fakeram7_256x256.v"
 BANK_WRITE = "mem[addr_in] <= (wd_in) | (mem[addr_in]);"
 
-# every run of the bench but these two, which send no ingest traffic
-WITHOUT_DESCRIPTORS = ["+test=ring", "+test=counters"]
+# every run of the bench but this one, which sends no ingest traffic
+WITHOUT_DESCRIPTORS = ["+test=counters"]
 RUN_SECONDS = 300
 SUMMARY = re.compile(r"^allocation rows fired: (.*); (\d+) descriptors reached a port with unit_enable at 0$")
 ROW = re.compile(r"^(.*) (\d+) of (\d+)$")
