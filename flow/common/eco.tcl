@@ -58,6 +58,16 @@ if {$::env(ECO_FIRST) && [info exists ::env(ECO_EDITS_TCL)]} {
 # A setup session runs the level's setup edits in place of hold repair.
 if {$::env(ECO_KIND) eq "setup"} {
   source $::env(ECO_SETUP_TCL)
+} elseif {$::env(ECO_KIND) eq "slew"} {
+  # A repair on the reloaded guides can stop at a net whose guide reaches
+  # fewer loads than it has (RSZ-0074, as at the top), so it is then
+  # repeated on placement estimates.
+  if {[catch {repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -verbose} message]} {
+    puts "eco: slew repair on the routed parasitics stopped ($message), repeated on placement estimates"
+    est::set_parasitics_src placement
+    estimate_parasitics -placement
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -verbose
+  }
 } elseif {$::env(ECO_HOLD_MARGIN_PS) ne ""} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
 }

@@ -73,20 +73,24 @@ export ROUTE_FREE_PORTS := scan_en
 export ROUTE_CORNERS_TCL := flow/nhc_port/route_corners.tcl
 export ROUTE_THREADS := 12
 
-# ECO sessions on the routed database (corner:mode, or corner:mode:setup;
-# slow+fast loads both corners); none skips the stage. The route stage's
-# two-corner repair meets hold on its estimates with the chains in clock tree
-# order, and each round costs a detailed route of every net, so none is
-# listed. The sessions used up to port-eco-7 were slow:func fast:shift
-# fast:func slow:func:setup fast:func.
-export ECO_SESSIONS :=
+# ECO sessions on the routed database (corner:mode for hold, corner:mode:setup
+# or corner:mode:slew; slow+fast loads both corners); none skips the stage.
+# The route stage repairs in the functional mode on estimates, and on the
+# partition with the completion header fields the extracted layout missed
+# slew by 22.4 ps on two buffered nets of 73 and 95 loads, setup by 15.0 ps at
+# 6 endpoints and shift hold by 12.6 ps at scan_in[1] (port-signoff-19), so
+# the sessions repair those on the extracted layout. Each round costs a
+# detailed route of every net.
+export ECO_SESSIONS := slow:func:slew fast:func slow:shift fast:shift slow:func:setup fast:func
+export ECO_SLEW_MARGIN_PCT := 10
 export ECO_SETUP_TCL := flow/nhc_port/eco_setup.tcl
 export ECO_SETUP_MARGIN_PS := 5
-# No setup repair in the setup session. A repair to 10 ps there sped up
-# unit_valid's path to u_queue_engine.descriptor_valid (+10.3 ps at SS),
-# whose hold at FF then took another buffer at the pin, and setup missed by
-# 24.8 ps (port-signoff-7) against 1.1 ps without it (port-signoff-6).
-export ECO_SETUP_PASSES := 0
+# The setup session comes after the hold sessions and is followed by a fast
+# one. A setup repair to 10 ps ahead of the fast session sped up unit_valid's
+# path to u_queue_engine.descriptor_valid (+10.3 ps at SS), whose hold at FF
+# then took another buffer at the pin, and setup missed by 24.8 ps
+# (port-signoff-7).
+export ECO_SETUP_PASSES := 4
 export ECO_SPLIT_BUFFER := BUFx2_ASAP7_75t_L
 export ECO_REROUTE := all
 export ECO_HOLD_MARGIN_PS := 8
