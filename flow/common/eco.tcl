@@ -68,6 +68,51 @@ if {$::env(ECO_KIND) eq "setup"} {
     estimate_parasitics -placement
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -verbose
   }
+
+  # repair_design left a net of 94 loads at 350.8 ps on the extracted wire at
+  # its far loads, which placement estimates put at 124.5 ps (the layout of
+  # port-signoff-20). A net with a load over the target
+  # on the extracted wire gets a buffer for each group of its loads, in order
+  # of x, placed at the group's centre.
+  set target [expr {$::env(ECO_SLEW_LIMIT_PS) * (1.0 - $::env(ECO_SLEW_MARGIN_PCT) / 100.0)}]
+  set units [$block getDbUnitsPerMicron]
+  set split_nets 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set slew [get_property [get_pins [$iterm getName]] slew_max_rise]
+      set fall [get_property [get_pins [$iterm getName]] slew_max_fall]
+      if {$fall > $slew} {set slew $fall}
+      if {$slew > $worst} {set worst $slew}
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list [$iterm getName] $x $y]
+    }
+    if {$worst <= $target || [llength $loads] <= $::env(ECO_SLEW_GROUP)} continue
+    set loads [lsort -real -index 1 $loads]
+    set groups [expr {([llength $loads] + $::env(ECO_SLEW_GROUP) - 1) / $::env(ECO_SLEW_GROUP)}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    puts "eco: slew split of [$net getName], [llength $loads] loads, worst [format %.1f $worst] ps, $groups groups"
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set pins {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $group {
+        lappend pins [get_pins [lindex $load 0]]
+        set sum_x [expr {$sum_x + [lindex $load 1]}]
+        set sum_y [expr {$sum_y + [lindex $load 2]}]
+      }
+      set x [expr {$sum_x / [llength $group] / $units}]
+      set y [expr {$sum_y / [llength $group] / $units}]
+      insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $pins -location [list $x $y] \
+        -buffer_name slew_split -net_name slew_split_net
+    }
+    incr split_nets
+  }
+  puts "eco: slew split of $split_nets nets"
 } elseif {$::env(ECO_HOLD_MARGIN_PS) ne ""} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
 }

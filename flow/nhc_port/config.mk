@@ -83,6 +83,9 @@ export ROUTE_THREADS := 12
 # detailed route of every net.
 export ECO_SESSIONS := slow:func:slew fast:func slow:shift fast:shift slow:func:setup fast:func
 export ECO_SLEW_MARGIN_PCT := 10
+export ECO_SLEW_LIMIT_PS := 320
+export ECO_SLEW_GROUP := 24
+export ECO_SLEW_BUFFER := BUFx6f_ASAP7_75t_L
 export ECO_SETUP_TCL := flow/nhc_port/eco_setup.tcl
 export ECO_SETUP_MARGIN_PS := 5
 # The setup session comes after the hold sessions and is followed by a fast
