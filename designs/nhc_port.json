@@ -83,7 +83,7 @@
       "+test=pause",
       "+test=reset_core",
       "+test=reset_rx",
-      "+test=reset_ring",
+      "+test=completions",
       "+test=reset_all +seed=1",
       "+test=reset_all +seed=2",
       "+test=ring",

@@ -340,7 +340,7 @@ Run                         Covers
 ``+test=ring``              register accesses through every node, then a ring reset alone with a packet in flight
 ``+test=errors``            foreign bank, stale and mismatched completions, wrong phase, error status, retries, discard
 ``+test=counters``          ``count_parity`` of every port past its low 16 bits, then cleared by a core reset
-``+test=completions``       TC, attributes, byte count and lower address of every completion against its request, for every first DW byte enable at length 1 and for reads split by the payload size in both windows, then a read of a bank that its slot frees while the read is served
+``+test=completions``       TC, attributes, byte count and lower address of every completion against its request, for every first DW byte enable at length 1, for every contiguous last DW byte enable behind four first ones at length 2 and in a read split by the payload size, in both windows, then a read of a bank that its slot frees while the read is served
 =========================== ==========================================================================================
 
 The Stripe allocation timing of the Interface is judged in every core_clk cycle by an allocation checker, which reads the partitions' allocator pins and node 8's registers through probes bound into the design. The probes reach inside the design, so the sign-off testbench leaves them out. ``make allocation-check`` builds the testbench with them (``NHC_ALLOCATION_CHECK``) from the RTL and runs every run above that delivers descriptors, and CI runs it. In that build the pause run also writes ``lba_base``, ``unit_blocks`` and ``drive_limit`` in the cycles from ``d - 4`` to ``d + 1`` of its descriptors.

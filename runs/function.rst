@@ -319,3 +319,33 @@ Survivor Set     Mutant                                                    Outco
                                                                            committed), it fails the ``read_latency`` assertion in 10 of the
                                                                            12 runs, but mutants are simulated without assertions.
 ======== ======= ========================================================= ======================================================================
+
+Last DW byte enables
+--------------------
+
+Survivor 27 of the partition's draw sets the decoder's case item ``4'b0001: last_skip = 2'd3;`` to never match. A read of two or more DWs whose last DW byte enable is 0001b then falls to the default, and every completion of it carries a byte count 3 too high. The partition's run list still named ``+test=reset_ring``, which the ring run took over when the completions run came in, so on 5bcebf9 ``signoff run signoff/nhc_port.toml --only lock,design,bench`` passed 15 of 16 items ("unknown test reset_ring"), and the partition's bench had no completions run at all. That entry is now ``+test=completions``, so the partition keeps eleven runs and still sees the ring reset at the end of ``+test=ring``.
+
+At the top the drives' own reads in the completions run already leave out trailing bytes at random, and on a copy of the RTL with the mutant applied by hand (not committed) the old run failed with 194 errors, the first being "port 2: CplD of tag 27 at offset 0 has 64 bytes, byte count 61, lower address 03; expected 64, 58, 03". The run now also sends directed reads in the submission window and in the drive's bank. Each of the four contiguous last DW byte enables (0001b, 0011b, 0111b, 1111b) is sent behind each of the first DW byte enables 1111b, 1110b, 1100b and 1000b, in a read of 2 DWs and in a read of 72 DWs at offset 1F0h, which every payload size splits into two to four completions. That is 32 reads per window on every port, and the run grew from 17 to 18 us of simulated time. Six more lines hold the model's rules to the completion rules' figures for these shapes. With a wrong byte count of 286 in one of them, a scratch copy failed with "model: 288 bytes at 11f0 with byte enables 0001/1100 give byte count 283 and lower address 72 at offset 0, not 286 and 72".
+
+============================================================ ================================================================================
+Copy, ``+test=completions`` alone                            Result
+============================================================ ================================================================================
+present RTL                                                  BENCH PASS
+mutant 27                                                    BENCH FAIL, 312 errors, the first "port 3: CplD of tag 26 at offset 0 has 8 bytes, byte count 8, lower address 00; expected 8, 5, 00"
+mutant 27, drives' own reads with all bytes enabled          BENCH FAIL, 240 errors, the same first error
+mutant 27, the same drives, bench before the directed reads  BENCH PASS
+============================================================ ================================================================================
+
+Both draws were then run on the new bench. The partition's draw catches mutant 27 in the completions run, and its six survivors are the ones explained in `Partition mutants`_. The top's draw catches the first DW counterpart (mutant 90, the case item for 1000b) in the same run, and its two survivors are the bank slices' reset and bank 3's near request, both explained above.
+
+=============================== ============================== ===============================
+Figure                          ``nhc_port``                   ``aizpute_nhc``
+=============================== ============================== ===============================
+bench items                     16 of 16                       24 of 24
+mutants caught, all             28 of 30                       29 of 30
+mutants caught, control         16 of 20                       19 of 20
+survivors                       14, 25, 94, 96, 100, 108       13, 105
+mutants check                   502 s                          818 s
+simulated time of the runs      370 us (11 runs)               506 us (12 runs)
+wall time of the runs           35.8 s                         42.9 s
+=============================== ============================== ===============================

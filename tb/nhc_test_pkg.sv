@@ -1109,17 +1109,29 @@ package nhc_test_pkg;
                        bytes, address, last_be, first_be, part.byte_count, part.lower, sent, byte_count, lower));
     endfunction
 
-    // one read of every first DW byte enable at length 1, and 186 DWs with the first two bytes left out
+    // submission window, or the unit of the command at index
+    function rx_tlp_t window_read(int p, int index, int offset, int bytes);
+      if (index < 0) return drive[p].read_request(READ_PROBE, cfg[p].sq_base + 64'(offset), bytes, -1, -1, -1, 0);
+      return drive[p].extra_read(index, offset, bytes);
+    endfunction
+
+    // every first DW byte enable at length 1, every contiguous last DW byte enable behind four first ones at length 2 and in a
+    // 72-DW read split at every payload size, and 186 DWs with the first two bytes left out
     task byte_enable_reads(int p, int index);
-      for (int be = 0; be < 16; be++) begin
-        rx_tlp_t tlp;
-        if (index < 0) tlp = drive[p].read_request(READ_PROBE, cfg[p].sq_base + 64'h200 + 64'(12 * be), 4, -1, -1, -1, 0);
-        else tlp = drive[p].extra_read(index, 'h200 + 12 * be, 4);
-        drive[p].inject(shaped(tlp, 3'(be), 2'(be), 4'(be), 4'h0));
-      end
-      if (index < 0) drive[p].inject(shaped(drive[p].read_request(READ_PROBE, cfg[p].sq_base + 64'h104, 744, -1, -1, -1, 0), 3'd6, 2'b10,
-                                            4'b1100, 4'b1111));
-      else drive[p].inject(shaped(drive[p].extra_read(index, 'h104, 744), 3'd6, 2'b10, 4'b1100, 4'b1111));
+      bit [3:0] leading [4] = '{4'hF, 4'hE, 4'hC, 4'h8};
+      bit [3:0] trailing [4] = '{4'h1, 4'h3, 4'h7, 4'hF};
+      for (int be = 0; be < 16; be++)
+        drive[p].inject(shaped(window_read(p, index, 'h200 + 12 * be, 4), 3'(be), 2'(be), 4'(be), 4'h0));
+
+      for (int last = 0; last < 4; last++)
+        for (int first = 0; first < 4; first++) begin
+          int pair;
+          pair = 4 * last + first;
+          drive[p].inject(shaped(window_read(p, index, 'h300 + 8 * pair, 8), 3'(pair), 2'(last), leading[first], trailing[last]));
+          drive[p].inject(shaped(window_read(p, index, 'h1F0, 288), 3'(pair + 3), 2'(first), leading[first], trailing[last]));
+        end
+
+      drive[p].inject(shaped(window_read(p, index, 'h104, 744), 3'd6, 2'b10, 4'b1100, 4'b1111));
     endtask
 
     task test_completions();
@@ -1132,6 +1144,12 @@ package nhc_test_pkg;
       check_split(64'h1000, 4, 0, 4'b0000, 4'b0000, 1, 0);
       check_split(64'h1104, 744, 0, 4'b1100, 4'b1111, 742, 6);
       check_split(64'h1104, 744, 124, 4'b1100, 4'b1111, 620, 0);
+      check_split(64'h1300, 8, 0, 4'b1111, 4'b0001, 5, 0);
+      check_split(64'h1300, 8, 0, 4'b1000, 4'b0001, 2, 3);
+      check_split(64'h1300, 8, 0, 4'b1110, 4'b0111, 6, 1);
+      check_split(64'h11F0, 288, 0, 4'b1100, 4'b0001, 283, 'h72);
+      check_split(64'h11F0, 288, 16, 4'b1100, 4'b0001, 269, 0);
+      check_split(64'h11F0, 288, 272, 4'b1100, 4'b0011, 14, 0);
       if (completion_dw0(1, 3'd0, 2'b01, 16) != 32'h4A00_1010) fail("model: the CplD of a 16-DW read with TC 0 and attr 01b");
 
       // The drives' own reads take every TC and attribute value in turn and leave out leading and trailing bytes. Each drive
