@@ -320,6 +320,29 @@ Survivor Set     Mutant                                                    Outco
                                                                            12 runs, but mutants are simulated without assertions.
 ======== ======= ========================================================= ======================================================================
 
+Completion headers and dropped reads
+------------------------------------
+
+The completions run checks every CplD and Cpl against the request that it answers, by the PCI Express Base Specification's completion rules as the drive model computes them from the request as sent: TC and attr, and the byte count and lower address from the length and the first and last DW byte enables. It covers all 16 first DW byte enables of one-DW reads in the submission window and in a bank, the Interface's 186-DW read with byte enables 1100b and 1111b at every payload size, TC 0 to 7 and every attr value on reads of the completion window, which are answered with unsupported request, and a 512-byte read of each port's bank sent just ahead of the unit's good completion entry, so that the slot frees the bank while the read is served.
+
+============================== ====================================================== ====================================================
+Run                            RTL before the fix (commit 5b536a0)                     RTL of commits c0ea087 and c93b2da
+============================== ====================================================== ====================================================
+completions, header fields     CplD DW0 4a000010 where 4a001010 is expected; a         pass
+                               one-DW read with first DW BE 1000b gets byte count 4
+                               and lower address A (1 and A + 3 expected); the
+                               186-DW read gets byte count 744 (742 expected)
+completions, freed bank        ``gen_read_check[0].read_latency`` stops the run at      pass, at least one word replaced on every port
+                               15,339 ns
+bench (12 runs)                11 of 12 pass                                          24 of 24 items pass (bench-rtl2)
+============================== ====================================================== ====================================================
+
+With the assertions compiled out of a scratch build, the completions run on the old RTL reported 1,758 errors: 941 on CplD DW0, 64 on Cpl DW0 and 753 on byte count or lower address, none on data. Each port's late read completed with 58 words replaced. The model's byte count rule failed the run when it was broken in a scratch copy of the bench.
+
+The read check of the top first took ``$past`` of a net that combined the request with the owner copy, and in Verilator it read 1 where ``$past`` of the request alone read 0, so every bench run stopped on ``read_latency`` (bench-rtl). The expected word is now kept in a history register (c93b2da).
+
+The bench allows twelve runs, so the ring reset run was merged into the ring run, which now ends with it, and the allocation timing check runs ``+test=ring`` in its place. In CI at commit 2a11e76 the allocation check passed all 11 of its runs, coverage passed with 2 of 892 points left out under the listed exclusion, and the mutant draw, which moved with the RTL, passed with two survivors: 13 (all), ``test_mode`` stuck at 1 in the logic of ``slice_reset``, which removes the bank slices' own reset as survivor 12 of the earlier draw did, and 105 (control), bank 3's near request stuck at 1, which is survivor 103 of the earlier draw. Both keep the reasons given above.
+
 Last DW byte enables
 --------------------
 
