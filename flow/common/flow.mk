@@ -212,23 +212,25 @@ $(OUT)/6_3_eco.odb: $(OUT)/stamps/6_eco
 # session listed the stage is left out and the final stage takes the ECO's
 # database.
 SWAP_OUT := $(if $(strip $(SWAP_SESSIONS)),6_4_swap,6_3_eco)
+# a level can give the stage its own script (SWAP_TCL)
+SWAP_SCRIPT := $(or $(SWAP_TCL),flow/common/eco_swap.tcl)
 FINAL_IN := $(if $(strip $(SLEW_TARGET_PS)),6_5_slew,$(SWAP_OUT))
 export FINAL_IN
 $(OUT)/stamps/6_swap: $(OUT)/6_3_eco.odb FORCE
 	@$(STAMP) $@ --settings $(KIT_SETTINGS) SWAP_ FLOW_TIMING_TCL --tools openroad \
-	  --files $(OUT)/6_3_eco.odb $(COMMON_TCL) $(MACRO_VIEWS) flow/common/eco_swap.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	  --files $(OUT)/6_3_eco.odb $(COMMON_TCL) $(MACRO_VIEWS) $(SWAP_SCRIPT) $(SDC_FUNC) $(SDC_SHIFT)
 
 $(OUT)/6_4_swap.odb: $(OUT)/stamps/6_swap
 	@set -e; input=6_3_eco; count=0; \
 	SWAP_IN=6_3_eco SWAP_OUT=none SWAP_MODE=func SWAP_SDC=$(SDC_FUNC) SWAP_FIRST=1 SWAP_NAME=0.extract \
 	  SWAP_SPEF=$(OUT)/6_4_swap.routed.spef \
-	  $(RUN) $(OUT)/logs/6_swap.0.extract.log -- $(OPENROAD) $(call stage_script,flow/common/eco_swap.tcl); \
+	  $(RUN) $(OUT)/logs/6_swap.0.extract.log -- $(OPENROAD) $(call stage_script,$(SWAP_SCRIPT)); \
 	for mode in $(SWAP_SESSIONS); do \
 	  count=$$((count + 1)); \
 	  case $$mode in func) sdc=$(SDC_FUNC);; shift) sdc=$(SDC_SHIFT);; *) echo "6_swap: unknown mode $$mode" >&2; exit 1;; esac; \
 	  SWAP_IN=$$input SWAP_OUT=6_4_swap SWAP_MODE=$$mode SWAP_SDC=$$sdc SWAP_FIRST=0 SWAP_NAME=$$count.$$mode \
 	  SWAP_SPEF=$(OUT)/6_4_swap.routed.spef \
-	  $(RUN) $(OUT)/logs/6_swap.$$count.$$mode.log -- $(OPENROAD) $(call stage_script,flow/common/eco_swap.tcl); \
+	  $(RUN) $(OUT)/logs/6_swap.$$count.$$mode.log -- $(OPENROAD) $(call stage_script,$(SWAP_SCRIPT)); \
 	  input=6_4_swap; \
 	done
 

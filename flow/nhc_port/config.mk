@@ -102,5 +102,16 @@ export ECO_DELAY_BUFFER := BUFx2_ASAP7_75t_L
 export ECO_TX_LEAD_PS := 4
 export ECO_TX_LAG_ROOM_PS := 30
 
+# Hold left after the ECO route is repaired by a slower flavour of the last
+# data cell of each failing path, timed at FF alone (flow/nhc_port/hold_swap.tcl):
+# after the sessions above the shift hold at FF still missed by 0.045 ps at
+# scan_in[1] into tx_data[0] SI (port-signoff-21).
+export SWAP_TCL := flow/nhc_port/hold_swap.tcl
+export SWAP_SESSIONS := shift func
+export SWAP_ROUNDS := 3
+export SWAP_HOLD_TARGET_PS := 3
+export SWAP_INPUT_HOLD_TARGET_PS := 12
+export SWAP_SETUP_MARGIN_PS := 60
+
 # GDS
 export GDS_ALLOW_EMPTY :=
