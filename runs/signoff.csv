@@ -24,17 +24,17 @@ nhc_port,bench_ingest_rate_pct,100
 nhc_port,bench_traffic_end_ns,20875.8
 nhc_port,bench_traffic_start_ns,10635.6
 nhc_port,bench_unit_drain_ns,1936
-nhc_port,cell_area_um2,4970.44
-nhc_port,core_area_um2,9025.14
-nhc_port,die_area_um2,9495.43
-nhc_port,excepted_endpoints,2080
+nhc_port,cell_area_um2,5143.02
+nhc_port,core_area_um2,9316.27
+nhc_port,die_area_um2,9792.16
+nhc_port,excepted_endpoints,2132
 nhc_port,exceptions,20
-nhc_port,hold_slack_ns,0.001312
+nhc_port,hold_slack_ns,0.002931
 nhc_port,max_delays_ns,1
 nhc_port,multicycles,-1
 nhc_port,period_ns,1
-nhc_port,power_mw,5.72868
-nhc_port,setup_slack_ns,0.012288
-nhc_port,synth_cells,25962
-nhc_port,timed_endpoints,30809
-nhc_port,wire_length_um,177125
+nhc_port,power_mw,5.76313
+nhc_port,setup_slack_ns,0.011674
+nhc_port,synth_cells,26850
+nhc_port,timed_endpoints,31945
+nhc_port,wire_length_um,194715
