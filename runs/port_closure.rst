@@ -295,3 +295,41 @@ The tx window's FF lead is given as a bound, because the worst output hold at FF
 Not run on this partition: flat timing with the top and the per-port report (the top has not been built on its views), and ``make signoff`` from a clean checkout. The detailed routes peaked at 13.3 to 13.5 GB at 8 threads, and the router's memory grows through its first iteration whatever the number of nets that it routes, so a route of the changed nets alone does not take less.
 
 port-route-6 was built in a build folder of its own and then put in place of ``build/``. The stamps hash the output folder's path, so ``make`` in the checkout rebuilt the floorplan, power grid, placement and tree, and each came out byte for byte the same as before. The stamps from the global route to the views were then taken again on the same files, so ``make gds-nhc_port views-nhc_port`` now finds the partition current.
+
+Completion header fields
+------------------------
+
+The completion header fields (commit c0ea087) add the request's TC, attr and byte enable skips to the decoder's request queue and the completion generator, and the partition synthesizes to 24,765 logic cells (26,850 in all) against 23,929 before. It was built again from synthesis in this checkout's build folder, with the route at 12 threads (port-route-7, 56 minutes of detailed route, 15.4 GB peak). With no ECO session, as before, its sign-off (port-signoff-19) failed slack and slew, where the old partition had passed:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.014951 ns (at least 0), _44247_/QN to u_queue_engine.retry[6][1]$_SDFFCE_PN0P_/D; 6 of 15761 endpoints miss
+   fail hold/shift/SS: -0.012603 ns (at least 0), scan_in[1] to tx_data[0]$_SDFF_PP0_/SI; 1 of 15661 endpoints miss
+   fail slew/func/SS: 35 pins over; worst _36187_/A 0.3424 ns (at most 0.32), _36183_/A 0.3423 ns (at most 0.32)
+
+The route stage repairs in the functional mode on estimates, so the ECO stage now runs sessions on the extracted layout: slew at SS (a new session kind, ``repair_design`` with a 10% margin), hold at FF in func and at SS and FF in shift, setup sizing to 5 ps at SS and FF hold again, followed by the full route of every net (port-eco-9, 3,035 s). Slack then passed at every corner and mode (port-signoff-20), but slew failed at 31, 35 and 58 pins at SS, TT and FF, all on one net: net1126, a placement buffer (BUFx10) driving 94 loads, which reads 350.8 ps at its far loads on the extracted wire and 124.5 ps on placement estimates. ``repair_design`` judged it on the estimates and left it. The slew session therefore also splits every net with a load over the target on the extracted wire into groups of at most 24 loads, each behind its own buffer at the group's centre (port-eco-10: net1126 into 4 groups and three other nets, 3,593 s for the full route). Slew then passed with 296.4 ps worst at SS, and only shift hold at FF missed, by 0.045 ps at scan_in[1] into tx_data[0] SI (port-signoff-21).
+
+That path read +8.63 ps in the flow's own FF session. Sign-off times an input port's delay from the mean clock arrival at the registers that the port reaches, 132.7 ps here, and the flow from the port's clock as the constraints give it, so the ECO sessions, which repair hold to 8 ps, saw nothing to repair. A hold swap stage (``flow/nhc_port/hold_swap.tcl``, run as the level's threshold swap stage) now times the routed layout at FF alone, since with both corners loaded the partition's tx clocks take the slow corner's latency up to the divider, and gives the last data cell of each hold path under its target a slower threshold flavour if setup through it keeps 60 ps at FF. Paths from input ports are repaired to 12 ps to cover the 8.7 ps that the two timers differ by there. On port-eco-10 it swapped one cell, input1493 from BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R, which changes no wire (port-swap-1).
+
+=============================== ================ ================ ================ ================
+Figure                          port-signoff-19  port-signoff-20  port-signoff-21  port-signoff-22
+=============================== ================ ================ ================ ================
+layout                          port-route-7     port-eco-9       port-eco-10      port-swap-1
+setup, func SS / TT / FF        -15.0 / +95.2 /  +10.4 / +94.6 /  +14.3 / +96.4 /  +14.3 / +96.4 /
+                                +141.1 ps        +141.6 ps        +142.2 ps        +142.2 ps
+hold, func SS / TT / FF         +7.0 / +3.7 /    +21.7 / +12.5 /  +21.3 / +12.3 /  +21.3 / +12.3 /
+                                -1.0 ps          +5.9 ps          +6.3 ps          +6.3 ps
+hold, shift SS / TT / FF        -12.6 / -10.3 /  +12.0 / +5.6 /   +12.0 / +5.2 /   +21.3 / +10.7 /
+                                -11.0 ps         +1.0 ps          -0.045 ps        +2.9 ps
+slew over 320 ps, SS / TT / FF  35 / 37 / 61     31 / 35 / 58     0 / 0 / 0        0 / 0 / 0
+clock pin slew at TT            52.3 ps          51.8 ps          52.6 ps          52.6 ps
+cell area, power (workload)     5,137.5 um2,     5,141.3 um2,     5,143.0 um2,     5,143.0 um2,
+                                5.76 mW          5.76 mW          5.76 mW          5.76 mW
+verdict                         FAIL, 25 pass    FAIL (slew)      FAIL (slack)     PASS, 27 pass
+=============================== ================ ================ ================ ================
+
+port-signoff-20 also failed its bench, coverage, gatesim and mutant checks, because the partition's run list still named the ring reset run, which had been merged into the ring run; the list now names the completions run in its place (commit fe90722), and port-signoff-21 and -22 ran with it.
+
+port-signoff-22 (``signoff run signoff/nhc_port.toml -j 4 --record``) gives ``SIGNOFF PASS nhc_port: 27 passed``, and its figures are in ``runs/signoff.csv``, so its record check was not compared; the layout has not yet been signed off again against the committed record. Its mutant draw passed with survivors 14, 25 and 94, which are among those explained in ``runs/function.rst``. The scan shift simulation of the routed netlist shifts all four chains (5,289, 139, 2,172 and 169 flops), and the four-state reset simulation finds the 15 control outputs known in all 800 checked cycles.
+
+The floorplan sizes the outline from the synthesized area at 58%, so the partition is now 137.376 x 71.28 um (9,792.2 um2) against 69.12 um before. The top was started on these views and had finished its placement, tree and global route when this record was written. It has not been routed or signed off on them.

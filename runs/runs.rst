@@ -175,6 +175,16 @@ slew-2                       aizpute_nhc  sign-off   +5.5      —            -1
 clean-4                      both         sign-off   +7.5      —            -178.1    —         0     make signoff at 677db8f in a fresh clone (top resumed after an out-of-memory kill of its route): partition PASS; top 27 pass, FAIL on FF hold -3.0 ps (1), clock pin slew 119.9 ps at TT (2 pins), record; slew 17/7/18
 flat-split-1                 both         script     —         —            —         —         —     flat_timing.py with shift hold split at the rx capture, on hand-written shift records: PASS when nothing misses; FAIL on one other endpoint (-3.0 ps at FF) and on rx capture alone; cannot run on a short miss record; not run on the design
 crossings-narrow-1           aizpute_nhc  sign-off   —         —            —         —         —     signoff --only crossings with the tx_data entry on bits 134 to 138: FAIL, could not run without the partition's views (no build/nhc_port/nhc_port_ss.lib on the machine)
+bench-rtl                    aizpute_nhc  bench      —         —            —         —         —     c0ea087: 10 of 12 runs stop on read_latency ($past of a net in Verilator), 14 of 24 items
+bench-rtl2                   aizpute_nhc  bench      —         —            —         —         —     c93b2da: bench 24 of 24 items pass
+port-route-7                 nhc_port     6_2_route  —         —            —         —         0     completion header fields (c0ea087), 12 threads, detailed route 3,370 s, 15.4 GB, 137.376 x 71.28 um
+port-signoff-19              nhc_port     sign-off   -15.0     —            -12.6     —         0     port-route-7 without ECO sessions: FAIL on slack (6 setup ends, shift hold at scan_in[1]) and slew (35/37/61 pins)
+port-eco-9                   nhc_port     6_3_eco    —         —            —         —         0     sessions slew, FF hold, SS and FF shift hold, setup, FF hold on the extracted layout; full route 3,035 s
+port-signoff-20              nhc_port     sign-off   +10.4     —            +1.0      —         0     port-eco-9: slack passes, slew fails at 31/35/58 pins on net1126 (94 loads, 350.8 ps)
+port-eco-10                  nhc_port     6_3_eco    —         —            —         —         0     port-eco-9 with nets over the slew target split into groups of 24 loads; full route 3,593 s
+port-signoff-21              nhc_port     sign-off   +14.3     —            -0.045    —         0     port-eco-10: slew passes, shift hold at FF -0.045 ps at scan_in[1] (flow reads +8.63 ps)
+port-swap-1                  nhc_port     6_4_swap   —         —            —         —         0     hold swap stage at FF: input1493 from L to R, no wire changed
+port-signoff-22              nhc_port     sign-off   +14.3     —            +2.9      —         0     port-swap-1: SIGNOFF PASS, 27 checks, with --record (figures renewed in runs/signoff.csv)
 ============================ ============ ========== ========= ============ ========= ========= ===== ================================
 
 Records of the runs that decided something:

@@ -10,6 +10,8 @@ Since release 1.0 the top's flow has a threshold swap stage after its ECO route 
 
 At commit 677db8f a `make signoff` from a fresh clone (clean-4, `runs/make_signoff.rst`) gave the partition `SIGNOFF PASS` and the top 27 passing checks with constrained, exceptions, sdc, routing, DRC and LVS among them and func setup +7.5 ps at SS; the top failed on one FF hold endpoint (−3.0 ps), clock pin slew at 2 pins at TT (119.9 ps), and the record check, whose endpoint counts the transmit constraints change; slew stays open at 17, 7 and 18 pins. A slew buffer stage (`runs/top_slew.rst`) closed slew on clean-3's top but left 29 spacing violations where its wires meet held ones, so it is left out of the configuration.
 
+At the present commit the RTL carries the completion header fields: every completion returns the TC and attr of its request, and the byte count and lower address of a read's completions follow its byte enables. The top's read check now expects no word for a request that the top drops after a bank free. The bench's completions run checks both and failed on the RTL before the change (`runs/function.rst`). The partition was built again from synthesis with ECO sessions on the extracted layout and a hold swap stage, and gives `SIGNOFF PASS` with 27 checks (port-signoff-22, `runs/port_closure.rst`: setup +14.3 ps at SS, hold +2.9 ps at FF in shift, no slew miss, outline 137.376 x 71.28 um). The top has not yet been routed or signed off on this partition. Its figures and pending rows below are those of clean-4 and earlier builds on the partition before the change, and the partition rows of the table below are those of clean-3 where they do not name port-signoff-22.
+
 ## Targets and results
 
 Figures are at ASAP7 SS (0.63 V, 100 C) with 5% derates and the specification's uncertainties unless a row names another corner. Sign-off and flat figures come from extracted parasitics, the others are estimates from placement, the tree or global routing. The fakeram view is typical only, so top figures that involve a bank are estimates. Run names refer to `runs/runs.rst`.
