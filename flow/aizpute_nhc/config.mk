@@ -161,11 +161,14 @@ export ECO_ROUTE_ATTEMPTS := 3
 # route moved setup and FF hold by a few picoseconds each time (top-signoff-10:
 # -6.4 and -1.1 ps), and a swap keeps every wire. A slow and fast session in
 # each mode, the functional mode again last; paths are repaired to the
-# targets, and no swap takes the other side below its margin.
+# targets, and no swap takes the other side below its margin. Hold is
+# repaired to 5 ps: at a target of 2 ps clean-4's top kept one FF hold miss
+# of -3.0 ps at sign-off (a scan hop from a partition's rd_data pin into the
+# ingest), which the stage's session had read at 2 ps or more.
 export SWAP_SESSIONS := func shift func
 export SWAP_ROUNDS := 6
 export SWAP_SETUP_TARGET_PS := 3
-export SWAP_HOLD_TARGET_PS := 2
+export SWAP_HOLD_TARGET_PS := 5
 export SWAP_SETUP_MARGIN_PS := 5
 export SWAP_HOLD_MARGIN_PS := 5
 
