@@ -141,3 +141,22 @@ own scripts                    ir-split passes (0.27% partition, 0.80% top, 1.07
 ============================== ==================================================================================================
 
 The top's placement differs from clean-3's (the detailed placement does not repeat exactly between builds), so its swaps met setup and left one FF hold endpoint and two clock pins that clean-3's top did not have. These are listed in ``signoff/pending``.
+
+On the present RTL (clean-5)
+----------------------------
+
+``make signoff`` in the checkout at commit b3b25ed, with an empty build folder linked under ``/var/cache`` and nothing else built, started at 15:20 UTC on 2026-12-30. Commit bd65712 (the top's threshold swap stage repairs hold to 5 ps rather than 2) landed while the partition's steps ran; it changes only the top's configuration, so the partition's stage inputs are those of b3b25ed, and the top's steps, which had not started, take the settings of bd65712.
+
+This machine routes about 2.5 times slower than the one of port-route-7: the partition's detailed route took 8,449 s at 12 threads (22.9 hours of CPU, 15.5 GB peak, 0 violations after its iterations, 194,475 um and 353,974 vias), against 56 minutes there. Its stages so far, with the time that each took:
+
+=========================== ========= ===========================================================
+Stage                       Time      Result
+=========================== ========= ===========================================================
+synthesis                   28 s      26,850 cells (24,765 logic, 7,811 registers); top 32,624 (30,284 logic)
+floorplan, grid, placement  163 s     137.376 x 71.28 um, as port-signoff-22
+tree                        210 s
+global route and repair     697 s
+detailed route              8,449 s   0 violations
+ECO sessions 1 to 6         476 s     slew split of net625 (2 groups), net1126 (4), net2920 (3), net2922 (3), as port-eco-10
+ECO full route              running
+=========================== ========= ===========================================================
