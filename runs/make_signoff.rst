@@ -158,5 +158,9 @@ tree                        210 s
 global route and repair     697 s
 detailed route              8,449 s   0 violations
 ECO sessions 1 to 6         476 s     slew split of net625 (2 groups), net1126 (4), net2920 (3), net2922 (3), as port-eco-10
-ECO full route              running
+ECO full route              8,353 s   0 violations
+hold swap stage             152 s     shift: FF hold 8.63 ps before, one swap, 8.66 ps after; func 7.46 ps, no swap (as port-swap-1)
+final, GDS, views           752 s     SS, TT and FF views, each in a session of its own
 =========================== ========= ===========================================================
+
+The partition's step took 322 minutes. Its hold swap stage read and did what port-swap-1 did, so the layout is the one of port-signoff-22 as far as these figures show; its sign-off, which compares every figure with the record that port-signoff-22 wrote, and its scan, reset and fault runs started at 20:42 beside the top's flow, as did the top's floorplan. They had not ended when this record was written. The top's floorplan on the new partition gives a die of 1,192.32 x 200.88 um (239,513.2 um2, under the goal of 239,600 um2) with 10.368 um channels between the partitions.

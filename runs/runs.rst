@@ -185,6 +185,7 @@ port-eco-10                  nhc_port     6_3_eco    —         —            
 port-signoff-21              nhc_port     sign-off   +14.3     —            -0.045    —         0     port-eco-10: slew passes, shift hold at FF -0.045 ps at scan_in[1] (flow reads +8.63 ps)
 port-swap-1                  nhc_port     6_4_swap   —         —            —         —         0     hold swap stage at FF: input1493 from L to R, no wire changed
 port-signoff-22              nhc_port     sign-off   +14.3     —            +2.9      —         0     port-swap-1: SIGNOFF PASS, 27 checks, with --record (figures renewed in runs/signoff.csv)
+clean-5                      nhc_port     views      —         —            —         —         0     make signoff at b3b25ed from an empty build folder: partition to GDS and views in 322 min (detailed route 8,449 s, ECO full route 8,353 s at 12 threads); hold swap as port-swap-1
 ============================ ============ ========== ========= ============ ========= ========= ===== ================================
 
 Records of the runs that decided something:

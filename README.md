@@ -64,6 +64,7 @@ The RTL is frozen except for changes with a reason from a report, a review findi
 | Level | Width | Height | Area | From |
 |---|---|---|---|---|
 | nhc_port | 137.376 um | 71.28 um | 9,792.2 um2 | port-signoff-22 and clean-5 |
+| aizpute_nhc, on the present partition | 1,192.32 um | 200.88 um | 239,513.2 um2 | clean-5's top floorplan (goal 239,600 um2): channels 10.368 um; not yet routed |
 | aizpute_nhc, on the previous partition (69.12 um) | 1,192.32 um | 198.72 um | 236,937.8 um2 | clean-3 and clean-4 (goal 239,600 um2): eight partitions with 10.37 um channels and the bands of the floorplan |
 
 ## Building and testing
