@@ -4,7 +4,7 @@ Aizpute-NHC is the eight-drive NVMe host controller and stream buffer on the rec
 
 ![nhc_port on the present RTL, routed after its ECO and hold swap stages (port-swap-1, the layout of port-signoff-22): 137.376 x 71.28 um, fill left out](runs/nhc_port_route.png)
 
-The design is **not signed off**. On the present RTL, whose completions carry the TC and attr of their request and whose byte count and lower address follow the byte enables (`runs/function.rst`), the partition gives `SIGNOFF PASS` with 27 checks (port-signoff-22, `runs/port_closure.rst`: setup +14.3 ps at SS, hold +2.9 ps at FF in shift, no slew miss, 5.76 mW, outline 137.376 x 71.28 um), and its scan shift, four-state reset and planted-fault simulations pass. The top has not yet been laid out or signed off on this partition. A `make signoff` from a clean checkout on this RTL (clean-5, `runs/make_signoff.rst`) rebuilt the partition and had not reached the top's layout when this was written.
+The design is **not signed off**. On the present RTL, whose completions carry the TC and attr of their request and whose byte count and lower address follow the byte enables (`runs/function.rst`), the partition gives `SIGNOFF PASS` with 28 checks in a `make signoff` from an empty build folder (clean-5, `runs/make_signoff.rst`: setup +14.3 ps at SS inside the partition and +11.7 ps at its tx_data outputs, hold +2.9 ps at FF in shift, no slew miss, 5.76 mW, outline 137.376 x 71.28 um), its record check passes on all 21 figures recorded from port-signoff-22, and its scan shift, four-state reset and planted-fault simulations pass. The top has not yet been laid out or signed off on this partition; clean-5 was building it when this was written.
 
 The top's figures below come from its last build, on the partition before the completion header fields (clean-4, a `make signoff` at commit 677db8f, and top-signoff-13 on clean-3's top after its threshold swaps); each such row says so. That partition returned TC 0 and attr 0 in every completion and ignored the byte enables in the byte count and lower address; its outline was 137.376 x 69.12 um. The top's open items and pending rows in `signoff/pending` describe those builds until the top is built on the present partition.
 
@@ -16,9 +16,9 @@ Figures are at ASAP7 SS (0.63 V, 100 C) with 5% derates and the specification's 
 |---|---|---|---|
 | Ingest rate, record workload | 100% | 100.00% | bench `test=workload` |
 | Unit drain time, scaled to 16 banks | 1,800 to 2,000 ns | 1,936 ns at 16 banks | bench `test=workload` |
-| Partition setup at 1.0 GHz | slack ≥ 0 | +14.3 ps at SS, +96.4 ps at TT and +142.2 ps at FF | port-signoff-22 |
+| Partition setup at 1.0 GHz | slack ≥ 0 | +14.3 ps at SS, +96.4 ps at TT and +142.2 ps at FF inside the partition; at the tx_data outputs +11.7, +22.4 and +25.7 ps | clean-5 (as port-signoff-22) |
 | Top setup at 1.0 GHz | slack ≥ 0 | previous partition: +7.5 ps at SS (clean-4); +5.4 ps at SS, +168.8 ps at TT and +247.1 ps at FF after the threshold swaps on clean-3's top; flat timing −6.1 ps at 2 endpoints across a partition's boundary (return relay 7 into u_port7, scan_in[25] into u_port6) | clean-4, top-signoff-13, flat-routed-9 |
-| Hold | slack ≥ 0, SS and FF | partition +21.3 ps at SS, +12.3 ps at TT and +6.3 ps at FF in func, +21.3, +10.7 and +2.9 ps in shift; top on the previous partition: func −3.0 ps at FF at one endpoint in clean-4 (a scan hop into the ingest), +2.4 ps at FF on clean-3's top after the threshold swaps; flat timing −8.1 ps at FF (7 endpoints: scan_in[0] into u_port0, the ring between partitions); top shift −178.1 ps at the partitions' rx_data pins, where the command counts the budget from the pin since it leaves the partitions' registers out of the mean arrival (a pending row starting 'tool:'), and flat timing, which stands in, reads −11.4 ps at SS and −16.1 ps at FF there | port-signoff-22, clean-4, top-signoff-13, flat-routed-9 |
+| Hold | slack ≥ 0, SS and FF | partition +13.8 ps at SS (at the tx_data outputs), +12.3 ps at TT and +6.3 ps at FF in func, +13.8, +10.7 and +2.9 ps in shift (clean-5); top on the previous partition: func −3.0 ps at FF at one endpoint in clean-4 (a scan hop into the ingest), +2.4 ps at FF on clean-3's top after the threshold swaps; flat timing −8.1 ps at FF (7 endpoints: scan_in[0] into u_port0, the ring between partitions); top shift −178.1 ps at the partitions' rx_data pins, where the command counts the budget from the pin since it leaves the partitions' registers out of the mean arrival (a pending row starting 'tool:'), and flat timing, which stands in, reads −11.4 ps at SS and −16.1 ps at FF there | port-signoff-22, clean-4, top-signoff-13, flat-routed-9 |
 | tx window against tx_fclk | lead ≤ 90 ps, lag ≤ 40 ps | all eight ports pass at SS and FF, tightest lead margin 4.5 ps and lag margin 9.4 ps at SS; through the views at the top (±100 ps at the pins against tx_fclk) every output passes with at least 45.8 ps of setup and 44.9 ps of hold slack at SS | flat-routed-8 (port-report), tx-view-2 |
 | tx_fclk insertion from the core_clk pin | ≤ 700 ps | 759.3 to 803.3 ps at SS and 520.9 to 565.7 ps at FF, so every port misses at SS; the trunk alone takes 316 to 328 ps on extracted wire | flat-routed-8 (port-report) |
 | core_clk skew and insertion | 100 ps, 600 ps | 121.1 ps and 618.6 ps at SS across all levels, 111.1 ps of skew at FF; before 143.0 ps, 641.6 ps and 119.2 ps (flat-routed-7) | flat-routed-8 (clock-report) |
@@ -27,18 +27,18 @@ Figures are at ASAP7 SS (0.63 V, 100 C) with 5% derates and the specification's 
 | Clock pin slew at TT | 60 ps | partition 52.6 ps; top on the previous partition 119.9 ps at 2 of 6,599 register clock pins (clean-4), 54.4 ps on clean-3's top | port-signoff-22, clean-4, top-signoff-10 |
 | Slew | 320 ps | partition: no pin over (worst 296.4 ps at SS); top on the previous partition: 17 pins over at SS, 7 at TT and 18 at FF, worst 374.2 ps at a lane gate's input | port-signoff-22, clean-4 |
 | SLVT share | ≤ 32% of cells | 2.68% partition, 14.60% top, 5.00% overall | flat-routed-9 (vt-share) |
-| Partition utilization | 58% | 55.2% routed: 5,143.0 um2 of cells in a core of 9,316.3 um2 (the recorded cell and core areas); the floorplan sizes the outline from the synthesized area at 58% | port-signoff-22 |
+| Partition utilization | 58% | 55.57% routed (5,143.0 um2 of cells in a core of 9,316.3 um2); the floorplan sizes the outline from the synthesized area at 58% | clean-5 |
 | Channels between partitions | < 12 um | 10.37 um | top floorplan check |
-| IR drop | 1% partition, 2% top, 3% in all | previous partition: 0.27% partition, 0.80% top, 1.07% in all | clean-4 (ir-split) |
+| IR drop | 1% partition, 2% top, 3% in all | 0.23% partition; on the previous partition 0.80% top, 1.07% in all | clean-5, clean-4 (ir-split) |
 | Power, record workload at TT | — | 5.76 mW a partition; the top on the previous partition 219.2 mW with its sixteen banks and eight partitions | port-signoff-22, clean-4 |
 | DRC and LVS | clean | clean at the partition, and at the top on the previous partition (LVS traces metal to the cells' pins, as the kit has no deck) | port-signoff-22, clean-4 |
 | Cells | 25,000 a partition, 18,000 top | 26,850 partition (24,765 logic, 7,811 registers), 32,624 top (30,284 logic, 6,599 registers) at synthesis | synthesis in clean-5 |
-| Coverage | 90% of lines and branches | 100% of 1,472 lines, 99.84% of 624 branches | top-signoff-10 |
-| Mutants | 26 of 30, 14 of 20 in control | top draw 29 of 30 and 19 of 20; partition draw 28 of 30 and 16 of 20 | top-signoff-10, port-signoff-17, `runs/function.rst` |
+| Coverage | 90% of lines and branches | partition 99.79% of lines and 99.55% of branches (clean-5); top 100% of 1,472 lines, 99.84% of 624 branches (top-signoff-10) | clean-5, top-signoff-10 |
+| Mutants | 26 of 30, 14 of 20 in control | partition draw 93.3% and 80% in control; top draw 29 of 30 and 19 of 20 | clean-5, top-signoff-10, `runs/function.rst` |
 
 ## Closed and open
 
-Closed at the partition on the present RTL (port-signoff-22): every check of its sign-off, and its scan shift, reset and fault simulations. Closed at the top on the previous partition (clean-4): DRC, LVS (metal traced to the cells' pins), routing, equivalence, gate-level simulation, levels, IR drop, power, coverage, mutants, crossings, port skew, channels, SLVT share, constrained and exceptions with the transmit arcs of the partition's views, and scan shift and reset simulation.
+Closed at the partition on the present RTL (clean-5, as port-signoff-22): every check of its sign-off, the record check against port-signoff-22's figures among them, and its scan shift, reset and fault simulations. Closed at the top on the previous partition (clean-4): DRC, LVS (metal traced to the cells' pins), routing, equivalence, gate-level simulation, levels, IR drop, power, coverage, mutants, crossings, port skew, channels, SLVT share, constrained and exceptions with the transmit arcs of the partition's views, and scan shift and reset simulation.
 
 Open, each with its best figure, cause and attempts in `signoff/pending`:
 
