@@ -163,4 +163,15 @@ hold swap stage             152 s     shift: FF hold 8.63 ps before, one swap, 8
 final, GDS, views           752 s     SS, TT and FF views, each in a session of its own
 =========================== ========= ===========================================================
 
-The partition's step took 322 minutes. Its hold swap stage read and did what port-swap-1 did, so the layout is the one of port-signoff-22 as far as these figures show; its sign-off, which compares every figure with the record that port-signoff-22 wrote, and its scan, reset and fault runs started at 20:42 beside the top's flow, as did the top's floorplan. They had not ended when this record was written. The top's floorplan on the new partition gives a die of 1,192.32 x 200.88 um (239,513.2 um2, under the goal of 239,600 um2) with 10.368 um channels between the partitions.
+The partition's step took 322 minutes. Its hold swap stage read and did what port-swap-1 did, so the layout is the one of port-signoff-22 as far as these figures show. Its sign-off (``signoff run signoff/nhc_port.toml -j 4``, without ``--record``) and its scan, reset and fault runs started at 20:42 beside the top's flow:
+
+=========================================== ========= ===========================================================
+Step                                        Minutes   Result
+=========================================== ========= ===========================================================
+partition sign-off                          59        SIGNOFF PASS, 28 checks; record 21 of 21 figures within 2% of port-signoff-22's
+partition scan shift, reset and fault runs  55        PASS; the cut chain, the swapped pair and the disconnected reset fail as they must
+=========================================== ========= ===========================================================
+
+Its figures are those of port-signoff-22: setup +14.3 ps at SS inside the partition (unit_valid to a clock gate's enable) and +11.7 ps at the tx_data outputs, hold +2.9 ps at FF in shift (scan_in[1] into tx_data[0] SI) and +6.3 ps at FF in func, 31,945 timed endpoints, 194,715 um of wire and 354,719 vias, 0 router and DRC violations, utilization 55.57%, 5.76 mW, IR drop 0.23%, mutants 93.3% and 80% in control, coverage 99.79% of lines and 99.55% of branches. The record check compared every figure with the record that port-signoff-22 wrote, so that record now rests on this run as well.
+
+The top's floorplan on the new partition gives a die of 1,192.32 x 200.88 um (239,513.2 um2, under the goal of 239,600 um2) with 10.368 um channels between the partitions.
