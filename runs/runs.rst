@@ -186,7 +186,7 @@ port-signoff-21              nhc_port     sign-off   +14.3     —            -0
 port-swap-1                  nhc_port     6_4_swap   —         —            —         —         0     hold swap stage at FF: input1493 from L to R, no wire changed
 port-signoff-22              nhc_port     sign-off   +14.3     —            +2.9      —         0     port-swap-1: SIGNOFF PASS, 27 checks, with --record (figures renewed in runs/signoff.csv)
 clean-5                      nhc_port     views      —         —            —         —         0     make signoff at b3b25ed from an empty build folder: partition to GDS and views in 322 min (detailed route 8,449 s, ECO full route 8,353 s at 12 threads); hold swap as port-swap-1
-clean-5 (partition sign-off)  nhc_port     sign-off   +11.7     —            +2.9      —         0     signoff run without --record: SIGNOFF PASS, 28 checks, record 21 of 21 against port-signoff-22; scan, reset and fault runs PASS
+clean-5 (partition sign-off) nhc_port     sign-off   +11.7     —            +2.9      —         0     signoff run without --record: SIGNOFF PASS, 28 checks, record 21 of 21 against port-signoff-22; scan, reset and fault runs PASS
 ============================ ============ ========== ========= ============ ========= ========= ===== ================================
 
 Records of the runs that decided something:
