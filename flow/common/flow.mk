@@ -128,7 +128,9 @@ $(OUT)/stamps/6_eco: $(OUT)/6_2_route.odb FORCE
 # before the last is kept as 6_3_eco.roundN.odb with a key of the stage's
 # inputs and settings and of the sessions up to that route (ECO_SESSIONS past
 # it, ECO_REROUTE, and ECO_HELD_* where no held route came yet, aside), and a
-# later run with the same key starts from it. With no session listed the
+# later run with the same key starts from it. The sessions' database ahead of
+# each route is kept as 6_3_eco.pending.odb with the same key, so that a run
+# stopped in a route starts again at that route. With no session listed the
 # routed database passes through.
 $(OUT)/6_3_eco.odb: $(OUT)/stamps/6_eco
 	@set -e; input=6_2_route; first=1; count=0; changes=0; \
@@ -174,6 +176,17 @@ $(OUT)/6_3_eco.odb: $(OUT)/stamps/6_eco
 	        continue; \
 	      fi; \
 	    fi; \
+	    pkey=""; \
+	    if [ $$sessions -gt 0 ]; then \
+	      pkey=$$(round_key "$$rprefix"); \
+	      if [ -f $(OUT)/6_3_eco.pending.odb ] && [ "$$(cat $(OUT)/6_3_eco.pending.key 2>/dev/null)" = "$$pkey" ]; then \
+	        echo "6_eco: the sessions of ($$rprefix ) are current in 6_3_eco.pending.odb, only their route runs"; \
+	        cp $(OUT)/6_3_eco.pending.odb $(OUT)/6_3_eco_placed.odb; \
+	        i=1; while [ $$i -lt $$n ]; do prefix="$$prefix $$1"; shift; i=$$((i + 1)); done; \
+	        count=$$((count + sessions)); changes=1; \
+	        continue; \
+	      fi; \
+	    fi; \
 	  fi; \
 	  session=$$1; shift; \
 	  case $$session in route|route:*) \
@@ -181,6 +194,9 @@ $(OUT)/6_3_eco.odb: $(OUT)/stamps/6_eco
 	    case $$rmode in all|held) ;; *) echo "6_eco: unknown route mode $$rmode in $$session" >&2; exit 1;; esac; \
 	    prefix="$$prefix route:$$rmode"; \
 	    if [ $$changes -gt 0 ]; then \
+	      if [ -n "$$pkey" ]; then \
+	        cp $(OUT)/6_3_eco_placed.odb $(OUT)/6_3_eco.pending.odb; echo $$pkey > $(OUT)/6_3_eco.pending.key; \
+	      fi; \
 	      route_changes $$rmode; input=6_3_eco; first=1; changes=0; \
 	      if [ -n "$$key" ]; then \
 	        cp $(OUT)/6_3_eco.odb $$saved.odb; echo $$key > $$saved.key; echo "6_eco: round $$round kept in $$saved.odb"; \
