@@ -154,7 +154,7 @@ export ECO_FAST_SETUP_MARGIN_PS := 60
 # and found 768 router patches of the spliced nets missing from the GDS
 # (top-signoff-11), so the top keeps one round and the full route.
 export ECO_REROUTE := all
-export ECO_ROUTE_THREADS := 12
+export ECO_ROUTE_THREADS := 14
 export ECO_ROUTE_ATTEMPTS := 3
 
 # Threshold swaps after the ECO's full route (flow/common/eco_swap.tcl): the
