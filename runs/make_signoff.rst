@@ -175,3 +175,33 @@ partition scan shift, reset and fault runs  55        PASS; the cut chain, the s
 Its figures are those of port-signoff-22: setup +14.3 ps at SS inside the partition (unit_valid to a clock gate's enable) and +11.7 ps at the tx_data outputs, hold +2.9 ps at FF in shift (scan_in[1] into tx_data[0] SI) and +6.3 ps at FF in func, 31,945 timed endpoints, 194,715 um of wire and 354,719 vias, 0 router and DRC violations, utilization 55.57%, 5.76 mW, IR drop 0.23%, mutants 93.3% and 80% in control, coverage 99.79% of lines and 99.55% of branches. The record check compared every figure with the record that port-signoff-22 wrote, so that record now rests on this run as well.
 
 The top's floorplan on the new partition gives a die of 1,192.32 x 200.88 um (239,513.2 um2, under the goal of 239,600 um2) with 10.368 um channels between the partitions.
+
+The top of clean-5
+------------------
+
+The session that ran clean-5 stopped while the top's route stage ran. In the next one, with the same build folder under ``/var/cache``, the top's flow was resumed by stage in the checkout at commit 368a4d8 (``make route-aizpute_nhc``, then ``make gds-aizpute_nhc``). Commits d5ded33 and 368a4d8 change only the ECO stage: its sessions' database ahead of each route is kept with the round's key, so that a run stopped in the route starts again at that route, and its full route runs at 14 threads rather than 12, alone on the machine. Every stage before the route was current by its stamps.
+
+=========================== ========= ===========================================================
+Stage                       Time      Result
+=========================== ========= ===========================================================
+global route and repair     4,622 s   49 min of global routing, no overflow after 19 extra iterations (1,973,594 um); 368 slew buffers on 277 nets, 12 cells resized, 8 hold buffers; setup -17.9 ps at SS (TNS -85.3 ps, bank 15's write enable into its slice's enable register), hold +7.1 ps
+detailed route              3,834 s   0 violations after its iterations, 12 threads, 12.8 GB peak; 1,850,244 um of wire, 693,761 vias
+=========================== ========= ===========================================================
+
+The ECO stage's sessions, each on the extracted routing at one corner and mode, with the nets that a session rewires estimated as placed (slack in ps after each session, at its own corner and mode):
+
+=========================== ========= ======== ========= ===========================================================
+Session                     Time      Setup    Hold      Changes
+=========================== ========= ======== ========= ===========================================================
+1 SS func setup             470 s     +11.3    -27.9     8 cells resized (hold not yet repaired)
+2 SS func hold              449 s     +7.5     +5.0      69 hold buffers
+3 FF func hold              1,351 s   +41.7    +5.0      3,096 hold buffers (setup at FF with the data path scaled to SS)
+4 FF shift hold             283 s     +523.4   +5.0      31 hold buffers
+5 SS shift hold             244 s     +419.9   +23.7     none
+6 SS func setup             392 s     +16.3    +5.5      1 cell resized
+7 SS func slew              410 s     +0.9     -6.6      131 cells added (5 clock pin buffers at 70.5 to 194.7 ps), 72 wires taken up
+8 FF func hold              394 s     +41.7    +5.0      40 hold buffers
+9 SS func hold              408 s     +0.9     +5.5      none; 53,878 signal wires taken up for the full route
+=========================== ========= ======== ========= ===========================================================
+
+The stage's full route of all 60,291 signal nets converged to 0 violations in 3,166 s at 14 threads (14.4 GB peak), with 1,864,426 um of wire and 724,046 vias.

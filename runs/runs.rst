@@ -187,6 +187,8 @@ port-swap-1                  nhc_port     6_4_swap   —         —            
 port-signoff-22              nhc_port     sign-off   +14.3     —            +2.9      —         0     port-swap-1: SIGNOFF PASS, 27 checks, with --record (figures renewed in runs/signoff.csv)
 clean-5                      nhc_port     views      —         —            —         —         0     make signoff at b3b25ed from an empty build folder: partition to GDS and views in 322 min (detailed route 8,449 s, ECO full route 8,353 s at 12 threads); hold swap as port-swap-1
 clean-5 (partition sign-off) nhc_port     sign-off   +11.7     —            +2.9      —         0     signoff run without --record: SIGNOFF PASS, 28 checks, record 21 of 21 against port-signoff-22; scan, reset and fault runs PASS
+clean-5 (top route)          aizpute_nhc  6_route    -17.9     -85.3        +7.1      0 (GRT)   0     route stage resumed at 368a4d8 on clean-5's tree: global route 49 min, 19 extra iterations; detailed route 3,834 s at 12 threads, 1,850,244 um, 693,761 vias
+clean-5 (top ECO)            aizpute_nhc  6_eco      +0.9      —            +5.5      —         0     nine sessions on the extracted routing (3,236 hold buffers, 131 slew and clock pin cells), figures on the sessions' estimates; full route of 60,291 nets 3,166 s at 14 threads, 1,864,426 um, 724,046 vias
 ============================ ============ ========== ========= ============ ========= ========= ===== ================================
 
 Records of the runs that decided something:
