@@ -205,3 +205,23 @@ Session                     Time      Setup    Hold      Changes
 =========================== ========= ======== ========= ===========================================================
 
 The stage's full route of all 60,291 signal nets converged to 0 violations in 3,166 s at 14 threads (14.4 GB peak), with 1,864,426 um of wire and 724,046 vias.
+
+The threshold swap stage (``SWAP_SESSIONS`` func, shift, func; both corners loaded in each session, on parasitics that a session of its own extracted in 89 s) then ran:
+
+=========================== ========= ===========================================================
+Session                     Time      Result
+=========================== ========= ===========================================================
+1 func                      734 s     before: setup -303.7 ps at 1,112 endpoints, hold -281.9 ps at 1,118, 82 pins over their slew limit; 119 cells swapped, 2,224 swaps taken back; after: the same setup and hold, 55 pins over the slew limit
+2 shift                     319 s     before: hold -34.0 ps at 2 endpoints; 1 cell swapped, no change
+3 func                      644 s     no swap kept (2,224 taken back)
+=========================== ========= ===========================================================
+
+The 1,112 setup endpoints are the eight ports' 139 live ``p*_tx_data`` outputs, timed against the forwarded ``p*_tx_fclk``. With the slow and fast corners in one session, the forwarded clock's latency mixes the two corners ('signoff help closing'), so these misses are the session's, not the layout's: a session of the same stage's inputs at FF alone (``6_4_swap.odb`` with its extraction, func constraints) reads the tx_data outputs' hold at +68.7 ps at every port. The stage spent its rounds on swaps along these paths, each of which it took back. Inside core_clk the stage's sessions read setup +9.3 ps at SS and one hold miss at FF, which the stage left:
+
+- ``gen_port_slice[4].u_slice.rd_data[63]`` into ``u_ingest.pin_data_q[247]/SI``, -4.11 ps at FF in func and in shift (a scan hop, next to clean-4's -3.0 ps at ``pin_data_q[246]``). The launching register (swapped to RVT by session 1) and the five hold buffers on the hop (BUFx2, RVT) are already at the slowest threshold flavour that the flow uses, so no swap can slow the path further; the capture clock comes from the ingest's branch of the north tap, 454.2 ps at FF against 331.9 ps at the launch. The capture register tried at each flavour in the FF session reads -4.11 ps (LVT), -5.64 ps (SLVT) and -4.37 ps (RVT). A further hold buffer on the hop needs a route.
+
+The final stage (410 s) and the GDS (30 s) followed. The final database has 53,564 placed cells (26,199 logic, 20,423 buffers, 6,599 registers, 51 clock gates), 39.75% LVT, 45.45% RVT and 14.75% SLVT. The final stage's own report reads setup +44.7 ps and hold -74.4 ps (bank 8's ``wd_in[115]`` from ``east_data[115]``) with launch and capture clock delays of 187.2 and 295.9 ps, which match neither the SS nor the FF sessions of the swap stage; it is not taken as a figure of the layout until sign-off's timing has read it. Picture: ``aizpute_nhc_final.png`` (banks above, the eight partitions below, fill left out).
+
+CI (``.ci/run`` in a fresh clone at commit 0fa6a32, empty HOME) passed: 8 passed, 0 failed, in 1,381 s.
+
+The top's sign-off has not yet run on this layout. ``signoff run signoff/aizpute_nhc.toml --only timing,crossings -j 10`` was started on it in its own output folder when this was written; the full sign-off, the scan shift and reset simulations, the partition's sign-off again in the same ``make signoff`` and the own scripts remain.

@@ -189,6 +189,7 @@ clean-5                      nhc_port     views      —         —            
 clean-5 (partition sign-off) nhc_port     sign-off   +11.7     —            +2.9      —         0     signoff run without --record: SIGNOFF PASS, 28 checks, record 21 of 21 against port-signoff-22; scan, reset and fault runs PASS
 clean-5 (top route)          aizpute_nhc  6_route    -17.9     -85.3        +7.1      0 (GRT)   0     route stage resumed at 368a4d8 on clean-5's tree: global route 49 min, 19 extra iterations; detailed route 3,834 s at 12 threads, 1,850,244 um, 693,761 vias
 clean-5 (top ECO)            aizpute_nhc  6_eco      +0.9      —            +5.5      —         0     nine sessions on the extracted routing (3,236 hold buffers, 131 slew and clock pin cells), figures on the sessions' estimates; full route of 60,291 nets 3,166 s at 14 threads, 1,864,426 um, 724,046 vias
+clean-5 (top swap)           aizpute_nhc  6_4_swap   +9.3      —            -4.1      —         0     core_clk setup at SS and hold at FF in the stage's two-corner sessions; 120 swaps; the tx_data outputs read -303.7 ps setup and -281.9 ps hold there, +68.7 ps hold at FF alone; final and GDS follow, picture aizpute_nhc_final.png
 ============================ ============ ========== ========= ============ ========= ========= ===== ================================
 
 Records of the runs that decided something:

@@ -4,7 +4,9 @@ Aizpute-NHC is the eight-drive NVMe host controller and stream buffer on the rec
 
 ![nhc_port on the present RTL, routed after its ECO and hold swap stages (port-swap-1, the layout of port-signoff-22): 137.376 x 71.28 um, fill left out](runs/nhc_port_route.png)
 
-The design is **not signed off**. On the present RTL, whose completions carry the TC and attr of their request and whose byte count and lower address follow the byte enables (`runs/function.rst`), the partition gives `SIGNOFF PASS` with 28 checks in a `make signoff` from an empty build folder (clean-5, `runs/make_signoff.rst`: setup +14.3 ps at SS inside the partition and +11.7 ps at its tx_data outputs, hold +2.9 ps at FF in shift, no slew miss, 5.76 mW, outline 137.376 x 71.28 um), its record check passes on all 21 figures recorded from port-signoff-22, and its scan shift, four-state reset and planted-fault simulations pass. On this partition the top has been routed, with 0 violations after its detailed route and after the ECO stage's full route (clean-5, `runs/make_signoff.rst`), and was in its threshold swap stage when this was written; it has not been signed off on it.
+The design is **not signed off**. On the present RTL, whose completions carry the TC and attr of their request and whose byte count and lower address follow the byte enables (`runs/function.rst`), the partition gives `SIGNOFF PASS` with 28 checks in a `make signoff` from an empty build folder (clean-5, `runs/make_signoff.rst`: setup +14.3 ps at SS inside the partition and +11.7 ps at its tx_data outputs, hold +2.9 ps at FF in shift, no slew miss, 5.76 mW, outline 137.376 x 71.28 um), its record check passes on all 21 figures recorded from port-signoff-22, and its scan shift, four-state reset and planted-fault simulations pass. On this partition the top has been built to GDS, with 0 violations after its detailed route and after the ECO stage's full route (clean-5, `runs/make_signoff.rst`); it has not been signed off on it. Its threshold swap stage left one hold miss of -4.1 ps at FF on a scan hop into the ingest (`gen_port_slice[4].u_slice.rd_data[63]` into `u_ingest.pin_data_q[247]/SI`), whose cells are already at the slowest flavour.
+
+![aizpute_nhc on the present partition after its GDS stage (clean-5): 1,192.32 x 200.88 um, the sixteen banks above and the eight partitions below, fill left out](runs/aizpute_nhc_final.png)
 
 The top's figures below come from its last build, on the partition before the completion header fields (clean-4, a `make signoff` at commit 677db8f, and top-signoff-13 on clean-3's top after its threshold swaps); each such row says so. That partition returned TC 0 and attr 0 in every completion and ignored the byte enables in the byte count and lower address; its outline was 137.376 x 69.12 um. The top's open items and pending rows in `signoff/pending` describe those builds until the top is built on the present partition.
 
@@ -42,7 +44,7 @@ Closed at the partition on the present RTL (clean-5, as port-signoff-22): every 
 
 Open, each with its best figure, cause and attempts in `signoff/pending`:
 
-- the top on the present partition: routed through its ECO stage (clean-5) but not yet through its swap, final and GDS stages or signed off, so none of the top's sign-off figures above is of the present RTL, and the top's rows in `signoff/pending` describe clean-4 and earlier builds;
+- the top on the present partition: built to GDS (clean-5) but not yet signed off, so none of the top's sign-off figures above is of the present RTL, and the top's rows in `signoff/pending` describe clean-4 and earlier builds; its swap stage left FF hold at -4.1 ps on one scan hop into the ingest;
 - on clean-4's top: func hold at FF (−3.0 ps at one scan hop into the ingest, which the threshold swap stage now repairs to 5 ps rather than 2), clock pin slew at TT (119.9 ps at 2 pins) and slew (17, 7 and 18 pins at SS, TT and FF, at the far ends of long wires whose drivers are at SLVT already);
 - shift hold at the partitions' rx_data pins through the partition's view, a 'tool:' row (the command counts the shift budget from the pin); flat timing, which stands in, read −11.4 ps at SS and −16.1 ps at FF there on the previous partition. flat-timing reports the rx_data capture paths apart from every other shift hold endpoint and fails on any other that misses; it has not yet run on routed levels;
 - the crossings check with the transmit bus's crossing entry narrowed to the tied-low bits tx_data[134] to [138]: not yet run, since it needs the top on the present partition's views;
@@ -75,7 +77,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/aizpute_nhc.toml --only lock,design,bench,mutants`, the same command with `--only coverage`, the allocation timing check (`make allocation-check`), the partition flow through placement with its constraint checks, the floorplan and scan check of the placed partition, and `signoff run --early` on the placed partition and on the synthesized top. It passed in 1,040 s in a fresh clone with an empty HOME at commit b3b25ed, of which the allocation timing check takes a little over one minute.
+It runs `signoff run signoff/aizpute_nhc.toml --only lock,design,bench,mutants`, the same command with `--only coverage`, the allocation timing check (`make allocation-check`), the partition flow through placement with its constraint checks, the floorplan and scan check of the placed partition, and `signoff run --early` on the placed partition and on the synthesized top. It passed in 1,381 s in a fresh clone with an empty HOME at commit 0fa6a32, of which the allocation timing check takes a little over one minute.
 
 Other targets:
 
