@@ -224,4 +224,29 @@ The final stage (410 s) and the GDS (30 s) followed. The final database has 53,5
 
 CI (``.ci/run`` in a fresh clone at commit 0fa6a32, empty HOME) passed: 8 passed, 0 failed, in 1,381 s.
 
-The top's sign-off has not yet run on this layout. ``signoff run signoff/aizpute_nhc.toml --only timing,crossings -j 10`` was started on it in its own output folder when this was written; the full sign-off, the scan shift and reset simulations, the partition's sign-off again in the same ``make signoff`` and the own scripts remain.
+The top's full sign-off has not yet run on this layout. ``signoff run signoff/aizpute_nhc.toml --only timing,crossings -j 10 --out build/early/aizpute_nhc`` ran on it (top-signoff-14, 52 minutes; SIGNOFF FAIL as a partial run, 6 checks passing):
+
+============ ====== ==================================================================================================
+Check        Result Figures
+============ ====== ==================================================================================================
+crossings    PASS   8 of 8; the entry of scheme "other" for the transmit bus takes only the 40 tied-low bits (tx_data[134] to [138] of eight ports); none of the 139 live bits of any bus is in the crossings list, so each is timed as synchronous against its p*_tx_fclk through the views' transmit arcs
+slack        OPEN   func setup met at SS, TT and FF; func hold at FF -4.1 ps at 1 of 20,307 endpoints (the scan hop into u_ingest.pin_data_q[247] SI); shift hold -188.9, -148.6 and -126.2 ps at SS, TT and FF at 1,152, 1,152 and 1,153 of 20,263 endpoints, the partitions' rx_data pins and at FF the same scan hop, under the 'tool:' row
+electrical   OPEN   slew 23, 32 and 46 pins over 320 ps at SS, TT and FF, worst 410.4 ps at lane_gate_32/A (SS)
+clocks       FAIL   16 of 17: nothing fails under the pending row of clock pin slew, which is removed
+others       PASS   corners, parasitics, sdc, constrained and exceptions
+============ ====== ==================================================================================================
+
+The own scripts then ran on that run's exports and on the partition's clean-5 sign-off exports (``make signoff-scripts SIGNOFF_REPORTS=build/early``, flat-routed-10). Flat timing of both routed levels:
+
+====== ====== ============ =========== ===================================================================
+Mode   Corner Setup WNS    Hold WNS    Hold misses
+====== ====== ============ =========== ===================================================================
+func   SS     +0.3 ps      +3.6 ps     none
+func   FF     +24.1 ps     -8.2 ps     24 endpoints, -62 ps in all; the ring between partitions (u_port2 ring_out_data[14] into u_port3's held_data[14]) and u_port4's bank_free_valid into u_allocator.free_valid_q[4] (-0.3 ps)
+shift  SS     +363.4 ps    -15.2 ps    1,136 of the 1,152 rx_data capture endpoints; none of the 148,833 others
+shift  FF     +487.0 ps    -18.9 ps    all 1,152 rx_data capture endpoints; 23 of the 148,833 others, worst -8.2 ps (the same ring hop)
+====== ====== ============ =========== ===================================================================
+
+flat-timing, port-report and clock-report fail on these figures; ir-split cannot run, since the partial run has no ir check. The scan hop into u_ingest.pin_data_q[247] meets hold in flat timing at FF; in the top's sign-off, which times the partitions by their views, it misses by 4.1 ps.
+
+Not run on this layout: the top's full sign-off (DRC, LVS, the function, power, IR and record checks), the top's scan shift and reset simulations, and a ``make signoff`` that runs the partition's sign-off again beside them.

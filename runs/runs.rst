@@ -190,6 +190,8 @@ clean-5 (partition sign-off) nhc_port     sign-off   +11.7     —            +2
 clean-5 (top route)          aizpute_nhc  6_route    -17.9     -85.3        +7.1      0 (GRT)   0     route stage resumed at 368a4d8 on clean-5's tree: global route 49 min, 19 extra iterations; detailed route 3,834 s at 12 threads, 1,850,244 um, 693,761 vias
 clean-5 (top ECO)            aizpute_nhc  6_eco      +0.9      —            +5.5      —         0     nine sessions on the extracted routing (3,236 hold buffers, 131 slew and clock pin cells), figures on the sessions' estimates; full route of 60,291 nets 3,166 s at 14 threads, 1,864,426 um, 724,046 vias
 clean-5 (top swap)           aizpute_nhc  6_4_swap   +9.3      —            -4.1      —         0     core_clk setup at SS and hold at FF in the stage's two-corner sessions; 120 swaps; the tx_data outputs read -303.7 ps setup and -281.9 ps hold there, +68.7 ps hold at FF alone; final and GDS follow, picture aizpute_nhc_final.png
+top-signoff-14               aizpute_nhc  sign-off   met       —            -4.1      —         —     clean-5's top, --only timing,crossings: crossings pass with only the 40 tied-low tx bits listed; func FF hold -4.1 ps at one scan hop; shift hold at rx_data pins -188.9/-148.6/-126.2 ps (tool: row); slew 23/32/46 pins; clock pin slew met
+flat-routed-10               both         flat       +0.3      —            -18.9     —         —     exports of top-signoff-14 and clean-5's partition sign-off: func FF hold -8.2 ps (24 endpoints, ring hop); shift rx_data capture -15.2 (SS) and -18.9 ps (FF); other shift endpoints met at SS, 23 miss at FF
 ============================ ============ ========== ========= ============ ========= ========= ===== ================================
 
 Records of the runs that decided something:
