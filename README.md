@@ -45,9 +45,8 @@ Closed at the partition on the present RTL (clean-5, as port-signoff-22): every 
 Open, each with its best figure, cause and attempts in `signoff/pending`:
 
 - the top on the present partition: built to GDS (clean-5) but not yet signed off, so none of the top's sign-off figures above is of the present RTL, and the top's rows in `signoff/pending` describe clean-4 and earlier builds; its swap stage left FF hold at -4.1 ps on one scan hop into the ingest;
-- on clean-4's top: func hold at FF (−3.0 ps at one scan hop into the ingest, which the threshold swap stage now repairs to 5 ps rather than 2), clock pin slew at TT (119.9 ps at 2 pins) and slew (17, 7 and 18 pins at SS, TT and FF, at the far ends of long wires whose drivers are at SLVT already);
+- on clean-5's top, from its timing and crossings sign-off (top-signoff-14): func hold at FF −4.1 ps at one scan hop into the ingest, whose cells are at the slowest flavour already, and slew (23, 32 and 46 pins at SS, TT and FF, at the far ends of long wires whose drivers are at SLVT already); the crossings check passes with the transmit bus's entry narrowed to the tied-low bits, and clock pin slew passes; flat timing (flat-routed-10) misses FF hold by up to 8.2 ps on the ring between partitions (`flat_timing` in `signoff/pending`);
 - shift hold at the partitions' rx_data pins through the partition's view, a 'tool:' row (the command counts the shift budget from the pin); flat timing, which stands in, read −11.4 ps at SS and −16.1 ps at FF there on the previous partition. flat-timing reports the rx_data capture paths apart from every other shift hold endpoint and fails on any other that misses; it has not yet run on routed levels;
-- the crossings check with the transmit bus's crossing entry narrowed to the tied-low bits tx_data[134] to [138]: not yet run, since it needs the top on the present partition's views;
 - tx_fclk insertion (759.3 to 803.3 ps at SS against 700 ps) and core_clk insertion and skew across the hierarchy (618.6 ps and 121.1 ps of skew at SS, 111.1 ps at FF) on the previous partition (flat-routed-8), with the trunk at 316 to 328 ps to the taps on extracted wire, which the kit's extraction rules take at the minimum width's resistance whatever the rule's width; the own scripts flat-timing, port-report and clock-report fail on these;
 - detailed placement of the top does not repeat exactly between builds (947 of 64,344 instances differed between clean-3 and the working build with the same inputs and thread count), so the top's figures move between builds.
 
