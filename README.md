@@ -4,30 +4,30 @@ Aizpute-NHC is the eight-drive NVMe host controller and stream buffer on the rec
 
 ![nhc_port on the present RTL, routed after its ECO and hold swap stages (port-swap-1, the layout of port-signoff-22): 137.376 x 71.28 um, fill left out](runs/nhc_port_route.png)
 
-The design is **not signed off**. On the present RTL, whose completions carry the TC and attr of their request and whose byte count and lower address follow the byte enables (`runs/function.rst`), the partition gives `SIGNOFF PASS` with 28 checks in a `make signoff` from an empty build folder (clean-5, `runs/make_signoff.rst`: setup +14.3 ps at SS inside the partition and +11.7 ps at its tx_data outputs, hold +2.9 ps at FF in shift, no slew miss, 5.76 mW, outline 137.376 x 71.28 um), its record check passes on all 21 figures recorded from port-signoff-22, and its scan shift, four-state reset and planted-fault simulations pass. On this partition the top has been built to GDS, with 0 violations after its detailed route and after the ECO stage's full route (clean-5, `runs/make_signoff.rst`); it has not been signed off on it. Its threshold swap stage left one hold miss of -4.1 ps at FF on a scan hop into the ingest (`gen_port_slice[4].u_slice.rd_data[63]` into `u_ingest.pin_data_q[247]/SI`), whose cells are already at the slowest flavour.
+The design is **not signed off**. On the present RTL, whose completions carry the TC and attr of their request and whose byte count and lower address follow the byte enables (`runs/function.rst`), the partition gives `SIGNOFF PASS` with 28 checks in a `make signoff` from an empty build folder (clean-5, `runs/make_signoff.rst`: setup +14.3 ps at SS inside the partition and +11.7 ps at its tx_data outputs, hold +2.9 ps at FF in shift, no slew miss, 5.76 mW, outline 137.376 x 71.28 um), its record check passes on all 21 figures recorded from port-signoff-22, and its scan shift, four-state reset and planted-fault simulations pass. On this partition the top has been routed to GDS, with 0 violations after its detailed route and after the ECO stage's full route (clean-5, `runs/make_signoff.rst`). Of its sign-off only timing and crossings have run on it (top-signoff-14), with flat timing of both routed levels on their exports (flat-routed-10). Crossings pass and func setup is met at SS, TT and FF. FF hold misses by 4.1 ps on one scan hop into the ingest (`gen_port_slice[4].u_slice.rd_data[63]` into `u_ingest.pin_data_q[247]/SI`), whose cells are already at the slowest flavour, and flat timing misses FF hold by up to 8.2 ps on the ring between partitions.
 
 ![aizpute_nhc on the present partition after its GDS stage (clean-5): 1,192.32 x 200.88 um, the sixteen banks above and the eight partitions below, fill left out](runs/aizpute_nhc_final.png)
 
-The top's figures below come from its last build, on the partition before the completion header fields (clean-4, a `make signoff` at commit 677db8f, and top-signoff-13 on clean-3's top after its threshold swaps); each such row says so. That partition returned TC 0 and attr 0 in every completion and ignored the byte enables in the byte count and lower address; its outline was 137.376 x 69.12 um. The top's open items and pending rows in `signoff/pending` describe those builds until the top is built on the present partition.
+The top's setup, hold, slew and clock pin slew figures below come from clean-5's top (top-signoff-14 and flat-routed-10). Its DRC, LVS, IR drop, power, coverage, mutants, insertion and skew figures come from builds on the partition before the completion header fields (clean-4, a `make signoff` at commit 677db8f, and flat-routed-8 and top-signoff-10 on clean-3's top), and each such row says so. That partition returned TC 0 and attr 0 in every completion and ignored the byte enables in the byte count and lower address, and its outline was 137.376 x 69.12 um. In `signoff/pending` the rows of the top's func hold, shift hold and slew and the `flat_timing` row give clean-5's top. The rows `eco_changed_nets`, `top_eco_setup`, `top_core_clk_insertion`, `top_tx_fclk_insertion`, `flat_core_clk` and the top's `record` row still give earlier builds.
 
 ## Targets and results
 
-Figures are at ASAP7 SS (0.63 V, 100 C) with 5% derates and the specification's uncertainties unless a row names another corner. Sign-off and flat figures come from extracted parasitics, the others are estimates from placement, the tree or global routing. The fakeram view is typical only, so top figures that involve a bank are estimates. Run names refer to `runs/runs.rst`. Rows of the top and of flat timing across both levels come from builds on the previous partition (clean-3, clean-4 and the runs on their layouts) until the top is built on the present one.
+Figures are at ASAP7 SS (0.63 V, 100 C) with 5% derates and the specification's uncertainties unless a row names another corner. Sign-off and flat figures come from extracted parasitics, the others are estimates from placement, the tree or global routing. The fakeram view is typical only, so top figures that involve a bank are estimates. Run names refer to `runs/runs.rst`. The top's setup, hold, slew and clock pin slew rows and the flat timing figures come from clean-5's top (top-signoff-14, timing and crossings only, and flat-routed-10). The rows of the tx window, tx_fclk insertion, core_clk skew and insertion, rx_fclk, port skew, SLVT share, IR drop, power, DRC and LVS, coverage and mutants give the top on the previous partition (clean-3 and clean-4 and the runs on their layouts), since these have not yet been measured on clean-5's top.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Ingest rate, record workload | 100% | 100.00% | bench `test=workload` |
 | Unit drain time, scaled to 16 banks | 1,800 to 2,000 ns | 1,936 ns at 16 banks | bench `test=workload` |
 | Partition setup at 1.0 GHz | slack ≥ 0 | +14.3 ps at SS, +96.4 ps at TT and +142.2 ps at FF inside the partition; at the tx_data outputs +11.7, +22.4 and +25.7 ps | clean-5 (as port-signoff-22) |
-| Top setup at 1.0 GHz | slack ≥ 0 | previous partition: +7.5 ps at SS (clean-4); +5.4 ps at SS, +168.8 ps at TT and +247.1 ps at FF after the threshold swaps on clean-3's top; flat timing −6.1 ps at 2 endpoints across a partition's boundary (return relay 7 into u_port7, scan_in[25] into u_port6) | clean-4, top-signoff-13, flat-routed-9 |
-| Hold | slack ≥ 0, SS and FF | partition +13.8 ps at SS (at the tx_data outputs), +12.3 ps at TT and +6.3 ps at FF in func, +13.8, +10.7 and +2.9 ps in shift (clean-5); top on the previous partition: func −3.0 ps at FF at one endpoint in clean-4 (a scan hop into the ingest), +2.4 ps at FF on clean-3's top after the threshold swaps; flat timing −8.1 ps at FF (7 endpoints: scan_in[0] into u_port0, the ring between partitions); top shift −178.1 ps at the partitions' rx_data pins, where the command counts the budget from the pin since it leaves the partitions' registers out of the mean arrival (a pending row starting 'tool:'), and flat timing, which stands in, reads −11.4 ps at SS and −16.1 ps at FF there | port-signoff-22, clean-4, top-signoff-13, flat-routed-9 |
+| Top setup at 1.0 GHz | slack ≥ 0 | met at SS, TT and FF in func through the partitions' views; flat timing of both routed levels +0.3 ps at SS and +24.1 ps at FF in func | top-signoff-14, flat-routed-10 |
+| Hold | slack ≥ 0, SS and FF | partition +13.8 ps at SS (at the tx_data outputs), +12.3 ps at TT and +6.3 ps at FF in func, +13.8, +10.7 and +2.9 ps in shift (clean-5); top: func −4.1 ps at FF at 1 of 20,307 endpoints (a scan hop into the ingest); flat timing −8.2 ps at FF in func at 24 endpoints (the ring between partitions), met at SS; top shift −188.9 ps at SS at the partitions' rx_data pins, where the command counts the budget from the pin since it leaves the partitions' registers out of the mean arrival (a pending row starting 'tool:'), and flat timing, which stands in, reads −15.2 ps at SS and −18.9 ps at FF there, with the other shift endpoints met at SS and 23 missing at FF by up to 8.2 ps | port-signoff-22, top-signoff-14, flat-routed-10 |
 | tx window against tx_fclk | lead ≤ 90 ps, lag ≤ 40 ps | all eight ports pass at SS and FF, tightest lead margin 4.5 ps and lag margin 9.4 ps at SS; through the views at the top (±100 ps at the pins against tx_fclk) every output passes with at least 45.8 ps of setup and 44.9 ps of hold slack at SS | flat-routed-8 (port-report), tx-view-2 |
 | tx_fclk insertion from the core_clk pin | ≤ 700 ps | 759.3 to 803.3 ps at SS and 520.9 to 565.7 ps at FF, so every port misses at SS; the trunk alone takes 316 to 328 ps on extracted wire | flat-routed-8 (port-report) |
 | core_clk skew and insertion | 100 ps, 600 ps | 121.1 ps and 618.6 ps at SS across all levels, 111.1 ps of skew at FF; before 143.0 ps, 641.6 ps and 119.2 ps (flat-routed-7) | flat-routed-8 (clock-report) |
 | rx_fclk insertion and skew per port | 350 ps, 80 ps | 225.7 ps and 15.8 ps at SS on every port | flat-routed-8 (port-report) |
 | Port skew at the port registers | 50 ps | 34.7 ps (pass) | top-signoff-10 |
-| Clock pin slew at TT | 60 ps | partition 52.6 ps; top on the previous partition 119.9 ps at 2 of 6,599 register clock pins (clean-4), 54.4 ps on clean-3's top | port-signoff-22, clean-4, top-signoff-10 |
-| Slew | 320 ps | partition: no pin over (worst 296.4 ps at SS); top on the previous partition: 17 pins over at SS, 7 at TT and 18 at FF, worst 374.2 ps at a lane gate's input | port-signoff-22, clean-4 |
+| Clock pin slew at TT | 60 ps | partition 52.6 ps; top met (no clock pin over the limit) | port-signoff-22, top-signoff-14 |
+| Slew | 320 ps | partition: no pin over (worst 296.4 ps at SS); top: 23 pins over at SS, 32 at TT and 46 at FF, worst 410.4 ps at a lane gate's input (lane_gate_32/A) | port-signoff-22, top-signoff-14 |
 | SLVT share | ≤ 32% of cells | 2.68% partition, 14.60% top, 5.00% overall | flat-routed-9 (vt-share) |
 | Partition utilization | 58% | 55.57% routed (5,143.0 um2 of cells in a core of 9,316.3 um2); the floorplan sizes the outline from the synthesized area at 58% | clean-5 |
 | Channels between partitions | < 12 um | 10.37 um | top floorplan check |
@@ -40,13 +40,13 @@ Figures are at ASAP7 SS (0.63 V, 100 C) with 5% derates and the specification's 
 
 ## Closed and open
 
-Closed at the partition on the present RTL (clean-5, as port-signoff-22): every check of its sign-off, the record check against port-signoff-22's figures among them, and its scan shift, reset and fault simulations. Closed at the top on the previous partition (clean-4): DRC, LVS (metal traced to the cells' pins), routing, equivalence, gate-level simulation, levels, IR drop, power, coverage, mutants, crossings, port skew, channels, SLVT share, constrained and exceptions with the transmit arcs of the partition's views, and scan shift and reset simulation.
+Closed at the partition on the present RTL (clean-5, as port-signoff-22): every check of its sign-off, the record check against port-signoff-22's figures among them, and its scan shift, reset and fault simulations. Closed at clean-5's top (top-signoff-14): crossings, clock pin slew, corners, parasitics, sdc, constrained and exceptions with the transmit arcs of the partition's views. Closed at the top on the previous partition (clean-4), and not yet run on clean-5's top: DRC, LVS (metal traced to the cells' pins), routing, equivalence, gate-level simulation, levels, IR drop, power, coverage, mutants, port skew, channels, SLVT share, and scan shift and reset simulation.
 
 Open, each with its best figure, cause and attempts in `signoff/pending`:
 
-- the top on the present partition: built to GDS (clean-5) but not yet signed off, so none of the top's sign-off figures above is of the present RTL, and the top's rows in `signoff/pending` describe clean-4 and earlier builds; its swap stage left FF hold at -4.1 ps on one scan hop into the ingest;
+- the top on the present partition: routed to GDS (clean-5), with only its timing and crossings signed off (top-signoff-14); its DRC, LVS, function, power, IR and record checks and its scan shift and reset simulations have not run on it, and the pending rows `eco_changed_nets`, `top_eco_setup`, `top_core_clk_insertion`, `top_tx_fclk_insertion`, `flat_core_clk` and the top's `record` row still give earlier builds;
 - on clean-5's top, from its timing and crossings sign-off (top-signoff-14): func hold at FF −4.1 ps at one scan hop into the ingest, whose cells are at the slowest flavour already, and slew (23, 32 and 46 pins at SS, TT and FF, at the far ends of long wires whose drivers are at SLVT already); the crossings check passes with the transmit bus's entry narrowed to the tied-low bits, and clock pin slew passes; flat timing (flat-routed-10) misses FF hold by up to 8.2 ps on the ring between partitions (`flat_timing` in `signoff/pending`);
-- shift hold at the partitions' rx_data pins through the partition's view, a 'tool:' row (the command counts the shift budget from the pin); flat timing, which stands in, read −11.4 ps at SS and −16.1 ps at FF there on the previous partition. flat-timing reports the rx_data capture paths apart from every other shift hold endpoint and fails on any other that misses; it has not yet run on routed levels;
+- shift hold at the partitions' rx_data pins through the partition's view, a 'tool:' row (the command counts the shift budget from the pin, −188.9 ps at SS in top-signoff-14). flat-timing, which stands in, reports the rx_data capture paths apart from every other shift hold endpoint. On both routed levels of clean-5 (flat-routed-10) it reads −15.2 ps at SS (1,136 of 1,152 captures) and −18.9 ps at FF (all 1,152) at the rx_data captures, and at the other 148,833 endpoints it meets SS while 23 miss at FF by up to 8.2 ps (the ring hop of `flat_timing`);
 - tx_fclk insertion (759.3 to 803.3 ps at SS against 700 ps) and core_clk insertion and skew across the hierarchy (618.6 ps and 121.1 ps of skew at SS, 111.1 ps at FF) on the previous partition (flat-routed-8), with the trunk at 316 to 328 ps to the taps on extracted wire, which the kit's extraction rules take at the minimum width's resistance whatever the rule's width; the own scripts flat-timing, port-report and clock-report fail on these;
 - detailed placement of the top does not repeat exactly between builds (947 of 64,344 instances differed between clean-3 and the working build with the same inputs and thread count), so the top's figures move between builds.
 
@@ -65,7 +65,7 @@ The RTL is frozen except for changes with a reason from a report, a review findi
 | Level | Width | Height | Area | From |
 |---|---|---|---|---|
 | nhc_port | 137.376 um | 71.28 um | 9,792.2 um2 | port-signoff-22 and clean-5 |
-| aizpute_nhc, on the present partition | 1,192.32 um | 200.88 um | 239,513.2 um2 | clean-5's top floorplan (goal 239,600 um2): channels 10.368 um; not yet routed |
+| aizpute_nhc, on the present partition | 1,192.32 um | 200.88 um | 239,513.2 um2 | clean-5's top (goal 239,600 um2): channels 10.368 um; routed to GDS, 0 violations after the detailed route and after the ECO stage's full route |
 | aizpute_nhc, on the previous partition (69.12 um) | 1,192.32 um | 198.72 um | 236,937.8 um2 | clean-3 and clean-4 (goal 239,600 um2): eight partitions with 10.37 um channels and the bands of the floorplan |
 
 ## Building and testing
