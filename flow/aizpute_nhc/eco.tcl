@@ -101,6 +101,30 @@ switch $::env(ECO_KIND) {
       set_clock_uncertainty -hold $::env(ECO_MACRO_HOLD_UNCERTAINTY_PS) $macro_clocks
       puts "eco $name: hold uncertainty $::env(ECO_MACRO_HOLD_UNCERTAINTY_PS) ps at [llength $macro_clocks] macro clock pins"
     }
+    # A partition's view folds its clock latency and input paths into each
+    # input's hold arc with no derate, so the top's 5% derates never reach
+    # them and the view read the ring hops' hold as met where flat timing
+    # missed it by up to 8.2 ps at FF (clean-5). A hold check arc takes the
+    # early check derate, so the fast sessions scale the partitions' hold
+    # arcs by ECO_PARTITION_HOLD_DERATE, which covers the late 5% on the
+    # capture latency and the early 5% on the path inside. A clock
+    # uncertainty on the partitions' clock pins would replace the clock's own
+    # setup and hold uncertainty there rather than add to it.
+    if {$corner eq "fast" && [info exists ::env(ECO_PARTITION_HOLD_DERATE)] && $::env(ECO_PARTITION_HOLD_DERATE) ne ""} {
+      set partition_cells [get_cells -filter "ref_name == nhc_port" *]
+      set_timing_derate -cell_check -early $::env(ECO_PARTITION_HOLD_DERATE) $partition_cells
+      puts "eco $name: hold arcs of [llength $partition_cells] partitions derated by $::env(ECO_PARTITION_HOLD_DERATE)"
+    }
+    # The route that ends the stage took 9 ps of FF hold from a scan hop
+    # between clock branches after its session had met it at 5 ps, and its
+    # cells were then at the slowest flavour (clean-5). Shift paths have
+    # hundreds of picoseconds of setup to spare, so the fast shift sessions
+    # repair to ECO_SHIFT_HOLD_MARGIN_PS.
+    set hold_margin $::env(ECO_HOLD_MARGIN_PS)
+    if {$corner eq "fast" && $::env(ECO_MODE) eq "shift" && [info exists ::env(ECO_SHIFT_HOLD_MARGIN_PS)]} {
+      set hold_margin $::env(ECO_SHIFT_HOLD_MARGIN_PS)
+    }
+    puts "eco $name: hold margin $hold_margin ps"
     # A fast session's setup check takes the data path's cell delays at
     # ECO_FAST_SETUP_DERATE (late only, so that hold keeps the FF delays),
     # which the hold repair holds above ECO_FAST_SETUP_MARGIN_PS; the
@@ -108,7 +132,7 @@ switch $::env(ECO_KIND) {
     if {$corner eq "fast" && [info exists ::env(ECO_FAST_SETUP_DERATE)] && $::env(ECO_FAST_SETUP_DERATE) ne ""} {
       set_timing_derate -late -data -cell_delay $::env(ECO_FAST_SETUP_DERATE)
       puts "eco $name: setup timed with late data cell delays at $::env(ECO_FAST_SETUP_DERATE), worst [sta::time_sta_ui [sta::worst_slack_cmd max]] ps"
-      repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin $::env(ECO_FAST_SETUP_MARGIN_PS) -verbose
+      repair_timing -hold -hold_margin $hold_margin -setup_margin $::env(ECO_FAST_SETUP_MARGIN_PS) -verbose
       puts "eco $name: scaled setup after the repair, worst [sta::time_sta_ui [sta::worst_slack_cmd max]] ps"
       set channel [open $::env(ECO_SDC)]
       set text [read $channel]
@@ -118,7 +142,7 @@ switch $::env(ECO_KIND) {
       }
       set_timing_derate -late -data -cell_delay $late
     } else {
-      repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
+      repair_timing -hold -hold_margin $hold_margin -verbose
     }
   }
   slew {
