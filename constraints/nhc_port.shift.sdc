@@ -61,10 +61,13 @@ set_input_delay {*}$core -min 0 $north_inputs
 set_output_delay {*}$core -max 700 $north_outputs
 set_output_delay {*}$core -min 0 $north_outputs
 
-# the receive bus, from the rx_fclk edge at the pin
+# The receive bus as the top constrains it in this mode, from the mean
+# rx_fclk arrival at the registers. Timed from the pin's edge with the
+# functional 500 ps, the capture registers got no hold repair, and flat
+# timing of both levels missed shift hold there by 18.9 ps at FF (clean-5).
 set rx_inputs [get_ports {rx_data[*]}]
-set_input_delay -clock rx_fclk -max 1000 $rx_inputs
-set_input_delay -clock rx_fclk -min 500 $rx_inputs
+set_input_delay {*}$rx -max 4000 $rx_inputs
+set_input_delay {*}$rx -min 0 $rx_inputs
 
 # transmit bits within 100 ps of the forwarded clock at the pins
 set tx_outputs [get_ports {tx_data[*]}]
