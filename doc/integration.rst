@@ -184,7 +184,7 @@ scan       scan_in, scan_out                       40% of the 10 ns shift period
                                                                                                  (scan_in[0] into port 0)
 ========== ======================================= ============================================= =========================================== ===============
 
-In the shift mode every other port also has 40% of the period outside, and there the rx inputs of port 0 miss hold by 11.2 ps at SS and 15.0 ps at FF (flat-routed-3). The windows are defined at the block's pins, so the chip's routing from each controller must deliver pN_rx_data within 0.5 to 1.0 ns of pN_rx_fclk there. What the chip's routing adds between the tx pins and the controller comes out of the controller's own margins (below).
+In the shift mode every other port also has 40% of the period outside, and the rx inputs are counted from the mean rx_fclk arrival at the registers, in the partition's constraints as at the top. Flat timing of clean-5, whose partition still counted them from the pin's edge and so had no hold repair there, missed hold at the rx capture registers by 15.2 ps at SS and 18.9 ps at FF (flat-routed-10). The windows are defined at the block's pins, so the chip's routing from each controller must deliver pN_rx_data within 0.5 to 1.0 ns of pN_rx_fclk there. What the chip's routing adds between the tx pins and the controller comes out of the controller's own margins (below).
 
 Pins
 ----
