@@ -192,7 +192,7 @@ clean-5 (top ECO)            aizpute_nhc  6_eco      +0.9      —            +5
 clean-5 (top swap)           aizpute_nhc  6_4_swap   +9.3      —            -4.1      —         0     core_clk setup at SS and hold at FF in the stage's two-corner sessions; 120 swaps; the tx_data outputs read -303.7 ps setup and -281.9 ps hold there, +68.7 ps hold at FF alone; final and GDS follow, picture aizpute_nhc_final.png
 top-signoff-14               aizpute_nhc  sign-off   met       —            -4.1      —         —     clean-5's top, --only timing,crossings: crossings pass with only the 40 tied-low tx bits listed; func FF hold -4.1 ps at one scan hop; shift hold at rx_data pins -188.9/-148.6/-126.2 ps (tool: row); slew 23/32/46 pins; clock pin slew met
 flat-routed-10               both         flat       +0.3      —            -18.9     —         —     exports of top-signoff-14 and clean-5's partition sign-off: func FF hold -8.2 ps (24 endpoints, ring hop); shift rx_data capture -15.2 (SS) and -18.9 ps (FF); other shift endpoints met at SS, 23 miss at FF
-view-hold-1                  study        flat/view  —         —            +1.00     —         —     two copies of a small block, FF: hold +2.10 flat, +6.19 through the view, +1.00 with the view's hold arcs x 1.1; a second path with an early register dropped from the output arc -17.75 flat, +9.68 view (runs/view_hold.rst)
+view-hold-1                  study        flat/view  —         —            +1.00     —         —     two copies of a small block, FF: hold +2.10 flat, +6.19 through the view, +1.00 with the view's hold arcs x 1.1, +0.76 with 10% of the view's latency added to the hold uncertainty at its clock pins; a second path with an early register dropped from the output arc -17.75 flat, +9.68 view (runs/view_hold.rst)
 ============================ ============ ========== ========= ============ ========= ========= ===== ================================
 
 Records of the runs that decided something:

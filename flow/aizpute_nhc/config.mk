@@ -124,11 +124,12 @@ export ECO_HOLD_MARGIN_PS := 5
 # route after the sessions (clean-5), and shift leaves them hundreds of
 # picoseconds of setup.
 export ECO_SHIFT_HOLD_MARGIN_PS := 12
-# The partitions' hold arcs carry their clock latency with no derate, so
-# the fast sessions take them 10% larger: the late 5% on the capture latency
-# and the early 5% on the path inside the partition, which flat timing
-# applies and the view cannot (ring hops -8.2 ps flat at FF, clean-5).
-export ECO_PARTITION_HOLD_DERATE := 1.1
+# The partitions' hold arcs carry their clock latency and input paths with
+# no derate, so the fast sessions add 10% of each partition clock pin's
+# latest internal latency to its hold uncertainty: the late 5% on that
+# latency and the early 5% on an input path no longer than it, which flat
+# timing applies and the view cannot (ring hops -8.2 ps flat at FF, clean-5).
+export ECO_PARTITION_HOLD_SHARE := 0.1
 # The banks' clock pins took 35 ps of hold uncertainty in the fast sessions
 # of top-eco-5, and the FF session's buffers on their write data then cost
 # 303 ps of setup at SS. The eco script still takes

@@ -59,6 +59,49 @@ proc routed_parasitics {spef} {
 }
 puts "eco $name: [routed_parasitics $spef] nets without a wire estimated as placed"
 
+# latest internal clock latency of each clock pin of a timing view
+proc view_clock_latency {lib} {
+  set latency [dict create]
+  set pin ""
+  set tree 0
+  set channel [open $lib]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> pin_name]} {
+      set pin $pin_name
+      set tree 0
+    } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
+      set tree [expr {$type eq "max_clock_tree_path"}]
+    } elseif {$tree && [regexp {values\s*\(\s*"\s*([-0-9.eE+]+)\s*"\s*\)} $line -> value]} {
+      if {![dict exists $latency $pin] || $value > [dict get $latency $pin]} {
+        dict set latency $pin $value
+      }
+    }
+  }
+  close $channel
+  return $latency
+}
+
+# setup and hold uncertainty of every clock, as the constraints set them
+proc sdc_clock_uncertainty {sdc} {
+  set uncertainty [dict create]
+  foreach clock [all_clocks] {
+    dict set uncertainty [get_name $clock] {setup 0.0 hold 0.0}
+  }
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  set matches [regexp -all -inline -line {^\s*set_clock_uncertainty -(setup|hold) (\S+) \[(.*)\]\s*$} $text]
+  if {[llength $matches] / 4 != [regexp -all -line {^\s*set_clock_uncertainty} $text]} {
+    error "eco: a set_clock_uncertainty in $sdc is not of the form -setup|-hold VALUE \[CLOCKS\]"
+  }
+  foreach {line kind value target} $matches {
+    foreach clock [eval $target] {
+      dict set uncertainty [get_name $clock] $kind $value
+    }
+  }
+  return $uncertainty
+}
+
 # The session's mode as sign-off reads it, against the built trees. The
 # constraints come after the parasitics, because the port budgets take the
 # register nearest the mean clock arrival as they are read.
@@ -101,19 +144,40 @@ switch $::env(ECO_KIND) {
       set_clock_uncertainty -hold $::env(ECO_MACRO_HOLD_UNCERTAINTY_PS) $macro_clocks
       puts "eco $name: hold uncertainty $::env(ECO_MACRO_HOLD_UNCERTAINTY_PS) ps at [llength $macro_clocks] macro clock pins"
     }
-    # A partition's view folds its clock latency and input paths into each
-    # input's hold arc with no derate, so the top's 5% derates never reach
-    # them and the view read the ring hops' hold as met where flat timing
-    # missed it by up to 8.2 ps at FF (clean-5). A hold check arc takes the
-    # early check derate, so the fast sessions scale the partitions' hold
-    # arcs by ECO_PARTITION_HOLD_DERATE, which covers the late 5% on the
-    # capture latency and the early 5% on the path inside. A clock
-    # uncertainty on the partitions' clock pins would replace the clock's own
-    # setup and hold uncertainty there rather than add to it.
-    if {$corner eq "fast" && [info exists ::env(ECO_PARTITION_HOLD_DERATE)] && $::env(ECO_PARTITION_HOLD_DERATE) ne ""} {
-      set partition_cells [get_cells -filter "ref_name == nhc_port" *]
-      set_timing_derate -cell_check -early $::env(ECO_PARTITION_HOLD_DERATE) $partition_cells
-      puts "eco $name: hold arcs of [llength $partition_cells] partitions derated by $::env(ECO_PARTITION_HOLD_DERATE)"
+    # A partition's view folds its clock latency and input path into each
+    # input's hold arc with no derate, so the top's late 5% on that latency
+    # and early 5% on that path never reach it, and the view read the ring
+    # hops' hold as met where flat timing missed it by up to 8.2 ps at FF
+    # (clean-5, runs/view_hold.rst). The fast sessions raise the hold
+    # uncertainty at each partition clock pin by ECO_PARTITION_HOLD_SHARE of
+    # the view's latest latency there, which bounds both terms while the
+    # path inside is shorter than the latency. An uncertainty on a pin
+    # replaces its clock's own, so the pin also takes the clock's setup
+    # uncertainty again.
+    if {$corner eq "fast" && [info exists ::env(ECO_PARTITION_HOLD_SHARE)] && $::env(ECO_PARTITION_HOLD_SHARE) ne ""} {
+      set view [lsearch -inline -glob [macro_libs $corner] *nhc_port_*.lib]
+      set latency [view_clock_latency $view]
+      if {[dict size $latency] == 0} {
+        error "eco $name: no max_clock_tree_path in $view"
+      }
+      set uncertainty [sdc_clock_uncertainty $::env(ECO_SDC)]
+      dict for {clock_pin late} $latency {
+        set pins 0
+        foreach cell [get_cells -filter "ref_name == nhc_port" *] {
+          set pin [get_pins [get_full_name $cell]/$clock_pin]
+          set setup 0.0
+          set hold 0.0
+          foreach clock [get_property $pin clocks] {
+            set values [dict get $uncertainty [get_name $clock]]
+            set setup [expr {max($setup, [dict get $values setup])}]
+            set hold [expr {max($hold, [dict get $values hold])}]
+          }
+          set_clock_uncertainty -setup $setup $pin
+          set_clock_uncertainty -hold [expr {$hold + $::env(ECO_PARTITION_HOLD_SHARE) * $late}] $pin
+          incr pins
+        }
+        puts "eco $name: hold uncertainty at $pins partition $clock_pin pins raised by [format %.1f [expr {$::env(ECO_PARTITION_HOLD_SHARE) * $late}]] ps (latency [format %.1f $late] ps)"
+      }
     }
     # The route that ends the stage took 9 ps of FF hold from a scan hop
     # between clock branches after its session had met it at 5 ps, and its

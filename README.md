@@ -58,7 +58,7 @@ The allocator registers each descriptor in the issue cycle and loads the two des
 
 The partition's scan chains are stitched in clock tree order once the trees exist, which keeps its hold buffers to about a thousand (`runs/port_closure.rst`). Its floorplan sizes the outline from the synthesized area at the specification's 58% and keeps the width of 137.376 um. Its ECO stage repairs on the extracted layout (slew at SS with a split of nets whose far loads are over the target, hold at FF in func and at SS and FF in shift, setup by sizing) and routes every signal net again; a hold swap stage then times the routed layout at FF alone and gives the last cell of each hold path under its target a slower threshold flavour, with paths from input ports repaired to 12 ps.
 
-The core_clk trunk runs on wide M6 and M7 wire with SLVT inverters (`runs/top_cts.rst`). The kit's extraction gives that wire the minimum width's resistance and capacitance (14.55 ohm/um and 0.127 fF/um against 2.37 ohm/um drawn), so the tree stage models the trunk with the extracted figures, and the north band's branch leaves the trunk at its last node, so that it carries the same wire as the slice taps. The top's ECO stage repairs setup by sizing, hold at SS and FF in both modes and slew on the extracted routing, its fast sessions timing setup with the data path's cell delays scaled to SS and keeping 60 ps of that slack, taking the partitions' hold arcs 10% larger, since a view carries its clock latency with no derate (`runs/view_hold.rst`), and repairing shift hold to 12 ps, and then routes the whole top again (`runs/top_closure.rst`); a threshold swap stage then repairs what the route moved without changing a wire (`runs/top_swap.rst`).
+The core_clk trunk runs on wide M6 and M7 wire with SLVT inverters (`runs/top_cts.rst`). The kit's extraction gives that wire the minimum width's resistance and capacitance (14.55 ohm/um and 0.127 fF/um against 2.37 ohm/um drawn), so the tree stage models the trunk with the extracted figures, and the north band's branch leaves the trunk at its last node, so that it carries the same wire as the slice taps. The top's ECO stage repairs setup by sizing, hold at SS and FF in both modes and slew on the extracted routing, its fast sessions timing setup with the data path's cell delays scaled to SS and keeping 60 ps of that slack, raising the hold uncertainty at the partitions' clock pins by 10% of their latency in the views, since a view carries its clock latency with no derate (`runs/view_hold.rst`), and repairing shift hold to 12 ps, and then routes the whole top again (`runs/top_closure.rst`); a threshold swap stage then repairs what the route moved without changing a wire (`runs/top_swap.rst`).
 
 The RTL is frozen except for changes with a reason from a report, a review finding or a failing test, named in their commits and in `runs/`; the last is the completion header fields (`runs/function.rst`). NUM_BANKS stays 16: the rule in the specification gave 15.95 at the freeze, and the present RTL synthesizes to 24,765 logic cells a partition and 30,284 at the top (clean-5).
 
