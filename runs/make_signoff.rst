@@ -250,3 +250,28 @@ shift  FF     +487.0 ps    -18.9 ps    all 1,152 rx_data capture endpoints; 23 o
 flat-timing, port-report and clock-report fail on these figures; ir-split cannot run, since the partial run has no ir check. The scan hop into u_ingest.pin_data_q[247] meets hold in flat timing at FF; in the top's sign-off, which times the partitions by their views, it misses by 4.1 ps.
 
 Not run on this layout: the top's full sign-off (DRC, LVS, the function, power, IR and record checks), the top's scan shift and reset simulations, and a ``make signoff`` that runs the partition's sign-off again beside them.
+
+The partition on the top's receive constraints in shift (clean-6)
+-----------------------------------------------------------------
+
+The build folder of clean-5 was lost with the machine that held it, so both levels had to be built again. Before the partition's flow passed its placement, its shift constraints were changed to take the receive bus as the top does, from the mean rx_fclk arrival at the registers (commit 50772e5). With the functional 500 ps after the pin's edge in shift as well, the partition had given its rx capture registers no shift hold repair, and flat timing of clean-5 missed them by 15.2 ps at SS and 18.9 ps at FF. Run clean-6 is ``make signoff`` from an empty build folder at that commit (the commits after it change only the top's ECO settings, records and documents). Its placement came out as before the change, so the tree stage was current by its stamp.
+
+=========================== ========= ===========================================================
+Stage                       Time      Result
+=========================== ========= ===========================================================
+global route and repair     698 s     540 hold buffers (hold +8.0 ps after the repair)
+detailed route              6,938 s   0 violations, 12 threads, 15.8 GB peak; 194,475 um of wire, 353,974 vias
+=========================== ========= ===========================================================
+
+The ECO stage's sessions on the extracted routing (slack in ps before each session, at its own corner and mode):
+
+=========================== ========= ======== ========= ===========================================================
+Session                     Time      Setup    Hold      Changes
+=========================== ========= ======== ========= ===========================================================
+1 SS func slew              74 s      -15.0    +7.9      5 buffers on 5 nets
+2 FF func hold              67 s      +26.0    +0.1      37 hold buffers (36 endpoints)
+3 SS shift hold             67 s      +41.6    -34.7     287 hold buffers at the 144 rx_data inputs (TNS -3,825 ps before)
+4 FF shift hold             66 s      +56.0    -9.9      217 hold buffers (145 endpoints)
+5 SS func setup             80 s      -13.0    +13.7     8 cells swapped to a faster flavour, 2 pin swaps; setup +8.4 ps after
+6 FF func hold              82 s      +26.0    +8.0      none; every signal wire taken up for the full route
+=========================== ========= ======== ========= ===========================================================
