@@ -275,3 +275,5 @@ Session                     Time      Setup    Hold      Changes
 5 SS func setup             80 s      -13.0    +13.7     8 cells swapped to a faster flavour, 2 pin swaps; setup +8.4 ps after
 6 FF func hold              82 s      +26.0    +8.0      none; every signal wire taken up for the full route
 =========================== ========= ======== ========= ===========================================================
+
+The stage's full route of every signal net converged to 0 violations in 6,411 s at 12 threads (15.3 GB peak), with 195,555 um of wire and 357,071 vias. The hold swap stage then read FF hold at +8.78 ps in shift and +7.24 ps in func and swapped nothing. The final stage (56 s), GDS (9 s) and the views followed: the partition to GDS and views took 256 minutes in all. The final database has 29,803 placed cells (17,113 logic, 4,691 buffers, 7,811 registers, 182 clock gates), 5,179.8 um2 of cells in the core of 9,316.3 um2 (55.60%), 36.85% LVT, 60.49% RVT and 2.65% SLVT. The final stage's own report, at SS in func, reads setup +25.2 ps and hold -9.9 ps at ``scan_in[0]`` into ``u_decoder.decoded_valid`` SI, which sign-off times against its own constraints of the port.

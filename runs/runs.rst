@@ -193,6 +193,9 @@ clean-5 (top swap)           aizpute_nhc  6_4_swap   +9.3      —            -4
 top-signoff-14               aizpute_nhc  sign-off   met       —            -4.1      —         —     clean-5's top, --only timing,crossings: crossings pass with only the 40 tied-low tx bits listed; func FF hold -4.1 ps at one scan hop; shift hold at rx_data pins -188.9/-148.6/-126.2 ps (tool: row); slew 23/32/46 pins; clock pin slew met
 flat-routed-10               both         flat       +0.3      —            -18.9     —         —     exports of top-signoff-14 and clean-5's partition sign-off: func FF hold -8.2 ps (24 endpoints, ring hop); shift rx_data capture -15.2 (SS) and -18.9 ps (FF); other shift endpoints met at SS, 23 miss at FF
 view-hold-1                  study        flat/view  —         —            +1.00     —         —     two copies of a small block, FF: hold +2.10 flat, +6.19 through the view, +1.00 with the view's hold arcs x 1.1, +0.76 with 10% of the view's latency added to the hold uncertainty at its clock pins; a second path with an early register dropped from the output arc -17.75 flat, +9.68 view (runs/view_hold.rst)
+clean-6 (partition route)    nhc_port     6_route    —         —            +8.0      0 (GRT)   0     make signoff at 50772e5 from an empty build folder, the rx bus in shift from the mean rx_fclk arrival: 540 hold buffers at global route; detailed route 6,938 s at 12 threads, 194,475 um, 353,974 vias
+clean-6 (partition ECO)      nhc_port     6_eco      +8.4      0            +8.0      —         0     six sessions: 504 hold buffers at the 144 rx_data inputs in shift (SS -34.7 ps before), 37 at FF func, 5 slew buffers, 8 swaps for setup; full route 6,411 s, 195,555 um, 357,071 vias
+clean-6 (partition final)    nhc_port     6_final    +25.2     0            -9.9      —         0     hold swap: FF +8.78 ps shift, +7.24 ps func, no swap; final stage's own report at SS; 29,803 placed cells, 5,179.8 um2 of cells, 55.60%; to GDS and views in 256 min
 ============================ ============ ========== ========= ============ ========= ========= ===== ================================
 
 Records of the runs that decided something:
