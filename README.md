@@ -2,7 +2,7 @@
 
 Aizpute-NHC is the eight-drive NVMe host controller and stream buffer on the record side of a recorder chip. It takes a 256-bit record stream at one beat per cycle of a 1.0 GHz core clock (32 GB/s), collects it in 8 KiB units in a pool of sixteen fakeram7_256x256 banks, and writes each unit to one of eight NVMe drives behind eight PCIe root-port controllers. For each drive the block builds the write commands, rings the doorbells, serves the drive's reads of submission entries and data over a 16-bank by 8-port read crossbar, and retires the completions. It is built in ASAP7 as one top level (`aizpute_nhc`) and eight copies of one hardened partition (`nhc_port`).
 
-![nhc_port on the present RTL, routed after its ECO and hold swap stages (port-swap-1, the layout of port-signoff-22): 137.376 x 71.28 um, fill left out](runs/nhc_port_route.png)
+![nhc_port on the present RTL and constraints after its final stage (clean-6, `make picture-nhc_port STAGE=6_final`): 137.376 x 71.28 um, fill left out](runs/nhc_port_route.png)
 
 The design is **not signed off**. The RTL's completions carry the TC and attr of their request, and their byte count and lower address follow the byte enables (`runs/function.rst`). The partition's shift constraints take the receive bus from the mean rx_fclk arrival at the registers, as the top's do (commit 50772e5), and the partition built with them from an empty build folder (clean-6, `runs/make_signoff.rst`) passes every check of its sign-off but one: setup +11.5 ps at SS, hold +4.1 ps at FF in shift, 5.76 mW, IR drop 0.23%, DRC and LVS clean, and its record check passes on all 21 figures recorded from port-signoff-22. The check that fails is slew, where one net of 72 sinks reaches 338.6 ps at FF against 320 ps after the ECO stage's full route (`signoff/pending`). Its scan shift and four-state reset simulations pass. Before that change the partition gave `SIGNOFF PASS` with 28 checks (clean-5). On clean-5's partition the top has been routed to GDS, with 0 violations after its detailed route and after the ECO stage's full route (clean-5, `runs/make_signoff.rst`). Of its sign-off only timing and crossings have run on it (top-signoff-14), with flat timing of both routed levels on their exports (flat-routed-10). Crossings pass and func setup is met at SS, TT and FF. FF hold misses by 4.1 ps on one scan hop into the ingest (`gen_port_slice[4].u_slice.rd_data[63]` into `u_ingest.pin_data_q[247]/SI`), whose cells are already at the slowest flavour, and flat timing misses FF hold by up to 8.2 ps on the ring between partitions. The top has not yet been built on clean-6's partition. Its ECO stage now raises the hold uncertainty at the partitions' clock pins in its fast sessions and repairs shift hold at FF to 12 ps for these two misses, which has not yet run (`runs/view_hold.rst`).
 
