@@ -277,3 +277,19 @@ Session                     Time      Setup    Hold      Changes
 =========================== ========= ======== ========= ===========================================================
 
 The stage's full route of every signal net converged to 0 violations in 6,411 s at 12 threads (15.3 GB peak), with 195,555 um of wire and 357,071 vias. The hold swap stage then read FF hold at +8.78 ps in shift and +7.24 ps in func and swapped nothing. The final stage (56 s), GDS (9 s) and the views followed: the partition to GDS and views took 256 minutes in all. The final database has 29,803 placed cells (17,113 logic, 4,691 buffers, 7,811 registers, 182 clock gates), 5,179.8 um2 of cells in the core of 9,316.3 um2 (55.60%), 36.85% LVT, 60.49% RVT and 2.65% SLVT. The final stage's own report, at SS in func, reads setup +25.2 ps and hold -9.9 ps at ``scan_in[0]`` into ``u_decoder.decoded_valid`` SI, which sign-off times against its own constraints of the port.
+
+The partition's sign-off ran by hand at 12 jobs once the partition's views were written, since at the 4 jobs of ``make signoff`` it would not have ended before the session's stop; its scan, reset and fault runs ran beside it (``make scan-sim-nhc_port xsim-nhc_port dft-faults``). The top's flow was not started. The sign-off (port-signoff-23) took 19 minutes and ended ``SIGNOFF FAIL`` with 27 checks passing and one failing:
+
+=============== ====== ==========================================================================================
+Check           Result Figures
+=============== ====== ==========================================================================================
+slack           PASS   setup +11.5, +22.5 and +25.7 ps at SS, TT and FF in func; hold +13.7, +12.2 and +6.5 ps in func and +13.7, +12.2 and +4.1 ps in shift; 31,945 timed endpoints
+electrical      FAIL   slew 17, 9 and 33 pins over 320 ps at SS, TT and FF in both modes, worst 338.6 ps at _25921_/B (FF)
+clocks          PASS   clock pin slew 52.2 ps at TT, port skew 17.7 ps
+power, ir       PASS   5.76 mW on the record workload, IR drop 0.23% (1.62 mV)
+drc, lvs        PASS   0 violations; LVS traces metal to the cells' pins
+record          PASS   21 of 21 figures against port-signoff-22
+others          PASS   lock, placement, size, structure, grid, crossings, design, equiv, parasitics, corners, coverage (99.79% of lines, 99.55% of branches), constrained, exceptions, sdc, bench, gatesim, rtl, routing, mutants (93.3%, 80% in control), goals
+=============== ====== ==========================================================================================
+
+Every pin over the limit is on one net, ``net634``: the placement buffer ``place634`` (BUFx10, LVT) drives 72 gate inputs of the completion generator's header logic over 24.0 fF of wire. The driver's own slew is 14.3 ps at FF, so the wire makes the rest. clean-5's partition had no pin over 320 ps (worst 296.4 ps); the same placement routed again beside the 504 new hold buffers took this net over. In a session of its own on clean-6's extraction at FF, the driver at SLVT read 336.2 ps at ``_25921_/B``, BUFx12 at LVT and SLVT 335.0 and 333.2 ps, and BUFx16f and BUFx24 at SLVT 329.4 and 326.8 ps, so no swap or upsizing mends it. It needs the net split into groups of sinks and a route, and it is listed under ``nhc_port:electrical:slew/*`` in ``signoff/pending``. The scan shift of all four chains (5,289, 139, 2,172 and 169 flops) and the four-state reset run passed.
