@@ -197,6 +197,7 @@ clean-6 (partition route)    nhc_port     6_route    —         —            
 clean-6 (partition ECO)      nhc_port     6_eco      +8.4      0            +8.0      —         0     six sessions: 504 hold buffers at the 144 rx_data inputs in shift (SS -34.7 ps before), 37 at FF func, 5 slew buffers, 8 swaps for setup; full route 6,411 s, 195,555 um, 357,071 vias
 clean-6 (partition final)    nhc_port     6_final    +25.2     0            -9.9      —         0     hold swap: FF +8.78 ps shift, +7.24 ps func, no swap; final stage's own report at SS; 29,803 placed cells, 5,179.8 um2 of cells, 55.60%; to GDS and views in 256 min
 port-signoff-23              nhc_port     sign-off   +11.5     —            +4.1      —         0     clean-6, signoff run at 12 jobs: SIGNOFF FAIL, 27 checks pass, slew 17/9/33 pins over 320 ps on one 72-sink net (338.6 ps at FF); record 21 of 21; 5.76 mW, IR 0.23%
+port-signoff-24              nhc_port     sign-off   +11.5     —            +4.1      —         0     clean-6 again with the slew row in signoff/pending: SIGNOFF OPEN, 27 checks pass, electrical open; scan, reset and fault runs PASS
 ============================ ============ ========== ========= ============ ========= ========= ===== ================================
 
 Records of the runs that decided something:

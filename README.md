@@ -4,7 +4,7 @@ Aizpute-NHC is the eight-drive NVMe host controller and stream buffer on the rec
 
 ![nhc_port on the present RTL and constraints after its final stage (clean-6, `make picture-nhc_port STAGE=6_final`): 137.376 x 71.28 um, fill left out](runs/nhc_port_route.png)
 
-The design is **not signed off**. The RTL's completions carry the TC and attr of their request, and their byte count and lower address follow the byte enables (`runs/function.rst`). The partition's shift constraints take the receive bus from the mean rx_fclk arrival at the registers, as the top's do (commit 50772e5), and the partition built with them from an empty build folder (clean-6, `runs/make_signoff.rst`) passes every check of its sign-off but one: setup +11.5 ps at SS, hold +4.1 ps at FF in shift, 5.76 mW, IR drop 0.23%, DRC and LVS clean, and its record check passes on all 21 figures recorded from port-signoff-22. The check that fails is slew, where one net of 72 sinks reaches 338.6 ps at FF against 320 ps after the ECO stage's full route (`signoff/pending`). Its scan shift and four-state reset simulations pass. Before that change the partition gave `SIGNOFF PASS` with 28 checks (clean-5). On clean-5's partition the top has been routed to GDS, with 0 violations after its detailed route and after the ECO stage's full route (clean-5, `runs/make_signoff.rst`). Of its sign-off only timing and crossings have run on it (top-signoff-14), with flat timing of both routed levels on their exports (flat-routed-10). Crossings pass and func setup is met at SS, TT and FF. FF hold misses by 4.1 ps on one scan hop into the ingest (`gen_port_slice[4].u_slice.rd_data[63]` into `u_ingest.pin_data_q[247]/SI`), whose cells are already at the slowest flavour, and flat timing misses FF hold by up to 8.2 ps on the ring between partitions. The top has not yet been built on clean-6's partition. Its ECO stage now raises the hold uncertainty at the partitions' clock pins in its fast sessions and repairs shift hold at FF to 12 ps for these two misses, which has not yet run (`runs/view_hold.rst`).
+The design is **not signed off**. The RTL's completions carry the TC and attr of their request, and their byte count and lower address follow the byte enables (`runs/function.rst`). The partition's shift constraints take the receive bus from the mean rx_fclk arrival at the registers, as the top's do (commit 50772e5), and the partition built with them from an empty build folder (clean-6, `runs/make_signoff.rst`) gives `SIGNOFF OPEN` with 27 checks passing (port-signoff-24): setup +11.5 ps at SS, hold +4.1 ps at FF in shift, 5.76 mW, IR drop 0.23%, DRC and LVS clean, and its record check passes on all 21 figures recorded from port-signoff-22. The open check is slew, where one net of 72 sinks reaches 338.6 ps at FF against 320 ps after the ECO stage's full route (`signoff/pending`). Its scan shift, four-state reset and planted-fault simulations pass. Before that change the partition gave `SIGNOFF PASS` with 28 checks (clean-5). On clean-5's partition the top has been routed to GDS, with 0 violations after its detailed route and after the ECO stage's full route (clean-5, `runs/make_signoff.rst`). Of its sign-off only timing and crossings have run on it (top-signoff-14), with flat timing of both routed levels on their exports (flat-routed-10). Crossings pass and func setup is met at SS, TT and FF. FF hold misses by 4.1 ps on one scan hop into the ingest (`gen_port_slice[4].u_slice.rd_data[63]` into `u_ingest.pin_data_q[247]/SI`), whose cells are already at the slowest flavour, and flat timing misses FF hold by up to 8.2 ps on the ring between partitions. The top has not yet been built on clean-6's partition. Its ECO stage now raises the hold uncertainty at the partitions' clock pins in its fast sessions and repairs shift hold at FF to 12 ps for these two misses, which has not yet run (`runs/view_hold.rst`).
 
 ![aizpute_nhc on clean-5's partition after its GDS stage (clean-5): 1,192.32 x 200.88 um, the sixteen banks above and the eight partitions below, fill left out](runs/aizpute_nhc_final.png)
 
@@ -40,7 +40,7 @@ Figures are at ASAP7 SS (0.63 V, 100 C) with 5% derates and the specification's 
 
 ## Closed and open
 
-Closed at the partition on the present RTL and constraints (clean-6): every check of its sign-off but slew, the record check against port-signoff-22's figures among them, and its scan shift and reset simulations. Closed at clean-5's top (top-signoff-14): crossings, clock pin slew, corners, parasitics, sdc, constrained and exceptions with the transmit arcs of the partition's views. Closed at the top on the previous partition (clean-4), and not yet run on clean-5's top: DRC, LVS (metal traced to the cells' pins), routing, equivalence, gate-level simulation, levels, IR drop, power, coverage, mutants, port skew, channels, SLVT share, and scan shift and reset simulation.
+Closed at the partition on the present RTL and constraints (clean-6): every check of its sign-off but slew (port-signoff-24), the record check against port-signoff-22's figures among them, and its scan shift, reset and fault simulations. Closed at clean-5's top (top-signoff-14): crossings, clock pin slew, corners, parasitics, sdc, constrained and exceptions with the transmit arcs of the partition's views. Closed at the top on the previous partition (clean-4), and not yet run on clean-5's top: DRC, LVS (metal traced to the cells' pins), routing, equivalence, gate-level simulation, levels, IR drop, power, coverage, mutants, port skew, channels, SLVT share, and scan shift and reset simulation.
 
 Open, each with its best figure, cause and attempts in `signoff/pending`:
 
