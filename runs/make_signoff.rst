@@ -293,3 +293,5 @@ others          PASS   lock, placement, size, structure, grid, crossings, design
 =============== ====== ==========================================================================================
 
 Every pin over the limit is on one net, ``net634``: the placement buffer ``place634`` (BUFx10, LVT) drives 72 gate inputs of the completion generator's header logic over 24.0 fF of wire. The driver's own slew is 14.3 ps at FF, so the wire makes the rest. clean-5's partition had no pin over 320 ps (worst 296.4 ps); the same placement routed again beside the 504 new hold buffers took this net over. In a session of its own on clean-6's extraction at FF, the driver at SLVT read 336.2 ps at ``_25921_/B``, BUFx12 at LVT and SLVT 335.0 and 333.2 ps, and BUFx16f and BUFx24 at SLVT 329.4 and 326.8 ps, so no swap or upsizing mends it. It needs the net split into groups of sinks and a route, and it is listed under ``nhc_port:electrical:slew/*`` in ``signoff/pending``. The row was written after port-signoff-23 had started, and a second run with it (port-signoff-24, 22 minutes at 12 jobs) ended ``SIGNOFF OPEN`` with the same 27 checks passing and the same figures, electrical open under that row. The scan shift of all four chains (5,289, 139, 2,172 and 169 flops) and the four-state reset run passed, and the three planted faults (a cut chain, a swapped chain and a disconnected reset) fail as they must.
+
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed at commit 50772e5 (8 passed, 0 failed, 1,442 s) and at commit 3db78ca (8 passed, 0 failed, 1,558 s, beside the partition's second sign-off).

@@ -77,7 +77,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/aizpute_nhc.toml --only lock,design,bench,mutants`, the same command with `--only coverage`, the allocation timing check (`make allocation-check`), the partition flow through placement with its constraint checks, the floorplan and scan check of the placed partition, and `signoff run --early` on the placed partition and on the synthesized top. It passed in 1,381 s in a fresh clone with an empty HOME at commit 0fa6a32, of which the allocation timing check takes a little over one minute.
+It runs `signoff run signoff/aizpute_nhc.toml --only lock,design,bench,mutants`, the same command with `--only coverage`, the allocation timing check (`make allocation-check`), the partition flow through placement with its constraint checks, the floorplan and scan check of the placed partition, and `signoff run --early` on the placed partition and on the synthesized top. It passed in 1,558 s in a fresh clone with an empty HOME at commit 3db78ca, of which the allocation timing check takes a little over one minute.
 
 Other targets:
 
